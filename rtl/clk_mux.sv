@@ -1,0 +1,20 @@
+// ============================================================================
+// clk_mux.sv
+// Clock mux wrapper for test-mode clock selection
+// ============================================================================
+
+module clk_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (select_test),
+    .X  (clk_out)
+  );
+
+endmodule

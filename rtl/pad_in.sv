@@ -1,0 +1,16 @@
+// ============================================================================
+// pad_in.sv
+// Input pad wrapper
+// ============================================================================
+
+module pad_in (
+  input  logic pad,
+  output logic core
+);
+
+  sg13g2_IOPadIn u_pad (
+    .pad (pad),
+    .p2c (core)
+  );
+
+endmodule

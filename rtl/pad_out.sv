@@ -1,0 +1,16 @@
+// ============================================================================
+// pad_out.sv
+// 16 mA output pad wrapper
+// ============================================================================
+
+module pad_out (
+  input  logic core,
+  output logic pad
+);
+
+  sg13g2_IOPadOut16mA u_pad (
+    .c2p (core),
+    .pad (pad)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+// ============================================================================
+// reset_sync.sv
+// Reset synchronizer with test-mode bypass
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic release_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= release_n;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan needs the reset pin to reach every register directly
+  assign rst_out_n = test_mode ? rst_n : stage2;
+
+endmodule

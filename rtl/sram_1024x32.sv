@@ -1,0 +1,36 @@
+// ============================================================================
+// sram_1024x32.sv
+// Single-port 1024x32 SRAM wrapper
+// ============================================================================
+
+module sram_1024x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [9:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  // Full-word writes only, BIST inputs parked, read delay as the datasheet asks
+  RM_IHPSG13_1P_1024x32_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+endmodule
