@@ -125,6 +125,7 @@ def lane_transform(samples, sf, down, scaling="normal"):
 
     flags = []
     shifts = []
+    largest = []
     saturated = False
     for s in range(sf):
         span = size >> (s + 1)
@@ -172,6 +173,7 @@ def lane_transform(samples, sf, down, scaling="normal"):
         im = new_im
 
         peak = max(int(np.abs(re).max()), int(np.abs(im).max()))
+        largest.append(peak)
         flags.append(1 if peak >= FLAG_LEVEL else 0)
 
     words = [(int(r), int(i)) for r, i in zip(re, im)]
@@ -181,7 +183,7 @@ def lane_transform(samples, sf, down, scaling="normal"):
         if magnitude > best_mag or (magnitude == best_mag and bin_number < best_bin):
             best_bin, best_mag = bin_number, magnitude
     return dict(words=words, exp=sum(shifts), pk=pk, peak=(best_bin, best_mag),
-                sat=saturated, shifts=shifts, flags=flags)
+                sat=saturated, shifts=shifts, flags=flags, largest=largest)
 
 
 def read_order(sf, s):
