@@ -108,6 +108,44 @@ def test_scalar_dechirp_matches_lane():
         assert error < 24, error
 
 
+def literal_transform(samples, sf, down):
+    # One butterfly at a time, as written in the specification.
+    size = 1 << sf
+    cos_table, sin_table = model.trig_table()
+    data = [model.dechirp(x, n, sf, down) for n, x in enumerate(samples)]
+    flag = 0
+    exponent = 0
+    for s in range(sf):
+        span = size >> (s + 1)
+        shift = flag if s else 0
+        exponent += shift
+        flag = 0
+        for block in range(1 << s):
+            k = model.rev(block, s) * 512 // (1 << (s + 1))
+            for i in range(span):
+                a = data[2 * span * block + i]
+                b = data[2 * span * block + i + span]
+                t = b if s == 0 else model.cmul(b, cos_table[k], -sin_table[k])
+                low = ((a[0] + t[0]) >> shift, (a[1] + t[1]) >> shift)
+                high = ((a[0] - t[0]) >> shift, (a[1] - t[1]) >> shift)
+                for value in low + high:
+                    assert -32768 <= value <= 32767
+                    if value >= 8192 or value <= -8192:
+                        flag = 1
+                data[2 * span * block + i] = low
+                data[2 * span * block + i + span] = high
+    return data, exponent
+
+
+def test_lane_matches_literal_loops():
+    for sf, down, samples in ((7, 0, random_samples(7, 31)),
+                              (8, 1, model.chirp(8, 1, 40.5, 11.2, 2047)),
+                              (9, 0, model.chirp(9, 0, 0.0, 255, 2047))):
+        result = model.lane_transform(samples, sf, down)
+        words, exponent = literal_transform(samples, sf, down)
+        assert result["words"] == words and result["exp"] == exponent
+
+
 def check_fft_against_numpy(sf, seed):
     samples = random_samples(sf, seed)
     result = model.lane_transform(samples, sf, 0)
