@@ -1,0 +1,113 @@
+# ============================================================================
+# flow.mk
+# Command lines of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+# Included by the root Makefile. Every recipe reads its settings from make
+# variables, set per target; the names are listed above each recipe.
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Pads would serve as buffers, scan flops as muxes and clock gates as enables,
+# so synthesis may place none of them; scan flops come in at the floorplan
+SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_*lgcp* sg13g2_sighold \
+                  sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_dl* sg13g2_ebufn* \
+                  sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# The stamp of a synthesis stage covers these words and files
+SYNTH_STAMP  = $(TOOL_VERSIONS) $(THREADS) $(SYNTH_DONT_USE)
+SYNTH_INPUTS = tools/synth.tcl
+
+# synth_run: SYNTH_TOP, SYNTH_FILES, SYNTH_BLACKBOXES, SYNTH_SDC, SYNTH_LIBS,
+# SYNTH_LEFS, SYNTH_OUT (netlist SYNTH_OUT/synth.v, reports beside it)
+define synth_run
+	@mkdir -p $(SYNTH_OUT)
+	@echo "synthesis: $(SYNTH_TOP) -> $(SYNTH_OUT)/synth.v"
+	@env SYNTH_TOP="$(SYNTH_TOP)" SYNTH_FILES="$(SYNTH_FILES)" \
+	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_SDC="$(SYNTH_SDC)" \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT="$(SYNTH_OUT)" THREADS=$(THREADS) \
+	    $(SYNTH) --run-record $(SYNTH_OUT)/run.json tools/synth.tcl \
+	    > $(SYNTH_OUT)/synth.log 2>&1 \
+	    || { tail -n 40 $(SYNTH_OUT)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_OUT)/synth.log | sed 's/^Note: \[FLOW-040\] /synthesis: /'
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Stages stop at whatever would be dropped or guessed, such as a constraint
+# that names nothing
+PNR_FLAGS := -exit -no_splash -threads $(THREADS) --no-guess
+
+PNR_STAMP  = $(TOOL_VERSIONS) $(THREADS) $(PNR_FLAGS)
+PNR_INPUTS = tools/pnr_hooks.tcl
+
+# pnr_run: PNR_LEVEL, PNR_STAGE (runs flow/PNR_LEVEL/PNR_STAGE.tcl), PNR_DIR,
+# PNR_NETLIST, PNR_LIBS, PNR_MACRO_LEFS
+define pnr_run
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "layout: $(PNR_LEVEL) $(PNR_STAGE)"
+	@env FLOW_LEVEL=$(PNR_LEVEL) BUILD_DIR=$(PNR_DIR) NETLIST="$(PNR_NETLIST)" \
+	    THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    LIBS="$(PNR_LIBS)" MACRO_LEFS="$(PNR_MACRO_LEFS)" RC_FILE=$(RC_FILE) \
+	    FLOW_HOOKS=tools/pnr_hooks.tcl \
+	    $(PNR) $(PNR_FLAGS) --run-record $(PNR_DIR)/logs/$(PNR_STAGE).run.json \
+	    -log $(PNR_DIR)/logs/$(PNR_STAGE).log flow/$(PNR_LEVEL)/$(PNR_STAGE).tcl \
+	    > /dev/null 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/logs/$(PNR_STAGE).log; exit 1; }
+	@grep -h "^$(PNR_STAGE):" $(PNR_DIR)/logs/$(PNR_STAGE).log || true
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# sim_run: SIM_TOP, SIM_FILES, SIM_ARGS, SIM_LOG (four states, fixed seed)
+define sim_run
+	@mkdir -p $(dir $(SIM_LOG))
+	$(SIM) sim --threads $(THREADS) --seed 1 --top $(SIM_TOP) $(SIM_ARGS) $(SIM_FILES) \
+	    > $(SIM_LOG) 2>&1 || { tail -n 40 $(SIM_LOG); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs one folder below
+EQUIV_BUDGET_S := 1800
+
+# equiv_run: EQUIV_TOP, EQUIV_FILES (RTL), EQUIV_BLACKBOXES, EQUIV_LIBS,
+# EQUIV_NETLIST, EQUIV_STAGES (synthesis stages), EQUIV_CLOCKS,
+# EQUIV_CONSTANTS (port:value), EQUIV_REMOVE_PORTS, EQUIV_DIR
+define equiv_run
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL of $(EQUIV_TOP)"
+	@$(SYNTH) ref --top $(EQUIV_TOP) --threads $(THREADS) \
+	    $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BLACKBOXES)) \
+	    $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
+	@python3 flow/scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_REMOVE_PORTS) > $(EQUIV_DIR)/in/net.v
+	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	@sed -e 's|@TOP@|$(EQUIV_TOP)|g' \
+	    -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))',)|; s|,]|]|" \
+	    -e "s|@CLOCKS@|$(foreach clock,$(EQUIV_CLOCKS),'$(clock)',)|; s|,]|]|" \
+	    -e "s|@CONSTANTS@|$(foreach constant,$(EQUIV_CONSTANTS),$(subst :,: ,$(constant)),)|; s|,}|}|" \
+	    -e 's|@THREADS@|$(THREADS)|; s|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	    tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
+	@cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equiv.out 2>&1 \
+	    || { tail -n 40 equiv.out; exit 1; }
+	@tail -n 3 $(EQUIV_DIR)/equiv.out
+endef

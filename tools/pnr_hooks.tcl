@@ -1,0 +1,11 @@
+# ============================================================================
+# pnr_hooks.tcl
+# Layout steps that only the router's own commands offer
+# ============================================================================
+
+# Timing, repairs and reports foretell the sign-off timer's reading, and
+# repairs keep the port buffers that sign-off asks for
+proc hook_after_constraints {} {
+    set_signoff_aim
+    set_opt_config -keep_port_buffers 1
+}
