@@ -39,7 +39,7 @@ define synth_run
 	    $(SYNTH) --run-record $(SYNTH_OUT)/run.json tools/synth.tcl \
 	    > $(SYNTH_OUT)/synth.log 2>&1 \
 	    || { tail -n 40 $(SYNTH_OUT)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_OUT)/synth.log | sed 's/^Note: \[FLOW-040\] /synthesis: /'
+	@grep -h "^Note: \[FLOW-040\]" $(SYNTH_OUT)/synth.log | sed 's/^Note: \[FLOW-040\] /synthesis: /'
 endef
 
 # ----------------------------------------------------------------------------
