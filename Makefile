@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile
+# Builds and checks every level of Swell-Demod
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Every tool runs on this many threads, so that runs repeat
+THREADS := 4
+BUILD   := build
+
+include flow/common/kit.mk
+include tools/flow.mk
+
+STAMP   := flow/common/stamp.sh
+DESIGN  := python3 flow/scripts/design_files.py
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: all lane bench ci signoff FORCE
+.PHONY: bench-lane equiv-lane early-lane floorplan-check-lane floorplan-tests bench-chip ci-chip
+FORCE:
+
+all: lane
+
+# ============================================================================
+# Lane
+# ============================================================================
+
+# A stage reruns when the hash of its inputs (STAGE.in) changes. Each stage
+# saves STAGE.odb and STAGE.def, and the next one starts from the database.
+
+LANE          := $(BUILD)/lane
+LANE_DESIGN   := designs/lane.json
+LANE_TOP      := $(shell $(DESIGN) $(LANE_DESIGN) top)
+LANE_RTL      := $(shell $(DESIGN) $(LANE_DESIGN) files)
+LANE_CLOCKS   := $(shell $(DESIGN) $(LANE_DESIGN) clocks)
+LANE_SDC      := constraints/lane_func.sdc constraints/lane_ports.sdc
+LANE_SETTINGS := flow/common/setup.tcl flow/lane/settings.tcl $(LANE_SDC) $(PNR_INPUTS) $(KIT_VIEWS)
+
+lane: $(LANE)/place.done $(LANE)/reports/place_paths_by_module.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(LANE)/synth.in: FORCE
+	@$(STAMP) $@ $(SYNTH_STAMP) $(LANE_TOP) -- $(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC) \
+	    $(SYNTH_INPUTS) $(KIT_VIEWS)
+
+$(LANE)/synth.done: SYNTH_TOP   = $(LANE_TOP)
+$(LANE)/synth.done: SYNTH_FILES = $(LANE_RTL)
+$(LANE)/synth.done: SYNTH_SDC   = constraints/lane_func.sdc
+$(LANE)/synth.done: SYNTH_LIBS  = $(LIB_SLOW)
+$(LANE)/synth.done: SYNTH_LEFS  = $(TECH_LEF) $(CELL_LEF)
+$(LANE)/synth.done: SYNTH_OUT   = $(LANE)/synth
+$(LANE)/synth.done: $(LANE)/synth.in
+	$(synth_run)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+
+$(LANE)/%.done: PNR_LEVEL   = lane
+$(LANE)/%.done: PNR_STAGE   = $*
+$(LANE)/%.done: PNR_DIR     = $(LANE)
+$(LANE)/%.done: PNR_NETLIST = $(LANE)/synth/synth.v
+$(LANE)/%.done: PNR_LIBS    = $(LIB_SLOW)
+
+$(LANE)/floorplan.in: $(LANE)/synth.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/synth/synth.v flow/lane/floorplan.tcl \
+	    flow/scripts/scan_swap.tcl $(LANE_SETTINGS)
+
+$(LANE)/pdn.in: $(LANE)/floorplan.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/floorplan.odb flow/lane/pdn.tcl $(LANE_SETTINGS)
+
+$(LANE)/place.in: $(LANE)/pdn.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/pdn.odb flow/lane/place.tcl \
+	    flow/scripts/scan_stitch.tcl $(LANE_SETTINGS)
+
+$(LANE)/floorplan.done $(LANE)/pdn.done $(LANE)/place.done: $(LANE)/%.done: $(LANE)/%.in
+	$(pnr_run)
+	@touch $@
+
+# Long paths of the placement, by module, for the RTL's owners
+$(LANE)/reports/place_paths_by_module.txt: $(LANE)/place.done flow/scripts/paths_by_module.py
+	python3 flow/scripts/paths_by_module.py $(LANE)/reports/place_paths.json > $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The placed netlist, scan stitched, against the RTL in function mode
+equiv-lane: EQUIV_TOP          = $(LANE_TOP)
+equiv-lane: EQUIV_FILES        = $(LANE_RTL)
+equiv-lane: EQUIV_LIBS         = $(LIB_SLOW)
+equiv-lane: EQUIV_NETLIST      = $(LANE)/place.v
+equiv-lane: EQUIV_STAGES       = $(LANE)/synth/stages
+equiv-lane: EQUIV_CLOCKS       = $(LANE_CLOCKS)
+equiv-lane: EQUIV_CONSTANTS    = scan_en:0
+equiv-lane: EQUIV_REMOVE_PORTS = scan_out
+equiv-lane: EQUIV_DIR          = $(LANE)/equiv
+equiv-lane: $(LANE)/place.done
+	$(equiv_run)
+
+early-lane: $(LANE)/place.done
+	$(SIGNOFF) signoff/lane.toml --early $(LANE)/place.def
+
+floorplan-check-lane: $(LANE)/place.done
+	python3 scripts/check_floorplan.py flow/lane/rules.toml $(LANE)/place.def
+
+bench-lane:
+	$(SIGNOFF) signoff/lane.toml --only lock,design,bench --out $(BUILD)/signoff/lane.bench
+
+# ============================================================================
+# Chip
+# ============================================================================
+
+# The chip level adds its stages and checks in flow/chip/chip.mk, which
+# defines at least the targets bench-chip and ci-chip.
+ifeq ($(wildcard flow/chip/chip.mk),)
+bench-chip ci-chip:
+	@echo "$@: flow/chip/chip.mk is not written yet" >&2
+	@exit 1
+else
+include flow/chip/chip.mk
+endif
+
+# ============================================================================
+# Project targets
+# ============================================================================
+
+bench: bench-lane bench-chip
+
+# The floorplan check must pass on the lane and fail on each bad case
+floorplan-tests:
+	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
+
+ci: bench lane equiv-lane early-lane floorplan-check-lane floorplan-tests ci-chip
+
+signoff:
+	@echo "signoff: the layout flow ends at placement; routing and GDS stages come first" >&2
+	@exit 1

@@ -1,0 +1,55 @@
+# ============================================================================
+# settings.tcl
+# Lane layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set top              swell_lane
+set flow_sdc         {constraints/lane_func.sdc}
+set flow_free_ports  {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization      60
+set aspect_ratio     1.0
+set site             CoreSite
+set core_margin_x    4.80
+set core_margin_y    3.78
+set track_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+set signal_layers    {Metal2 Metal5}
+
+set pin_layer_east   Metal3
+set pin_layer_south  Metal4
+set pins_east        {cmd_* slot_* rd_* wr_* pk_* done_*}
+set pins_south       {core_clk rst_n test_mode scan_en scan_in scan_out}
+set pin_corner_gap   10.0
+
+set scan_flop        sg13g2_sdfrbp_1
+set scan_enable      scan_en
+set scan_in          scan_in
+set scan_out         scan_out
+set scan_buffer      sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.44
+set strap_layer      TopMetal1
+set strap_width      2.20
+set strap_pitch      40.00
+set strap_offset     10.00
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.65
+set layer_adjustment 0.30
