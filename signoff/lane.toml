@@ -1,0 +1,47 @@
+# ============================================================================
+# lane.toml
+# Lane sign-off configuration
+# ============================================================================
+
+include = "signoff/lane.limits.toml"
+design  = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth/synth.v"
+def   = "build/lane/final.def"
+gds   = "build/lane/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Budgets against the crossbar, allocator and refinement registers, derived in
+# the lane's port constraints
+[[timing.port]]
+name      = "*"
+input_ns  = [0.5, 5.0]
+output_ns = [0.5, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the chain is stitched after placement, so the RTL leaves scan_in unread and scan_out low"
