@@ -1,0 +1,242 @@
+// ============================================================================
+// chip_host.sv
+// Sample bus host with credit synchronizer
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module chip_host #(
+  parameter real PHASE_NS = 3.14159
+) (
+  output logic        smp_clk,
+  output logic [11:0] smp_data,
+  input  logic        smp_credit,
+  output logic        header_strobe,
+  output int          header_tag
+);
+
+  localparam logic [23:0] SYNC_WORD   = 24'h800800;
+  localparam int          SAMPLE_SIZE = 1 << 17;
+
+  // Stream entry flags above the 24-bit word
+  localparam int NEEDS_CREDIT = 24;
+  localparam int STALE        = 25;
+  localparam int HEADER_START = 26;
+  localparam int SYMBOL_START = 27;
+  localparam int AWAIT_RESET  = 28;
+  localparam int AWAIT_TIME   = 29;
+
+  logic [23:0] samples [0:SAMPLE_SIZE-1];
+  logic [31:0] stream [$];
+  int          tags [$];
+  int          waits [$];
+
+  // Credit synchronizer
+  logic credit_meta = 1'b0;
+  logic credit_sync = 1'b0;
+
+  always_ff @(posedge smp_clk) begin
+    credit_meta <= smp_credit;
+    credit_sync <= credit_meta;
+  end
+
+  // Counters read by the testbench
+  longint throttle_cycles = 0;
+  longint word_cycles     = 0;
+  int     headers_sent    = 0;
+  int     symbols_sent    = 0;
+  int     stale_sent      = 0;
+  int     stale_on_high   = 0;
+  bit     idle            = 1'b1;
+  bit     reset_seen_low  = 1'b0;
+  int     wait_left       = 0;
+  realtime last_header_time = 0.0;
+
+  initial begin
+    smp_clk       = 1'b0;
+    smp_data      = SYNC_WORD[23:12];
+    header_strobe = 1'b0;
+    header_tag    = 0;
+    #(PHASE_NS);
+    forever #12.5 smp_clk = ~smp_clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Loading and queueing
+  // ---------------------------------------------------------------------------
+
+  task automatic load_samples(input string path, input int base);
+    $readmemh(path, samples, base);
+  endtask
+
+  function automatic logic [23:0] sample_word(input int address);
+    return samples[address];
+  endfunction
+
+  function automatic logic [23:0] noise24();
+    return 24'($urandom);
+  endfunction
+
+  task automatic send_header(input int tag, input logic [3:0] channel, input logic [3:0] sf,
+                             input logic [39:0] coarse);
+    logic [23:0] noise;
+    noise = noise24();
+    stream.push_back({4'b0, 1'b0, 1'b1, 1'b0, 1'b1, 8'hC5, channel, sf, coarse[39:32]});
+    stream.push_back({8'h00, coarse[31:8]});
+    stream.push_back({8'h00, coarse[7:0], noise[15:0]});
+    for (int i = 3; i < 8; i++) begin
+      stream.push_back({8'h00, noise24()});
+    end
+    tags.push_back(tag);
+  endtask
+
+  task automatic send_symbol(input int index, input int address, input int count, input bit stale);
+    logic [23:0] noise;
+    noise = noise24();
+    stream.push_back({4'b0, 1'b1, 1'b0, stale, 1'b1, 8'h5A, noise[12:0], 3'(index)});
+    for (int i = 0; i < count; i++) begin
+      stream.push_back({8'h00, samples[address + i]});
+    end
+  endtask
+
+  // Samples that read as idle words if the parser has left the symbol
+  task automatic send_symbol_cut(input int index, input int count);
+    logic [23:0] noise;
+    noise = noise24();
+    stream.push_back({4'b0, 1'b1, 1'b0, 1'b0, 1'b1, 8'h5A, noise[12:0], 3'(index)});
+    for (int i = 0; i < count; i++) begin
+      stream.push_back({8'h00, SYNC_WORD});
+    end
+  endtask
+
+  task automatic send_config(input bit write, input logic [6:0] address, input logic [15:0] data);
+    logic [23:0] noise;
+    noise = noise24();
+    stream.push_back({8'h00, 8'h3C, write, address, noise[7:0]});
+    stream.push_back({8'h00, noise[23:16], data});
+  endtask
+
+  task automatic send_idle(input int count);
+    for (int i = 0; i < count; i++) begin
+      stream.push_back({8'h00, SYNC_WORD});
+    end
+  endtask
+
+  // Idle until the synchronized credit has been low and is high again
+  task automatic await_reset();
+    stream.push_back(32'(1) << AWAIT_RESET);
+  endtask
+
+  // Idle for a number of cycles, then until the credit is high
+  task automatic await_cycles(input int count);
+    stream.push_back(32'(1) << AWAIT_TIME);
+    waits.push_back(count);
+  endtask
+
+  task automatic flush();
+    stream.delete();
+    tags.delete();
+    waits.delete();
+  endtask
+
+  task automatic wait_idle();
+    while (!idle) @(posedge smp_clk);
+  endtask
+
+  task automatic wait_credit();
+    while (!credit_sync) @(posedge smp_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Word selection, once per sample cycle
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [23:0] next_word();
+    logic [31:0] entry;
+    forever begin
+      if (stream.size() == 0) begin
+        idle = 1'b1;
+        return SYNC_WORD;
+      end
+      idle  = 1'b0;
+      entry = stream[0];
+
+      if (entry[AWAIT_RESET]) begin
+        if (!credit_sync) begin
+          reset_seen_low = 1'b1;
+          return SYNC_WORD;
+        end
+        if (!reset_seen_low) begin
+          return SYNC_WORD;
+        end
+        reset_seen_low = 1'b0;
+        void'(stream.pop_front());
+        continue;
+      end
+
+      if (entry[AWAIT_TIME]) begin
+        if (waits[0] > 0) begin
+          waits[0] = waits[0] - 1;
+          return SYNC_WORD;
+        end
+        if (!credit_sync) begin
+          return SYNC_WORD;
+        end
+        void'(waits.pop_front());
+        void'(stream.pop_front());
+        continue;
+      end
+
+      if (entry[NEEDS_CREDIT] && !entry[STALE] && !credit_sync) begin
+        throttle_cycles++;
+        return SYNC_WORD;
+      end
+
+      void'(stream.pop_front());
+      word_cycles++;
+      if (entry[HEADER_START]) begin
+        headers_sent++;
+        last_header_time = $realtime;
+        header_tag       = tags.pop_front();
+        header_strobe    = ~header_strobe;
+      end
+      if (entry[SYMBOL_START]) begin
+        symbols_sent++;
+      end
+      if (entry[STALE]) begin
+        stale_sent++;
+        if (credit_sync || smp_credit) begin
+          stale_on_high++;
+        end
+      end
+      return entry[23:0];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // DDR launch
+  // ---------------------------------------------------------------------------
+
+  // Each half changes 1 to 6 ns after its edge. Between the hold point and
+  // the change the bus carries X, which a two-state simulator turns into noise.
+  task automatic launch(input logic [11:0] value);
+    real skew;
+    skew = 1.0 + 5.0 * real'($urandom_range(0, 4096)) / 4096.0;
+    #1.0;
+    smp_data = 12'bx ^ 12'($urandom);
+    #(skew - 1.0 + 0.001);
+    smp_data = value;
+  endtask
+
+  initial begin
+    logic [23:0] word;
+    forever begin
+      @(posedge smp_clk);
+      word = next_word();
+      launch(word[23:12]);
+      @(negedge smp_clk);
+      launch(word[11:0]);
+    end
+  end
+
+endmodule

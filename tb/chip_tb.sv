@@ -1,0 +1,1006 @@
+// ============================================================================
+// chip_tb.sv
+// Self-checking chip testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module chip_tb;
+
+  localparam int MAX_CAPTURES = 64;
+  localparam string CASE_DIR  = "tests/cases/chip/";
+
+  localparam logic [6:0] REG_ID         = 7'h00;
+  localparam logic [6:0] REG_CTRL       = 7'h01;
+  localparam logic [6:0] REG_STATUS     = 7'h02;
+  localparam logic [6:0] REG_STATUS_CLR = 7'h03;
+  localparam logic [6:0] REG_IRQ_EN     = 7'h04;
+  localparam logic [6:0] REG_IRQ_STATUS = 7'h05;
+  localparam logic [6:0] REG_OVF_COUNT  = 7'h06;
+  localparam logic [6:0] REG_SCRATCH    = 7'h07;
+  localparam logic [6:0] REG_PPS_SEQ    = 7'h08;
+  localparam logic [6:0] REG_REC_COUNT  = 7'h09;
+
+  localparam logic [15:0] CHIP_ID = 16'h5D10;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+
+  real   period_ns = 9.708;
+  string test_name = "workload";
+  int    tb_errors = 0;
+
+  // ---------------------------------------------------------------------------
+  // Chip pins
+  // ---------------------------------------------------------------------------
+
+  logic        core_clk  = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [3:0]  scan_in   = 4'h0;
+  logic [3:0]  scan_out;
+  logic        smp_clk;
+  logic [11:0] smp_data;
+  logic        smp_credit;
+  logic        res_clk;
+  logic [7:0]  res_data;
+  logic        res_ready;
+  logic        pps;
+  logic        irq;
+  logic        ovf;
+  logic        busy;
+
+  logic         header_strobe;
+  int           header_tag;
+  int           record_count;
+  logic [127:0] record_data;
+  int           readback_count;
+  logic [6:0]   readback_address;
+  logic [15:0]  readback_data;
+
+  swell_demod dut (
+    .core_clk   (core_clk),
+    .smp_clk    (smp_clk),
+    .smp_data   (smp_data),
+    .smp_credit (smp_credit),
+    .res_clk    (res_clk),
+    .res_data   (res_data),
+    .res_ready  (res_ready),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .pps        (pps),
+    .irq        (irq),
+    .ovf        (ovf),
+    .busy       (busy)
+  );
+
+  chip_host host (
+    .smp_clk       (smp_clk),
+    .smp_data      (smp_data),
+    .smp_credit    (smp_credit),
+    .header_strobe (header_strobe),
+    .header_tag    (header_tag)
+  );
+
+  chip_result_rx rx (
+    .res_clk          (res_clk),
+    .res_data         (res_data),
+    .res_ready        (res_ready),
+    .record_count     (record_count),
+    .record_data      (record_data),
+    .readback_count   (readback_count),
+    .readback_address (readback_address),
+    .readback_data    (readback_data)
+  );
+
+  chip_pps pps_driver (
+    .pps (pps)
+  );
+
+  chip_checker verifier (
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .pps              (pps),
+    .ovf              (ovf),
+    .header_strobe    (header_strobe),
+    .header_tag       (header_tag),
+    .record_count     (record_count),
+    .record_data      (record_data),
+    .readback_count   (readback_count),
+    .readback_address (readback_address),
+    .readback_data    (readback_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Core clock and monitors
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(0.5 * period_ns);
+    forever #(0.5 * period_ns) core_clk = ~core_clk;
+  end
+
+  longint  core_cycles      = 0;
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+  end
+
+  realtime reset_fall_time = 0.0;
+
+  // First credit fall after a reset request
+  task automatic watch_credit_fall();
+    fork
+      begin
+        @(negedge smp_credit);
+        reset_fall_time = $realtime;
+      end
+    join_none
+  endtask
+
+  task automatic fail(input string message);
+    tb_errors++;
+    $display("ERROR %0t testbench: %s", $realtime, message);
+  endtask
+
+  function automatic int total_errors();
+    return tb_errors + rx.errors + verifier.errors;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+
+  int          case_count = 0;
+  logic [3:0]  case_channel [MAX_CAPTURES];
+  logic [3:0]  case_sf      [MAX_CAPTURES];
+  logic [39:0] case_coarse  [MAX_CAPTURES];
+  logic [31:0] case_record  [MAX_CAPTURES][4];
+  int          case_address [MAX_CAPTURES];
+  int          sample_top = 0;
+  int          next_tag   = 0;
+
+  function automatic int count_lines(input string path);
+    int    fd;
+    int    lines;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() > 1 && line.substr(0, 1) != "//") begin
+        lines++;
+      end
+    end
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  // Appends a set to the case table and returns the index of its first capture
+  task automatic load_set(input string name, output int first, output int count);
+    logic [31:0] lines [0:8*MAX_CAPTURES-1];
+    string       capture_path;
+    string       sample_path;
+    int          capture_lines;
+    int          sample_lines;
+    int          needed;
+
+    capture_path  = {CASE_DIR, name, "_captures.hex"};
+    sample_path   = {CASE_DIR, name, "_samples.hex"};
+    capture_lines = count_lines(capture_path);
+    sample_lines  = count_lines(sample_path);
+    if (capture_lines <= 0 || sample_lines <= 0 || capture_lines % 8 != 0) begin
+      abort_run($sformatf("case set %s is missing or malformed", name));
+    end
+
+    for (int i = 0; i < 8 * MAX_CAPTURES; i++) begin
+      lines[i] = 32'h0;
+    end
+    $readmemh(capture_path, lines);
+
+    first  = case_count;
+    count  = capture_lines / 8;
+    needed = 0;
+    for (int c = 0; c < count; c++) begin
+      int index;
+      index = case_count + c;
+      case_channel[index] = lines[8 * c][31:28];
+      case_sf[index]      = lines[8 * c][27:24];
+      case_coarse[index]  = {lines[8 * c + 1][7:0], lines[8 * c + 2]};
+      for (int w = 0; w < 4; w++) begin
+        case_record[index][w] = lines[8 * c + 4 + w];
+      end
+      case_address[index] = sample_top + needed;
+      if (case_sf[index] < 7 || case_sf[index] > 12) begin
+        abort_run($sformatf("case set %s capture %0d has SF %0d", name, c, case_sf[index]));
+      end
+      needed += 8 << case_sf[index];
+    end
+    if (needed != sample_lines) begin
+      abort_run($sformatf("case set %s has %0d sample words for %0d needed", name, sample_lines, needed));
+    end
+
+    host.load_samples(sample_path, sample_top);
+    sample_top += needed;
+    case_count += count;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic int new_tag();
+    next_tag++;
+    return next_tag;
+  endfunction
+
+  task automatic send_header_of(input int index, input int tag);
+    host.send_header(tag, case_channel[index], case_sf[index], case_coarse[index]);
+  endtask
+
+  task automatic send_symbols(input int index, input int from, input int to);
+    int size;
+    size = 1 << case_sf[index];
+    for (int s = from; s <= to; s++) begin
+      host.send_symbol(s, case_address[index] + s * size, size, 1'b0);
+    end
+  endtask
+
+  // Whole capture with its expected record
+  task automatic send_capture(input int index, output int tag);
+    tag = new_tag();
+    send_header_of(index, tag);
+    send_symbols(index, 0, 7);
+    verifier.expect_record(tag, case_record[index][0], case_record[index][2], case_record[index][3]);
+  endtask
+
+  task automatic send_incomplete(input int index, input int last_symbol, output int tag);
+    tag = new_tag();
+    send_header_of(index, tag);
+    if (last_symbol >= 0) begin
+      send_symbols(index, 0, last_symbol);
+    end
+    verifier.expect_incomplete(tag, case_channel[index], case_sf[index]);
+  endtask
+
+  task automatic config_write(input logic [6:0] address, input logic [15:0] data);
+    host.send_config(1'b1, address, data);
+  endtask
+
+  // Reads are spaced by more than a readback frame so the four-entry
+  // readback FIFO never fills while the bus is free
+  task automatic config_read(input logic [6:0] address, input logic [15:0] data, input logic [15:0] mask);
+    host.send_config(1'b0, address, 16'h0);
+    host.send_idle(10);
+    verifier.expect_readback(address, data, mask);
+  endtask
+
+  task automatic wait_ns(input real delay);
+    #(delay);
+  endtask
+
+  task automatic wait_host();
+    @(posedge smp_clk);
+    host.wait_idle();
+  endtask
+
+  // Waits for every expected record and readback, failing after a quiet spell
+  task automatic wait_results(input real quiet_ns);
+    realtime last_change;
+    int      last_records;
+    int      last_readbacks;
+    last_change    = $realtime;
+    last_records   = verifier.records_checked;
+    last_readbacks = verifier.readbacks_checked;
+    while (verifier.outstanding() != 0 || verifier.readbacks_outstanding() != 0 || !host.idle) begin
+      #(100.0);
+      if (verifier.records_checked != last_records || verifier.readbacks_checked != last_readbacks ||
+          !host.idle) begin
+        last_change    = $realtime;
+        last_records   = verifier.records_checked;
+        last_readbacks = verifier.readbacks_checked;
+      end
+      if ($realtime - last_change > quiet_ns) begin
+        fail($sformatf("%0d records and %0d readbacks still missing after %0.0f ns without progress",
+                       verifier.outstanding(), verifier.readbacks_outstanding(), quiet_ns));
+        abort_run("results missing");
+      end
+    end
+  endtask
+
+  task automatic check_outputs_known(input string when);
+    if ($isunknown({smp_credit, res_clk, res_data, irq, ovf, busy, scan_out})) begin
+      fail($sformatf("control output unknown %s", when));
+    end
+  endtask
+
+  task automatic chip_reset(input real hold_ns);
+    rst_n = 1'b0;
+    host.flush();
+    rx.abort();
+    rx.enabled     = 1'b0;
+    verifier.armed = 1'b0;
+    verifier.forget_all();
+    #(hold_ns);
+    rst_n = 1'b1;
+    repeat (12) @(posedge core_clk);
+    check_outputs_known("after reset");
+    rx.enabled     = 1'b1;
+    verifier.armed = 1'b1;
+  endtask
+
+  task automatic abort_run(input string message);
+    $display("ERROR %0t testbench: %s", $realtime, message);
+    $display("BENCH FAIL %s", test_name);
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    // Let the last frame and any stray output show up
+    #(2000.0);
+    if (verifier.outstanding() != 0) begin
+      fail($sformatf("%0d records never arrived", verifier.outstanding()));
+    end
+    if (verifier.readbacks_outstanding() != 0) begin
+      fail($sformatf("%0d readbacks never arrived", verifier.readbacks_outstanding()));
+    end
+    if (rx.in_frame) begin
+      fail("a frame is still open on the result bus");
+    end
+    if (busy !== 1'b0) begin
+      fail("busy still high after every record was sent");
+    end
+    check_outputs_known("at the end");
+    $display("records %0d, readbacks %0d, stamp latency %0.1f to %0.1f ns",
+             verifier.records_checked, verifier.readbacks_checked, verifier.latency_min,
+             verifier.latency_max);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
+    end
+    $finish;
+  endtask
+
+  task automatic print_cycles(input realtime start);
+    $display("FIGURE cycles %0d", longint'((verifier.last_record_time - start) / period_ns));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Watchdog and error limit
+  // ---------------------------------------------------------------------------
+
+  real watchdog_ns = 1.0e6;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    $display("ERROR %0t testbench: watchdog after %0.0f ns", $realtime, watchdog_ns);
+    $display("BENCH FAIL %s", test_name);
+    $finish;
+  end
+
+  initial begin
+    forever begin
+      #(1000.0);
+      if (total_errors() >= 20) begin
+        abort_run("too many errors");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Every capture of a set at the full bus rate
+  task automatic run_full_rate(input string name, output int first, output int count,
+                               output realtime start);
+    int tag;
+    load_set(name, first, count);
+    chip_reset(200.0);
+    host.wait_credit();
+    start = $realtime;
+    for (int c = first; c < first + count; c++) begin
+      send_capture(c, tag);
+    end
+  endtask
+
+  task automatic run_workload();
+    int      first;
+    int      count;
+    realtime start;
+    run_full_rate("workload", first, count, start);
+    wait_results(200000.0);
+    $display("FIGURE sf9_throttle_cycles %0d", host.throttle_cycles);
+    print_cycles(start);
+  endtask
+
+  task automatic run_sf10();
+    int      first;
+    int      count;
+    realtime start;
+    run_full_rate("sf10", first, count, start);
+    wait_results(400000.0);
+    $display("FIGURE sf10_throttle_cycles %0d", host.throttle_cycles);
+    if (host.throttle_cycles == 0) begin
+      fail("the credit never throttled the host at SF10");
+    end
+    print_cycles(start);
+  endtask
+
+  task automatic run_index();
+    int      first;
+    int      count;
+    realtime start;
+    run_full_rate("index", first, count, start);
+    wait_results(200000.0);
+    print_cycles(start);
+  endtask
+
+  task automatic run_mixed();
+    int      first;
+    int      count;
+    realtime start;
+    verifier.strict_order = 1'b0;
+    rx.ready_mode         = READY_RANDOM;
+    run_full_rate("mixed", first, count, start);
+    wait_results(1500000.0);
+    print_cycles(start);
+  endtask
+
+  // The second capture must stream while the first is still in the lanes
+  task automatic run_sf12();
+    int      first;
+    int      count;
+    realtime start;
+    int      symbols_before;
+    run_full_rate("sf12", first, count, start);
+    while (verifier.records_checked == 0 && verifier.errors == 0) begin
+      #(100.0);
+      if ($realtime - start > 0.9 * watchdog_ns) begin
+        break;
+      end
+    end
+    symbols_before = host.symbols_sent;
+    $display("symbols streamed before the first record: %0d", symbols_before);
+    if (symbols_before <= 8) begin
+      fail("the second SF12 capture did not stream while the first was transformed");
+    end
+    wait_results(1500000.0);
+    $display("FIGURE sf12_throttle_cycles %0d", host.throttle_cycles);
+    print_cycles(start);
+  endtask
+
+  task automatic run_allsf();
+    int      first;
+    int      count;
+    realtime start;
+    verifier.strict_order = 1'b0;
+    rx.ready_mode         = READY_RANDOM;
+    run_full_rate("allsf", first, count, start);
+    wait_results(1500000.0);
+    print_cycles(start);
+  endtask
+
+  // A symbol start on a stale credit while both SF12 regions are taken
+  task automatic run_stale();
+    int      long_set;
+    int      long_count;
+    int      short_set;
+    int      short_count;
+    int      tag;
+    realtime start;
+    realtime wait_start;
+
+    load_set("sf12", long_set, long_count);
+    load_set("short", short_set, short_count);
+    verifier.strict_order = 1'b0;
+    chip_reset(200.0);
+    host.wait_credit();
+    start = $realtime;
+
+    tag = new_tag();
+    send_header_of(long_set, tag);
+    send_symbols(long_set, 0, 1);
+    host.send_symbol(2, case_address[long_set] + 2 * 4096, 4096, 1'b1);
+    verifier.expect_incomplete(tag, case_channel[long_set], case_sf[long_set]);
+    verifier.ovf_allowed = 1'b1;
+
+    config_read(REG_STATUS,     16'h0001, 16'h0005);
+    config_read(REG_OVF_COUNT,  16'h0001, 16'hFFFF);
+    config_read(REG_IRQ_STATUS, 16'h0002, 16'h0002);
+    config_write(REG_STATUS_CLR, 16'h0001);
+    config_write(REG_IRQ_STATUS, 16'h0002);
+    config_read(REG_STATUS,     16'h0000, 16'h0005);
+    config_read(REG_IRQ_STATUS, 16'h0000, 16'h0002);
+
+    wait_start = $realtime;
+    while (host.stale_sent == 0) begin
+      #(100.0);
+    end
+    if (host.stale_on_high != 0) begin
+      fail("the stale symbol start went out while the credit was high");
+    end
+    while (ovf !== 1'b1 && $realtime - wait_start < 1.0e6) begin
+      #(25.0);
+    end
+    if (ovf !== 1'b1) begin
+      fail("ovf did not rise after the symbol start without credit");
+    end
+
+    // The clear has gone through once the host has sent the reads behind it
+    wait_host();
+    while (verifier.readbacks_outstanding() != 0) begin
+      #(100.0);
+    end
+    if (ovf !== 1'b0) begin
+      fail("ovf still high after STATUS_CLR");
+    end
+    verifier.ovf_allowed = 1'b0;
+
+    for (int c = short_set; c < short_set + 2; c++) begin
+      send_capture(c, tag);
+    end
+    wait_results(1500000.0);
+    print_cycles(start);
+  endtask
+
+  // rst_n in mid-traffic, then sample-domain resets by CTRL[0]
+  task automatic run_resets();
+    int      short_set;
+    int      short_count;
+    int      tag;
+    realtime start;
+
+    load_set("short", short_set, short_count);
+    chip_reset(200.0);
+    host.wait_credit();
+    start = $realtime;
+
+    // rst_n while a record is on the bus and the next capture streams
+    send_capture(short_set, tag);
+    send_capture(short_set + 1, tag);
+    send_capture(short_set + 2, tag);
+    while (!(rx.in_frame && rx.frame_record && rx.frame_position >= 6)) begin
+      @(posedge res_clk);
+    end
+    $display("reset pin at byte %0d of a record, %0d symbols sent", rx.frame_position + 1,
+             host.symbols_sent);
+    #(3.3);
+    chip_reset(137.0);
+    host.await_reset();
+    send_capture(short_set + 3, tag);
+    wait_results(200000.0);
+
+    // CTRL[0] after a whole symbol, credit steady before the request
+    send_incomplete(short_set, 3, tag);
+    config_write(REG_CTRL, 16'h0001);
+    host.await_reset();
+    send_capture(short_set + 1, tag);
+    wait_results(200000.0);
+
+    // CTRL[0] with the next symbol started and words in flight
+    send_incomplete(short_set + 2, 2, tag);
+    config_write(REG_CTRL, 16'h0001);
+    host.send_symbol_cut(3, 40);
+    host.await_cycles(80);
+    send_capture(short_set + 3, tag);
+    wait_results(200000.0);
+
+    // Nothing stale left behind in the store or the FIFO
+    send_capture(short_set, tag);
+    config_read(REG_STATUS, 16'h0000, 16'h0005);
+    config_read(REG_OVF_COUNT, 16'h0000, 16'hFFFF);
+    wait_results(200000.0);
+    print_cycles(start);
+  endtask
+
+  // CTRL[1] swept over every byte of a held record
+  task automatic run_dpreset();
+    localparam int STEPS = 28;
+    int      short_set;
+    int      short_count;
+    int      tag;
+    int      open_tag;
+    int      open_index;
+    int      closing_tag;
+    real     byte_ns;
+    real     ready_to_start;
+    real     packet_to_fall;
+    realtime start;
+    realtime ready_time;
+    realtime packet_time;
+    int      hit [int];
+
+    load_set("short", short_set, short_count);
+    chip_reset(200.0);
+    host.wait_credit();
+    start   = $realtime;
+    byte_ns = 4.0 * period_ns;
+
+    // First record to hold, from a header-only capture closed by the next
+    rx.ready_mode = READY_LOW;
+    send_incomplete(short_set, -1, tag);
+    closing_tag = new_tag();
+    send_header_of(short_set + 1, closing_tag);
+    open_tag   = closing_tag;
+    open_index = short_set + 1;
+
+    ready_to_start = 2.0 * byte_ns;
+    packet_to_fall = 200.0;
+
+    for (int step = 0; step < STEPS; step++) begin
+      int      target;
+      real     offset;
+      int      frames_before;
+      realtime frame_start;
+      realtime fall;
+      int      position;
+
+      wait_host();
+      #(4000.0);
+      frames_before = rx.frames_started;
+
+      // Target byte position for the credit fall, from -6 to 21
+      target = step - 6;
+      offset = ready_to_start - 0.5 * byte_ns + (real'(target) + 0.5) * byte_ns - packet_to_fall;
+
+      // Ready goes up just after a res_clk edge, the packet at the offset from it
+      @(posedge res_clk);
+      #(0.5);
+      if (offset >= 0.0) begin
+        ready_time    = $realtime;
+        rx.ready_mode = READY_HIGH;
+        #(offset);
+        packet_time = $realtime;
+        config_write(REG_CTRL, 16'h0002);
+        watch_credit_fall();
+      end else begin
+        int lead;
+        lead = int'($ceil(-offset / byte_ns));
+        #(real'(lead) * byte_ns + offset);
+        packet_time = $realtime;
+        config_write(REG_CTRL, 16'h0002);
+        watch_credit_fall();
+        #(-offset);
+        ready_time    = $realtime;
+        rx.ready_mode = READY_HIGH;
+      end
+      host.await_reset();
+      if (open_tag >= 0) begin
+        verifier.forget_tag(open_tag);
+      end
+
+      // Header right after the reset, and its record held for the next step
+      if (step % 7 == 3) begin
+        send_capture(short_set + (step % 4), tag);
+        open_tag = -1;
+      end else begin
+        send_incomplete(short_set + (step % 4), -1, tag);
+        closing_tag = new_tag();
+        send_header_of(short_set + ((step + 1) % 4), closing_tag);
+        open_tag   = closing_tag;
+        open_index = short_set + ((step + 1) % 4);
+      end
+
+      // Measure where the reset landed
+      while (rx.frames_started == frames_before || rx.in_frame) begin
+        @(posedge res_clk);
+        if ($realtime - packet_time > 20000.0) begin
+          abort_run($sformatf("no record on the bus at step %0d", step));
+        end
+      end
+      frame_start = rx.frame_start_time;
+      while (reset_fall_time < packet_time) begin
+        @(posedge res_clk);
+      end
+      fall        = reset_fall_time;
+      if (step == 0) begin
+        ready_to_start = frame_start - ready_time;
+        packet_to_fall = fall - packet_time;
+        $display("record starts %0.1f ns after ready, credit falls %0.1f ns after the packet",
+                 ready_to_start, packet_to_fall);
+      end
+      position = int'($floor((fall - (frame_start - 0.5 * byte_ns)) / byte_ns));
+      hit[position] = 1;
+      rx.ready_mode = READY_LOW;
+    end
+
+    begin
+      string positions;
+      positions = "";
+      for (int p = -12; p < 30; p++) begin
+        if (hit.exists(p)) positions = {positions, $sformatf(" %0d", p)};
+      end
+      $display("credit fell at record byte positions%s", positions);
+      for (int p = -2; p < 20; p++) begin
+        if (!hit.exists(p)) begin
+          fail($sformatf("no reset landed at byte position %0d", p));
+        end
+      end
+    end
+
+    // The last header-only capture closes with the next header
+    rx.ready_mode = READY_HIGH;
+    wait_host();
+    if (open_tag >= 0) begin
+      verifier.expect_incomplete(open_tag, case_channel[open_index], case_sf[open_index]);
+    end
+    send_capture(short_set, tag);
+    wait_results(200000.0);
+    print_cycles(start);
+  endtask
+
+  // Registers, interrupts, a held result bus and the PPS latch
+  task automatic run_config();
+    int      short_set;
+    int      short_count;
+    int      tag;
+    realtime start;
+
+    load_set("short", short_set, short_count);
+    chip_reset(200.0);
+    host.wait_credit();
+    start = $realtime;
+
+    // Identity, scratch and unused addresses
+    config_read(REG_ID, CHIP_ID, 16'hFFFF);
+    config_read(REG_STATUS, 16'h0000, 16'hFF07);
+    config_write(REG_SCRATCH, 16'hA5C3);
+    config_read(REG_SCRATCH, 16'hA5C3, 16'hFFFF);
+    config_write(REG_SCRATCH, 16'h5A3C);
+    config_read(REG_SCRATCH, 16'h5A3C, 16'hFFFF);
+    config_write(REG_ID, 16'hFFFF);
+    config_read(REG_ID, CHIP_ID, 16'hFFFF);
+    config_write(7'h0A, 16'h1234);
+    config_read(7'h0A, 16'h0000, 16'hFFFF);
+    config_read(7'h7F, 16'h0000, 16'hFFFF);
+    config_read(REG_PPS_SEQ, 16'h0000, 16'hFFFF);
+    config_read(REG_REC_COUNT, 16'h0000, 16'hFFFF);
+    config_write(REG_IRQ_EN, 16'hFFFF);
+    config_read(REG_IRQ_EN, 16'h0007, 16'hFFFF);
+    config_read(REG_IRQ_STATUS, 16'h0000, 16'hFFFF);
+    wait_results(20000.0);
+    if (irq !== 1'b0) begin
+      fail("irq high with nothing pending");
+    end
+
+    // PPS latch and its interrupt
+    pps_driver.pulse(40.0);
+    #(500.0);
+    if (irq !== 1'b1) begin
+      fail("irq did not follow the PPS status bit");
+    end
+    config_read(REG_PPS_SEQ, 16'h0001, 16'hFFFF);
+    config_read(REG_IRQ_STATUS, 16'h0004, 16'hFFFF);
+    config_write(REG_IRQ_STATUS, 16'h0004);
+    config_read(REG_IRQ_STATUS, 16'h0000, 16'hFFFF);
+    wait_results(20000.0);
+    if (irq !== 1'b0) begin
+      fail("irq still high after the PPS status bit was cleared");
+    end
+    #(1000.0);
+    pps_driver.pulse(40.0);
+    #(500.0);
+    config_read(REG_PPS_SEQ, 16'h0002, 16'hFFFF);
+    config_write(REG_IRQ_STATUS, 16'h0007);
+    config_write(REG_IRQ_EN, 16'h0001);
+    wait_results(20000.0);
+
+    // Records wait behind a low res_ready and leave in order
+    rx.ready_mode = READY_LOW;
+    for (int c = short_set; c < short_set + 4; c++) begin
+      send_capture(c, tag);
+    end
+    wait_host();
+    #(30000.0);
+    if (irq !== 1'b1) begin
+      fail("irq did not rise for a queued record");
+    end
+    config_read(REG_STATUS, 16'h0402, 16'hFF07);
+    config_read(REG_REC_COUNT, 16'h0000, 16'hFFFF);
+    wait_host();
+    #(60000.0);
+    if (verifier.records_checked != 0 || verifier.readbacks_outstanding() != 2) begin
+      fail("a frame left while res_ready was low");
+    end
+    rx.ready_mode = READY_HIGH;
+    while (verifier.readbacks_outstanding() != 0 && $realtime - start < 0.9 * watchdog_ns) begin
+      @(posedge res_clk);
+    end
+    if (verifier.records_checked != 0) begin
+      fail("a record went out ahead of a pending readback");
+    end
+    wait_results(20000.0);
+    config_read(REG_REC_COUNT, 16'h0004, 16'hFFFF);
+    config_read(REG_STATUS, 16'h0000, 16'hFF07);
+    config_read(REG_IRQ_STATUS, 16'h0001, 16'h0003);
+    config_write(REG_IRQ_STATUS, 16'h0001);
+    config_read(REG_IRQ_STATUS, 16'h0000, 16'h0001);
+    wait_results(20000.0);
+    if (irq !== 1'b0) begin
+      fail("irq still high after the record status bit was cleared");
+    end
+
+    // Readback FIFO overflow while the bus is held
+    rx.ready_mode = READY_LOW;
+    verifier.readback_log_only = 1'b1;
+    host.send_config(1'b0, REG_ID, 16'h0);
+    host.send_config(1'b0, REG_SCRATCH, 16'h0);
+    host.send_config(1'b0, REG_IRQ_EN, 16'h0);
+    host.send_config(1'b0, REG_PPS_SEQ, 16'h0);
+    host.send_config(1'b0, REG_REC_COUNT, 16'h0);
+    host.send_config(1'b0, REG_ID, 16'h0);
+    wait_host();
+    #(2000.0);
+    rx.ready_mode = READY_HIGH;
+    #(5000.0);
+    begin
+      logic [6:0]  addresses [6];
+      logic [15:0] values [6];
+      int          kept;
+      addresses = '{REG_ID, REG_SCRATCH, REG_IRQ_EN, REG_PPS_SEQ, REG_REC_COUNT, REG_ID};
+      values    = '{CHIP_ID, 16'h5A3C, 16'h0001, 16'h0002, 16'h0004, CHIP_ID};
+      kept      = verifier.rb_log_address.size();
+      $display("readback FIFO kept %0d of 6 reads", kept);
+      if (kept < 4 || kept > 5) begin
+        fail($sformatf("%0d reads answered while the bus was held, expected 4 or 5", kept));
+      end
+      for (int i = 0; i < kept && i < 6; i++) begin
+        if (verifier.rb_log_address[i] !== addresses[i] || verifier.rb_log_data[i] !== values[i]) begin
+          fail($sformatf("held readback %0d is %02h = %04h", i, verifier.rb_log_address[i],
+                         verifier.rb_log_data[i]));
+        end
+      end
+    end
+    verifier.readback_log_only = 1'b0;
+    config_read(REG_STATUS, 16'h0004, 16'h0005);
+    config_write(REG_STATUS_CLR, 16'h0004);
+    config_read(REG_STATUS, 16'h0000, 16'h0005);
+    wait_results(20000.0);
+
+    run_pps_sweep(short_set);
+    print_cycles(start);
+  endtask
+
+  // PPS edges swept across the stamp of header-only captures. The stamp
+  // taken in the cycle of the latch update must keep the old sequence.
+  task automatic run_pps_sweep(input int short_set);
+    localparam int STEPS = 14;
+    int      tag;
+    int      tags [STEPS + 2];
+    realtime headers [STEPS + 2];
+    realtime pulses [STEPS + 2];
+    real     target;
+    bit      seen_new_one;
+    bit      seen_old;
+    int      base;
+
+    // Calibration: a pulse well ahead of the header
+    wait_host();
+    host.wait_credit();
+    pps_driver.pulse(40.0);
+    pulses[0] = $realtime - 40.0;
+    base      = pps_driver.pulses;
+    #(2000.0);
+    target        = 0.0;
+    seen_new_one  = 1'b0;
+    seen_old      = 1'b0;
+
+    for (int step = 0; step <= STEPS + 1; step++) begin
+      int records_before;
+
+      records_before = verifier.records_checked;
+      if (step > 0) begin
+        wait_host();
+        host.wait_credit();
+        #(1000.0);
+      end
+      @(posedge smp_clk);
+      #(1.0);
+      send_incomplete(short_set + (step % 4), -1, tags[step]);
+      headers[step] = $realtime - 1.0 + 25.0;
+
+      // Sweep in half cycles around the centre
+      if (step >= 2) begin
+        real delta;
+        delta = (real'(step - 2) - 0.5 * real'(STEPS - 1)) * 0.5 * period_ns;
+        pulses[step] = headers[step] + target + delta;
+        if (pulses[step] < $realtime + 1.0) begin
+          abort_run("PPS sweep point already past");
+        end
+        pps_driver.pulse_after(pulses[step] - $realtime, 40.0);
+      end
+
+      if (step == 0) begin
+        continue;
+      end
+
+      // The previous capture's record comes out now
+      while (verifier.records_checked == records_before) begin
+        #(50.0);
+        if ($realtime - headers[step] > 20000.0) begin
+          abort_run("header-only capture gave no record");
+        end
+      end
+      if (verifier.last_record_tag != tags[step - 1]) begin
+        fail("header-only records out of order");
+      end
+      if (step == 1) begin
+        target = real'(verifier.last_since) * period_ns - (headers[0] - pulses[0]);
+        $display("PPS sweep centred %0.1f ns after the header", target);
+      end else if (step >= 3) begin
+        real offset;
+        offset = (pulses[step - 1] - headers[step - 1] - target) / period_ns;
+        if (verifier.last_sequence == (base + step - 2) % 256) begin
+          if (verifier.last_since == 0) begin
+            fail("a stamp in the latch cycle took the new latch");
+          end
+          if (verifier.last_since == 1) begin
+            seen_new_one = 1'b1;
+          end
+        end else begin
+          seen_old = 1'b1;
+        end
+        $display("PPS at %5.2f cycles from the centre: sequence %0d, %0d cycles since",
+                 offset, verifier.last_sequence, verifier.last_since);
+      end
+    end
+    if (!seen_new_one || !seen_old) begin
+      fail("the PPS sweep did not reach both sides of the latch cycle");
+    end
+
+    // Close the last header-only capture
+    wait_host();
+    send_capture(short_set, tag);
+    wait_results(200000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test selection
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": watchdog_ns = 3.0e6;
+      "sf10":     watchdog_ns = 3.0e6;
+      "index":    watchdog_ns = 0.5e6;
+      "mixed":    watchdog_ns = 9.0e6;
+      "sf12":     watchdog_ns = 9.0e6;
+      "allsf":    watchdog_ns = 9.0e6;
+      "stale":    watchdog_ns = 3.0e6;
+      "resets":   watchdog_ns = 2.0e6;
+      "dpreset":  watchdog_ns = 2.0e6;
+      "config":   watchdog_ns = 2.0e6;
+      default:    watchdog_ns = 1.0e3;
+    endcase
+    #(1.0);
+    $display("test %s, core clock %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "sf10":     run_sf10();
+      "index":    run_index();
+      "mixed":    run_mixed();
+      "sf12":     run_sf12();
+      "allsf":    run_allsf();
+      "stale":    run_stale();
+      "resets":   run_resets();
+      "dpreset":  run_dpreset();
+      "config":   run_config();
+      default:    abort_run($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+// ============================================================================
+// sg13g2_slgcp_1.v
+// Behavioral clock gate for simulation
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable_latch;
+
+  initial enable_latch = 1'b0;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
