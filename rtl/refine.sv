@@ -271,6 +271,7 @@ module refine #(
   refine_book u_book (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .open_valid (cap_valid && cap_ready),
     .job_valid  (job_grant),
     .job_ready  (book_job_ready),

@@ -6,6 +6,7 @@
 module refine_book (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       open_valid,
 
@@ -79,15 +80,44 @@ module refine_book (
   end
 
   // --------------------------------------------------------------------------
+  // Event registers
+  // --------------------------------------------------------------------------
+
+  logic event_en;
+  logic event_clk;
+
+  assign event_en = (state == IDLE) && (job_valid || miss_valid);
+
+  clk_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_en),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag     <= '0;
+      amount  <= '0;
+      missing <= 1'b0;
+    end else if (job_valid) begin
+      tag     <= job_tag;
+      amount  <= 4'd1;
+      missing <= 1'b0;
+    end else begin
+      tag     <= miss_tag;
+      amount  <= miss_count;
+      missing <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
-      tag        <= '0;
-      amount     <= '0;
-      missing    <= 1'b0;
       read_pipe  <= '0;
       count      <= '0;
       incomplete <= 1'b0;
@@ -96,16 +126,8 @@ module refine_book (
       read_pipe <= {read_pipe[0], (state == READ) && port_grant};
       case (state)
         IDLE: begin
-          if (job_valid) begin
-            tag     <= job_tag;
-            amount  <= 4'd1;
-            missing <= 1'b0;
-            state   <= READ;
-          end else if (miss_valid) begin
-            tag     <= miss_tag;
-            amount  <= miss_count;
-            missing <= 1'b1;
-            state   <= READ;
+          if (job_valid || miss_valid) begin
+            state <= READ;
           end
         end
         READ: begin

@@ -43,6 +43,7 @@ module refine_job #(
     WAIT,
     ABS,
     ABS2,
+    SORT,
     MAG,
     CWAIT,
     DSEL,
@@ -137,16 +138,15 @@ module refine_job #(
   // --------------------------------------------------------------------------
 
   logic [15:0] abs_high;
-  logic [15:0] mag_hi;
-  logic [15:0] mag_lo;
+  logic        swap;
   logic [15:0] mag;
 
-  // One negator serves both components, as the word is rotated twice
+  // One negator serves both components, as the word is rotated twice, and a
+  // third rotation puts the larger one on top. The negator passes 0x8000 and
+  // every positive value unchanged, so it can stay in the rotation path.
   assign abs_high = word[31] ? (16'd0 - word[31:16]) : word[31:16];
-
-  assign mag_hi = (word[31:16] > word[15:0]) ? word[31:16] : word[15:0];
-  assign mag_lo = (word[31:16] > word[15:0]) ? word[15:0] : word[31:16];
-  assign mag    = mag_hi + (mag_lo >> 2) + (mag_lo >> 3);
+  assign swap     = (word[31:16] < word[15:0]);
+  assign mag      = word[31:16] + (word[15:0] >> 2) + (word[15:0] >> 3);
 
   // --------------------------------------------------------------------------
   // Restoring divider
@@ -267,6 +267,9 @@ module refine_job #(
           state <= ABS2;
         end
         ABS2: begin
+          state <= SORT;
+        end
+        SORT: begin
           state <= MAG;
         end
         MAG: begin
@@ -336,6 +339,7 @@ module refine_job #(
   assign word_en = ((state == WAIT) && ref_rsp_valid)
                 || (state == ABS)
                 || (state == ABS2)
+                || ((state == SORT) && swap)
                 || ((state == MAG) && (read == 2'd2))
                 || (state == DSEL)
                 || (state == DIV);
@@ -355,6 +359,7 @@ module refine_job #(
         WAIT:    word <= ref_rsp_data;
         ABS:     word <= {word[15:0], abs_high};
         ABS2:    word <= {word[15:0], abs_high};
+        SORT:    word <= {word[15:0], abs_high};
         MAG:     word <= {16'd0, mag};
         DSEL:    word <= {16'd0, trial[18] ? mag_minus[15:0] : mag_plus};
         default: word <= {5'd0, quotient[7:0], quotient_bit, remainder[16:0], 1'b0};
