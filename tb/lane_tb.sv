@@ -11,7 +11,6 @@ module lane_tb;
   localparam int CASE_WORDS    = 8194;
   localparam int MAX_CASES     = 64;
   localparam int WRITE_DELAY   = 23;
-  localparam int START_SLOTS   = 16;
   localparam int MAX_ERRORS    = 20;
   localparam int STALL_CYCLES  = 400;
   localparam int SETTLE_CYCLES = 3;
@@ -141,25 +140,24 @@ module lane_tb;
   // Two case buffers, so a symbol can load while the one before is in flight
   logic [31:0] expect_words [0:2*CASE_WORDS-1];
 
-  int          job_sf        [MAX_CASES];
-  int          job_size      [MAX_CASES];
-  int          job_buffer    [MAX_CASES];
-  int          job_base      [MAX_CASES];
-  logic        job_down      [MAX_CASES];
-  logic [17:0] job_tag       [MAX_CASES];
-  int          job_exp       [MAX_CASES];
-  int          job_peak_bin  [MAX_CASES];
-  int          job_peak_mag  [MAX_CASES];
-  int          job_gap       [MAX_CASES];
-  int          job_reads     [MAX_CASES];
-  int          job_writes    [MAX_CASES];
-  int          job_peaks     [MAX_CASES];
-  int          job_best_bin  [MAX_CASES];
-  int          job_best_mag  [MAX_CASES];
+  int          job_sf               [MAX_CASES];
+  int          job_size             [MAX_CASES];
+  int          job_buffer           [MAX_CASES];
+  int          job_base             [MAX_CASES];
+  logic        job_down             [MAX_CASES];
+  logic [17:0] job_tag              [MAX_CASES];
+  int          job_exp              [MAX_CASES];
+  int          job_peak_bin         [MAX_CASES];
+  int          job_peak_mag         [MAX_CASES];
+  int          job_gap              [MAX_CASES];
+  int          job_reads            [MAX_CASES];
+  int          job_writes           [MAX_CASES];
+  int          job_peaks            [MAX_CASES];
+  int          job_best_bin         [MAX_CASES];
+  int          job_best_mag         [MAX_CASES];
   longint      job_present_cycle    [MAX_CASES];
   longint      job_accept_cycle     [MAX_CASES];
-  longint      job_accept_slot      [MAX_CASES];
-  longint      job_first_read_cycle [MAX_CASES];
+  longint      job_start_slot       [MAX_CASES];
   longint      job_last_read_cycle  [MAX_CASES];
   longint      job_last_read_slot   [MAX_CASES];
   longint      job_last_write_cycle [MAX_CASES];
@@ -229,8 +227,7 @@ module lane_tb;
       job_best_mag[j]         = 0;
       job_present_cycle[j]    = 0;
       job_accept_cycle[j]     = 0;
-      job_accept_slot[j]      = 0;
-      job_first_read_cycle[j] = 0;
+      job_start_slot[j]       = -1;
       job_last_read_cycle[j]  = 0;
       job_last_read_slot[j]   = 0;
       job_last_write_cycle[j] = 0;
@@ -555,7 +552,6 @@ module lane_tb;
         note_latency(cycle - job_last_read_cycle[job-1], read_to_accept_min, read_to_accept_max);
       end
       job_accept_cycle[job] = cycle;
-      job_accept_slot[job]  = now_index;
       accepted++;
       last_activity = cycle;
       cmd_valid <= 1'b0;
@@ -592,6 +588,15 @@ module lane_tb;
     end
   endtask
 
+  // A symbol starts in the first lane slot with read bank 0 after the cycle
+  // in which its command was taken.
+  task automatic track_start();
+    if (read_job < accepted && job_reads[read_job] == 0 && job_start_slot[read_job] < 0
+        && !now_service && now_rd_bank == 3'd0) begin
+      job_start_slot[read_job] = now_index;
+    end
+  endtask
+
   task automatic check_read();
     int job;
     int reads;
@@ -608,11 +613,10 @@ module lane_tb;
                           reads, reads >> job_sf[job], rd_addr, expected));
     end
     if (reads == 0) begin
-      job_first_read_cycle[job] = cycle;
       note_latency(cycle - job_accept_cycle[job], accept_to_read_min, accept_to_read_max);
-      if (now_index - job_accept_slot[job] > START_SLOTS) begin
-        fail(job, $sformatf("first read %0d lane slots after the command was taken",
-                            now_index - job_accept_slot[job]));
+      if (now_index != job_start_slot[job]) begin
+        fail(job, $sformatf("first read in lane slot %0d, the first one with read bank 0 is %0d",
+                            now_index, job_start_slot[job]));
       end
     end else if (now_index != job_last_read_slot[job] + 1) begin
       fail(job, $sformatf("read %0d in lane slot %0d follows a read in lane slot %0d",
@@ -802,6 +806,7 @@ module lane_tb;
       end
     end else if (running) begin
       check_slots();
+      track_start();
       if (rd_en) begin
         check_read();
       end
