@@ -9,3 +9,8 @@ proc hook_after_constraints {} {
     set_signoff_aim
     set_opt_config -keep_port_buffers 1
 }
+
+# The checks by which a stage's run record ends
+proc hook_stage_checks {args} {
+    check_run $args
+}
