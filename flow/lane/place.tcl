@@ -59,11 +59,17 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# Data nets keep the library's slew, load and fanout limits; clock pins wait
+# for the tree, so their pulse widths are judged after it
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+require_empty $reports/place_limits.rpt "place: nets over the slew, load or fanout limits"
+run_hook stage_checks placement power_grid timed
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $reports/place_slack.rpt
 report_tns -digits 3             >> $reports/place_slack.rpt
 report_worst_slack -min -digits 3 >> $reports/place_slack.rpt
@@ -75,3 +81,17 @@ report_design_area > $reports/place_area.rpt
 
 save_stage place
 write_verilog $build_dir/place.v
+
+# ----------------------------------------------------------------------------
+# Route estimate and supply drop
+# ----------------------------------------------------------------------------
+
+# Both run on the saved placement and change nothing that the next stage reads
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+
+# Inputs toggle once in ten cycles until a workload's activity is read
+set_power_activity -input -activity 0.1
+report_power > $reports/place_power.rpt
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -source_type STRAPS > $reports/place_drop_$net.rpt
+}

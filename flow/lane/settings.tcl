@@ -44,8 +44,8 @@ set scan_buffer      sg13g2_buf_2
 set rail_width       0.44
 set strap_layer      TopMetal1
 set strap_width      2.20
-set strap_pitch      40.00
-set strap_offset     10.00
+set strap_pitch      20.00
+set strap_offset      5.00
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -5,13 +5,15 @@
 # ============================================================================
 
 """paths_by_module.py PATHS.json [LIMIT_NS]: reads report_checks -format json
-(one path per endpoint) and prints, for each pair of start and end module,
-the worst slack, the number of endpoints under LIMIT_NS (default 0.5) and
-the worst path with its logic depth and the modules it crosses. Cell names
-carry their module's path (u_a.u_b.cell); cells without one were added in
-layout and count for the module of the cell before them."""
+(one path per endpoint) and prints, for each pair of start and end register
+groups (module path and register name, or port name), the worst slack, the
+number of endpoints under LIMIT_NS (default 0.5) and the worst path with its
+logic depth and the modules it crosses. Cell names carry their module's path
+(u_a.u_b.cell); cells without one were added in layout and count for the
+module of the cell before them."""
 
 import json
+import re
 import sys
 from collections import defaultdict
 
@@ -21,6 +23,13 @@ def module_of(name, previous):
     if "." not in name:
         return previous
     return name.rsplit(".", 1)[0]
+
+
+def group_of(point):
+    """u_a.acc_q[3]$_DFF_PN0_/Q -> u_a.acc_q; a port keeps its bus name."""
+    name = point.split("/")[0] if "/" in point else point
+    name = name.split("$")[0]
+    return re.sub(r"\[\d+\]$", "", name.replace("\\", ""))
 
 
 def describe(check):
@@ -47,9 +56,8 @@ def main():
     for check in checks:
         if check.get("path_group") == "asynchronous":
             continue
-        start = module_of(check["startpoint"], "(top)") if "/" in check["startpoint"] or "." in check["startpoint"] \
-            else "(port)"
-        end = module_of(check["endpoint"], "(top)") if "/" in check["endpoint"] else "(port)"
+        start = group_of(check["startpoint"])
+        end = group_of(check["endpoint"])
         groups[(start, end)].append(check)
 
     rows = []
@@ -61,7 +69,7 @@ def main():
                      worst["startpoint"], worst["endpoint"]))
     rows.sort()
 
-    print(f"{'slack ns':>9}  {'under':>5}  {'ends':>5}  {'depth':>5}  start module -> end module")
+    print(f"{'slack ns':>9}  {'under':>5}  {'ends':>5}  {'depth':>5}  start group -> end group")
     for slack, start, end, near, count, cells, modules, first, last in rows:
         print(f"{slack:9.3f}  {near:5d}  {count:5d}  {cells:5d}  {start} -> {end}")
         print(f"{'':33}worst: {first} -> {last}")
