@@ -45,30 +45,36 @@ module swell_lane (
     logic       symbol_last;
   } word_ctrl_t;
 
+  // Words of a symbol, for SF 7 to 12
   function automatic logic [11:0] size_mask(input logic [3:0] sf);
     logic [11:0] mask;
-    for (int m = 0; m < 12; m++) begin
-      mask[m] = (sf > 4'(m));
-    end
-    return mask;
+    mask[6:0] = 7'h7f;
+    mask[7] = (sf > 4'd7);
+    mask[8] = (sf > 4'd8);
+    mask[9] = (sf > 4'd9);
+    mask[10] = (sf > 4'd10);
+    mask[11] = (sf > 4'd11);
+    size_mask = mask;
   endfunction
 
   // Region offset of the word at a place in the pass: with a span of 16 or
   // more, each group of eight a words is followed by its eight b words
   function automatic logic [11:0] word_offset(input logic [11:0] count, input logic [3:0] span_log);
     logic [11:0] offset;
+    logic [31:0] span;
     offset = count;
+    span = {28'd0, span_log};
     for (int m = 3; m < 11; m++) begin
-      if (4'(m) < span_log) begin
+      if (m < span) begin
         offset[m] = count[m + 1];
-      end else if (4'(m) == span_log) begin
+      end else if (m == span) begin
         offset[m] = count[3];
       end
     end
     if (span_log == 4'd11) begin
       offset[11] = count[3];
     end
-    return offset;
+    word_offset = offset;
   endfunction
 
   function automatic logic [7:0] reverse8(input logic [7:0] value);
@@ -76,7 +82,7 @@ module swell_lane (
     for (int m = 0; m < 8; m++) begin
       reversed[m] = value[7 - m];
     end
-    return reversed;
+    reverse8 = reversed;
   endfunction
 
   function automatic logic [11:0] reverse12(input logic [11:0] value);
@@ -84,14 +90,15 @@ module swell_lane (
     for (int m = 0; m < 12; m++) begin
       reversed[m] = value[11 - m];
     end
-    return reversed;
+    reverse12 = reversed;
   endfunction
 
-  // rev_SF(j + 1) from rev_SF(j)
+  // rev_SF(j + 1) from rev_SF(j): the bits above SF are set to 1 so that the
+  // carry of the reversed increment enters at bit SF - 1
   function automatic logic [11:0] next_bin(input logic [11:0] bin, input logic [3:0] sf);
     logic [11:0] reversed;
-    reversed = reverse12(bin) + (12'd1 << (4'd12 - sf));
-    return reverse12(reversed);
+    reversed = reverse12(bin | ~size_mask(sf)) + 12'd1;
+    next_bin = reverse12(reversed);
   endfunction
 
   function automatic logic [15:0] scale_saturate(input logic [16:0] sum, input logic shift);
@@ -105,7 +112,7 @@ module swell_lane (
     end else begin
       result = 16'h7fff;
     end
-    return result;
+    scale_saturate = result;
   endfunction
 
   // At least 8192 or at most -8192
@@ -116,14 +123,14 @@ module swell_lane (
     end else begin
       flag = (value[14:13] != 2'b11) || (value[12:0] == 13'd0);
     end
-    return flag;
+    is_large = flag;
   endfunction
 
   // |-32768| comes out as 32768, unsigned
   function automatic logic [15:0] magnitude_of(input logic [15:0] value);
     logic [15:0] result;
     result = value[15] ? (~value + 16'd1) : value;
-    return result;
+    magnitude_of = result;
   endfunction
 
   assign scan_out = scan_in;
@@ -168,12 +175,14 @@ module swell_lane (
   logic write_last_pass;
   logic peak_load;
   logic peak_stage;
+  logic data_valid;
 
   logic cmd_clk;
   logic tag_clk;
   logic read_clk;
   logic write_clk;
   logic tick_clk;
+  logic data_clk;
   logic peak_clk;
   logic pk_clk;
 
@@ -212,6 +221,13 @@ module swell_lane (
     .gated_clk   (tick_clk)
   );
 
+  clk_gate u_gate_data (
+    .clk         (core_clk),
+    .enable      (tick & data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   clk_gate u_gate_peak (
     .clk         (core_clk),
     .enable      (peak_load),
@@ -243,10 +259,7 @@ module swell_lane (
 
   logic        read_start;
   logic        have_cmd_next;
-  logic [3:0]  read_sf;
   logic [5:0]  read_base;
-  logic [3:0]  read_pass_now;
-  logic [11:0] read_count_now;
   logic [3:0]  read_span_log;
   logic        read_last_count;
   logic [12:0] read_addr_next;
@@ -258,14 +271,13 @@ module swell_lane (
   assign read_start = lane_next & (slot_rd_bank == 3'd0) & ~read_active & (have_cmd | accept);
   assign read_issue = lane_next & (read_active | read_start);
 
-  assign read_sf = accept ? cmd_sf : cmd_sf_q;
+  // The counters return to 0 after each symbol's last read, so a command
+  // taken in the start cycle needs only its base before it is registered
   assign read_base = accept ? cmd_base[12:7] : cmd_base_q;
-  assign read_pass_now = read_start ? 4'd0 : read_pass;
-  assign read_count_now = read_start ? 12'd0 : read_count;
-  assign read_span_log = read_sf - 4'd1 - read_pass_now;
-  assign read_last_count = &(read_count_now | ~size_mask(read_sf));
+  assign read_span_log = cmd_sf_q - 4'd1 - read_pass;
+  assign read_last_count = &(read_count | ~size_mask(cmd_sf_q));
   assign read_last = read_last_count & (read_span_log == 4'd0);
-  assign read_addr_next = {read_base, 7'd0} | {1'b0, word_offset(read_count_now, read_span_log)};
+  assign read_addr_next = {read_base, 7'd0} | {1'b0, word_offset(read_count, read_span_log)};
 
   assign have_cmd_next = (have_cmd | accept) & ~(read_issue & read_last);
 
@@ -303,12 +315,15 @@ module swell_lane (
     end else begin
       rd_addr <= read_addr_next;
       read_active <= ~read_last;
+      if (read_last) begin
+        read_pass <= 4'd0;
+      end else if (read_last_count) begin
+        read_pass <= read_pass + 4'd1;
+      end
       if (read_last_count) begin
-        read_pass <= read_pass_now + 4'd1;
         read_count <= 12'd0;
       end else begin
-        read_pass <= read_pass_now;
-        read_count <= read_count_now + 12'd1;
+        read_count <= read_count + 12'd1;
       end
     end
   end
@@ -352,22 +367,18 @@ module swell_lane (
   logic [12:0] data_group;
 
   logic        data_first;
-  logic        data_valid;
   logic [3:0]  data_sf_now;
   logic        data_down_now;
-  logic [3:0]  data_pass_now;
-  logic [11:0] data_count_now;
-  logic [12:0] data_square_now;
-  logic [12:0] data_group_now;
   logic [3:0]  data_span_log;
   logic [1:0]  data_pair_log;
   logic        data_is_b;
   logic        data_last_count;
   logic        data_last_pass;
   logic [12:0] square_step;
-  logic [13:0] chirp_scaled;
+  logic [13:0] angle_source;
+  logic [3:0]  angle_shift;
+  logic [13:0] angle_scaled;
   logic [8:0]  chirp_angle;
-  logic [11:0] block;
   logic [8:0]  angle;
   logic        conjugate;
   logic [2:0]  octant;
@@ -387,38 +398,35 @@ module swell_lane (
   assign data_valid = data_first | data_active;
   assign data_sf_now = data_first ? cmd_sf_q : data_sf;
   assign data_down_now = data_first ? cmd_down_q : data_down;
-  assign data_pass_now = data_first ? 4'd0 : data_pass;
-  assign data_count_now = data_first ? 12'd0 : data_count;
-  assign data_square_now = data_first ? 13'd0 : data_square;
-  assign data_group_now = data_first ? 13'd0 : data_group;
 
-  assign data_span_log = data_sf_now - 4'd1 - data_pass_now;
+  assign data_span_log = data_sf_now - 4'd1 - data_pass;
   assign data_pair_log = (data_span_log > 4'd3) ? 2'd3 : data_span_log[1:0];
-  assign data_is_b = data_valid & data_count_now[{2'b00, data_pair_log}];
-  assign data_last_count = &(data_count_now | ~size_mask(data_sf_now));
+  assign data_is_b = data_valid & data_count[{2'b00, data_pair_log}];
+  assign data_last_count = &(data_count | ~size_mask(data_sf_now));
   assign data_last_pass = (data_span_log == 4'd0);
 
   assign data_ctrl.is_b = data_is_b;
   assign data_ctrl.pair_log = data_pair_log;
-  assign data_ctrl.pass_first = data_valid & (data_count_now == 12'd0);
-  assign data_ctrl.pass_zero = (data_pass_now == 4'd0);
+  assign data_ctrl.pass_first = data_valid & (data_count == 12'd0);
+  assign data_ctrl.pass_zero = (data_pass == 4'd0);
   assign data_ctrl.symbol_last = data_valid & data_last_pass & data_last_count;
 
   // Dechirp angle: n^2 mod 2N kept by steps of 2n + 1, with n the a word's
   // sample offset; the b word at n + N/2 has the same angle but for bit 8
-  assign square_step = data_square_now + {1'b0, data_count_now[11:4], data_count_now[2:0], 1'b1};
-  assign chirp_scaled = {data_square_now, 1'b0} >> (data_sf_now - 4'd7);
-  assign chirp_angle = chirp_scaled[8:0] ^ {~data_is_b & data_count_now[0], 8'd0};
-
-  // Twiddle angle: rev_s(B) scaled to 512 is rev8 of the block's low byte
-  assign block = data_count_now >> (data_sf_now - data_pass_now);
+  assign square_step = data_square + {1'b0, data_count[11:4], data_count[2:0], 1'b1};
+  // Twiddle angle: rev_s(B) scaled to 512 is rev8 of the block's low byte.
+  // One shifter serves both angles.
+  assign angle_source = (data_pass == 4'd0) ? {data_square, 1'b0} : {2'b00, data_count};
+  assign angle_shift = data_sf_now - ((data_pass == 4'd0) ? 4'd7 : data_pass);
+  assign angle_scaled = angle_source >> angle_shift;
+  assign chirp_angle = angle_scaled[8:0] ^ {~data_is_b & data_count[0], 8'd0};
 
   always_comb begin
-    if (data_pass_now == 4'd0) begin
+    if (data_pass == 4'd0) begin
       angle = chirp_angle;
       conjugate = ~data_down_now;
     end else if (data_is_b) begin
-      angle = {1'b0, reverse8(block[7:0])};
+      angle = {1'b0, reverse8(angle_scaled[7:0])};
       conjugate = 1'b1;
     end else begin
       angle = 9'd0;
@@ -429,7 +437,8 @@ module swell_lane (
   assign octant = angle[8:6];
   assign table_index = octant[0] ? (7'd64 - {1'b0, angle[5:0]}) : {1'b0, angle[5:0]};
 
-  always_ff @(posedge tick_clk or negedge rst_n) begin
+  // Counters and squares return to 0 at the end of their pass or symbol
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_active <= 1'b0;
       data_pass <= 4'd0;
@@ -438,27 +447,33 @@ module swell_lane (
       data_down <= 1'b0;
       data_square <= 13'd0;
       data_group <= 13'd0;
-    end else if (data_valid) begin
+    end else begin
       data_active <= ~data_ctrl.symbol_last;
       data_sf <= data_sf_now;
       data_down <= data_down_now;
+      if (data_ctrl.symbol_last) begin
+        data_pass <= 4'd0;
+      end else if (data_last_count) begin
+        data_pass <= data_pass + 4'd1;
+      end
       if (data_last_count) begin
-        data_pass <= data_pass_now + 4'd1;
         data_count <= 12'd0;
       end else begin
-        data_pass <= data_pass_now;
-        data_count <= data_count_now + 12'd1;
+        data_count <= data_count + 12'd1;
       end
       // Pass 0 visits each group of eight offsets twice, a words then b words
-      if (data_count_now[2:0] != 3'd7) begin
-        data_square <= square_step;
-        data_group <= data_group_now;
-      end else if (!data_count_now[3]) begin
-        data_square <= data_group_now;
-        data_group <= data_group_now;
-      end else begin
-        data_square <= square_step;
-        data_group <= square_step;
+      if (data_pass == 4'd0) begin
+        if (data_last_count) begin
+          data_square <= 13'd0;
+          data_group <= 13'd0;
+        end else if (data_count[2:0] != 3'd7) begin
+          data_square <= square_step;
+        end else if (!data_count[3]) begin
+          data_square <= data_group;
+        end else begin
+          data_square <= square_step;
+          data_group <= square_step;
+        end
       end
     end
   end
@@ -584,6 +599,7 @@ module swell_lane (
   logic [31:0] delay_word [6:17];
   logic        scale;
   logic        pass_large;
+  logic        butterfly_large_q;
   logic [3:0]  exponent;
 
   logic [31:0] pair_word;
@@ -643,15 +659,19 @@ module swell_lane (
     if (!rst_n) begin
       scale <= 1'b0;
       pass_large <= 1'b0;
+      butterfly_large_q <= 1'b0;
       exponent <= 4'd0;
       done_exp <= 4'd0;
     end else begin
+      // The flag of a pass's last butterfly arrives with the next pass's
+      // first word, a words, so it is taken in here
+      butterfly_large_q <= twid_ctrl.is_b & butterfly_large;
       if (twid_ctrl.pass_first) begin
-        scale <= ~twid_ctrl.pass_zero & pass_large;
-        exponent <= twid_ctrl.pass_zero ? 4'd0 : (exponent + {3'd0, pass_large});
+        scale <= ~twid_ctrl.pass_zero & (pass_large | butterfly_large_q);
+        exponent <= twid_ctrl.pass_zero ? 4'd0 : (exponent + {3'd0, pass_large | butterfly_large_q});
         pass_large <= 1'b0;
-      end else if (twid_ctrl.is_b) begin
-        pass_large <= pass_large | butterfly_large;
+      end else begin
+        pass_large <= pass_large | butterfly_large_q;
       end
       if (twid_ctrl.symbol_last) begin
         done_exp <= exponent;
@@ -670,12 +690,11 @@ module swell_lane (
   logic [5:0]  write_base;
   logic        done_step1;
   logic        done_step2;
+  logic        peak_first;
 
-  logic        write_start;
+  logic        write_first;
   logic [3:0]  write_sf_now;
   logic [5:0]  write_base_now;
-  logic [3:0]  write_pass_now;
-  logic [11:0] write_count_now;
   logic [3:0]  write_span_log;
   logic        write_last_count;
   logic        write_last;
@@ -683,18 +702,18 @@ module swell_lane (
   logic [31:0] out_word;
 
   // Writes trail the reads by 23 lane slots
-  assign write_start = lane_next & (write_wait == 5'd1);
-  assign write_issue = lane_next & (write_active | write_start);
+  // The previous symbol's writes have ended whenever write_wait is 1
+  assign write_first = (write_wait == 5'd1);
+  assign write_issue = lane_next & (write_active | write_first);
 
-  assign write_sf_now = write_start ? cmd_sf_q : write_sf;
-  assign write_base_now = write_start ? cmd_base_q : write_base;
-  assign write_pass_now = write_start ? 4'd0 : write_pass;
-  assign write_count_now = write_start ? 12'd0 : write_count;
-  assign write_span_log = write_sf_now - 4'd1 - write_pass_now;
-  assign write_last_count = &(write_count_now | ~size_mask(write_sf_now));
+  assign write_sf_now = write_first ? cmd_sf_q : write_sf;
+  assign write_base_now = write_first ? cmd_base_q : write_base;
+  assign write_span_log = write_sf_now - 4'd1 - write_pass;
+  assign write_last_count = &(write_count | ~size_mask(write_sf_now));
   assign write_last_pass = (write_span_log == 4'd0);
   assign write_last = write_last_count & write_last_pass;
-  assign write_addr_next = {write_base_now, 7'd0} | {1'b0, word_offset(write_count_now, write_span_log)};
+  assign peak_load = write_issue & write_last_pass;
+  assign write_addr_next = {write_base_now, 7'd0} | {1'b0, word_offset(write_count, write_span_log)};
 
   assign out_word = late_tap ? delay_word[17] : delay_word[16];
 
@@ -702,6 +721,7 @@ module swell_lane (
     if (!rst_n) begin
       wr_addr <= 13'd0;
       wr_data <= 32'd0;
+      peak_first <= 1'b0;
       write_active <= 1'b0;
       write_pass <= 4'd0;
       write_count <= 12'd0;
@@ -713,12 +733,16 @@ module swell_lane (
       write_active <= ~write_last;
       write_sf <= write_sf_now;
       write_base <= write_base_now;
+      peak_first <= (write_count == 12'd0);
+      if (write_last) begin
+        write_pass <= 4'd0;
+      end else if (write_last_count) begin
+        write_pass <= write_pass + 4'd1;
+      end
       if (write_last_count) begin
-        write_pass <= write_pass_now + 4'd1;
         write_count <= 12'd0;
       end else begin
-        write_pass <= write_pass_now;
-        write_count <= write_count_now + 12'd1;
+        write_count <= write_count + 12'd1;
       end
     end
   end
@@ -745,13 +769,11 @@ module swell_lane (
   // Magnitudes of the last pass
   // ==========================================================================
 
-  logic [15:0] peak_max;
-  logic [15:0] peak_min;
-  logic        peak_first;
   logic [15:0] abs_re;
   logic [15:0] abs_im;
+  logic [15:0] peak_max;
+  logic [15:0] peak_min;
 
-  assign peak_load = write_issue & write_last_pass;
   assign abs_re = magnitude_of(out_word[31:16]);
   assign abs_im = magnitude_of(out_word[15:0]);
 
@@ -759,16 +781,12 @@ module swell_lane (
     if (!rst_n) begin
       peak_max <= 16'd0;
       peak_min <= 16'd0;
-      peak_first <= 1'b0;
+    end else if (abs_re >= abs_im) begin
+      peak_max <= abs_re;
+      peak_min <= abs_im;
     end else begin
-      peak_first <= (write_count_now == 12'd0);
-      if (abs_re >= abs_im) begin
-        peak_max <= abs_re;
-        peak_min <= abs_im;
-      end else begin
-        peak_max <= abs_im;
-        peak_min <= abs_re;
-      end
+      peak_max <= abs_im;
+      peak_min <= abs_re;
     end
   end
 
@@ -881,6 +899,11 @@ module swell_lane (
       end
       if (wr_en) begin
         assert (wr_addr[2:0] == wr_bank_q);
+      end
+
+      // A symbol's writes start only after the previous symbol's have ended
+      if (write_first) begin
+        assert (!write_active);
       end
 
       // A read never finds a write of the same word still pending
