@@ -57,8 +57,9 @@ module swell_lane (
     size_mask = mask;
   endfunction
 
-  // Region offset of the word at a place in the pass: with a span of 16 or
-  // more, each group of eight a words is followed by its eight b words
+  // Region offset of the word at a place in the pass. With a span of 16 or
+  // more, each group of eight a words is followed by its eight b words, so
+  // bit 3 of the count moves up to bit span_log.
   function automatic logic [11:0] word_offset(input logic [11:0] count, input logic [3:0] span_log);
     logic [11:0] offset;
     logic [31:0] span;
@@ -93,8 +94,8 @@ module swell_lane (
     reverse12 = reversed;
   endfunction
 
-  // rev_SF(j + 1) from rev_SF(j): the bits above SF are set to 1 so that the
-  // carry of the reversed increment enters at bit SF - 1
+  // rev_SF(j + 1) from rev_SF(j). The bits above SF are set to 1 so that the
+  // carry of the reversed increment enters at bit SF - 1.
   function automatic logic [11:0] next_bin(input logic [11:0] bin, input logic [3:0] sf);
     logic [11:0] reversed;
     reversed = reverse12(bin | ~size_mask(sf)) + 12'd1;
@@ -139,7 +140,7 @@ module swell_lane (
   // Slot timing
   // ==========================================================================
 
-  // One more than the cycles since the last service slot, 0 after seven
+  // Cycles since the last service slot plus one, or 0 once seven have passed
   logic [2:0] service_age;
   logic       lane_next;
   logic       tick;
@@ -147,11 +148,12 @@ module swell_lane (
 
   assign lane_next = ~slot_service;
 
-  // The data path moves when its input register holds a lane slot's read,
-  // which is every cycle but the sixth after a service slot
+  // The data path moves when its input register holds the read of a lane
+  // slot, which is every cycle but the sixth after a service slot
   assign tick = (service_age != 3'd7);
 
-  // A write takes its word one stage further down after a service slot
+  // A service slot in the last seven cycles has let the word to be written
+  // move one stage further
   assign late_tap = (service_age != 3'd0);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -266,13 +268,13 @@ module swell_lane (
 
   assign accept = cmd_valid & cmd_ready;
 
-  // A symbol starts in the first lane slot whose read bank is 0; a command
-  // taken in that cycle starts at once, so symbols follow without a gap
+  // A symbol starts in the first lane slot whose read bank is 0. A command
+  // taken in that cycle starts at once, so symbols follow without a gap.
   assign read_start = lane_next & (slot_rd_bank == 3'd0) & ~read_active & (have_cmd | accept);
   assign read_issue = lane_next & (read_active | read_start);
 
   // The counters return to 0 after each symbol's last read, so a command
-  // taken in the start cycle needs only its base before it is registered
+  // taken in the start cycle needs only its base before it is registered.
   assign read_base = accept ? cmd_base[12:7] : cmd_base_q;
   assign read_span_log = cmd_sf_q - 4'd1 - read_pass;
   assign read_last_count = &(read_count | ~size_mask(cmd_sf_q));
@@ -411,11 +413,13 @@ module swell_lane (
   assign data_ctrl.pass_zero = (data_pass == 4'd0);
   assign data_ctrl.symbol_last = data_valid & data_last_pass & data_last_count;
 
-  // Dechirp angle: n^2 mod 2N kept by steps of 2n + 1, with n the a word's
-  // sample offset; the b word at n + N/2 has the same angle but for bit 8
+  // The dechirp angle comes from n^2 mod 2N, kept by steps of 2n + 1 with n
+  // the a word's sample offset. The b word at n + N/2 has the same angle but
+  // for bit 8.
   assign square_step = data_square + {1'b0, data_count[11:4], data_count[2:0], 1'b1};
-  // Twiddle angle: rev_s(B) scaled to 512 is rev8 of the block's low byte.
-  // One shifter serves both angles.
+
+  // The twiddle angle rev_s(B) * 512 / 2^(s+1) is rev8 of the low byte of
+  // the block number. One shifter serves both angles.
   assign angle_source = (data_pass == 4'd0) ? {data_square, 1'b0} : {2'b00, data_count};
   assign angle_shift = data_sf_now - ((data_pass == 4'd0) ? 4'd7 : data_pass);
   assign angle_scaled = angle_source >> angle_shift;
@@ -523,11 +527,11 @@ module swell_lane (
     .sin_val (table_sin)
   );
 
-  // Octant fold: odd octants mirror the index and swap cos and sin
+  // Odd octants mirror the index and swap cos and sin
   assign fold_x = angle_swap ? {2'b00, table_sin} : {1'b0, table_cos};
   assign fold_y = angle_swap ? {1'b0, table_cos} : {2'b00, table_sin};
 
-  // Only bits 29:14 of each sum are kept, so the products' top bits are left out
+  // Sums shifted by 14, of which 16 bits are kept
   assign sum_re = prod_1[29:0] - prod_2[29:0];
   assign sum_im = prod_1[29:0] + prod_3[29:0];
 
@@ -580,13 +584,13 @@ module swell_lane (
       mul_s_minus_c <= coef_sin - coef_cos;
       mul_ctrl <= coef_ctrl;
 
-      // Products: re = c (zr + zi) - zi (c + s), im = c (zr + zi) + zr (s - c)
+      // Products, re = c (zr + zi) - zi (c + s) and im = c (zr + zi) + zr (s - c)
       prod_1 <= mul_c * mul_sum;
       prod_2 <= mul_im * mul_c_plus_s;
       prod_3 <= mul_re * mul_s_minus_c;
       prod_ctrl <= mul_ctrl;
 
-      // Twiddled word, sums shifted by 14
+      // Twiddled word
       twid_word <= {sum_re[29:14], sum_im[29:14]};
       twid_ctrl <= prod_ctrl;
     end
@@ -663,8 +667,9 @@ module swell_lane (
       exponent <= 4'd0;
       done_exp <= 4'd0;
     end else begin
-      // The flag of a pass's last butterfly arrives with the next pass's
-      // first word, a words, so it is taken in here
+      // The flag is registered before it is gathered, so the flag of a pass's
+      // last butterfly comes in beside the next pass's first word, which is
+      // an a word.
       butterfly_large_q <= twid_ctrl.is_b & butterfly_large;
       if (twid_ctrl.pass_first) begin
         scale <= ~twid_ctrl.pass_zero & (pass_large | butterfly_large_q);
@@ -701,8 +706,8 @@ module swell_lane (
   logic [12:0] write_addr_next;
   logic [31:0] out_word;
 
-  // Writes trail the reads by 23 lane slots
-  // The previous symbol's writes have ended whenever write_wait is 1
+  // Writes trail the reads by 23 lane slots. The previous symbol's writes
+  // have ended whenever write_wait is 1.
   assign write_first = (write_wait == 5'd1);
   assign write_issue = lane_next & (write_active | write_first);
 
