@@ -180,6 +180,7 @@ module capture_alloc #(
   logic       sym_take;
   logic       discard_take;
   logic       reserve_now;
+  logic       keep_res;
   logic       grant_now;
   logic       done_now;
 
@@ -207,9 +208,14 @@ module capture_alloc #(
   assign discard_take = ev_valid && ev_ready && (ev_kind == EV_DISCARD);
   assign ev_base      = {res_block, 7'd0};
 
+  // A header keeps a reserved region of its own SF while no lower one is
+  // free, and grants at once; otherwise it releases it and a new search runs
+  assign keep_res = res_valid && (res_sf == ev_sf) && search_armed && (!search_ok || (search_block > res_block));
+
   assign reserve_now = idle && hdr_seen && !res_valid && !queue_full && search_armed && search_ok &&
                        !hdr_take && !drop_now;
-  assign grant_now   = idle && grant_owed && (!hdr_seen || res_valid) && !hdr_take && !sym_take;
+  assign grant_now   = idle && ((grant_owed && (!hdr_seen || res_valid) && !hdr_take && !sym_take) ||
+                                (hdr_take && keep_res));
   assign done_now    = ing_last_done && (state == ST_IDLE) && !smp_flush;
 
   // --------------------------------------------------------------------------
@@ -276,7 +282,7 @@ module capture_alloc #(
     op_clear = 1'b0;
     op_block = search_block;
     op_sf    = cur_sf;
-    if (flush_res_now || (hdr_take && res_valid)) begin
+    if (flush_res_now || (hdr_take && res_valid && !keep_res)) begin
       op_clear = 1'b1;
       op_block = res_block;
       op_sf    = res_sf;
@@ -395,7 +401,7 @@ module capture_alloc #(
     end else begin
       if (reserve_now) begin
         res_valid <= 1'b1;
-      end else if (sym_take || flush_res_now || hdr_take) begin
+      end else if (sym_take || flush_res_now || (hdr_take && !keep_res)) begin
         res_valid <= 1'b0;
       end
       grant <= grant_now;
@@ -403,7 +409,7 @@ module capture_alloc #(
         grant_owed <= 1'b0;
       end else if (state == ST_FLUSH_END && !smp_flush) begin
         grant_owed <= 1'b1;
-      end else if (hdr_take || sym_take) begin
+      end else if ((hdr_take && !keep_res) || sym_take) begin
         grant_owed <= 1'b1;
       end else if (grant_now) begin
         grant_owed <= 1'b0;
