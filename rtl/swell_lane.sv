@@ -178,6 +178,8 @@ module swell_lane (
   logic peak_load;
   logic peak_stage;
   logic data_valid;
+  logic square_load;
+  logic group_load;
 
   logic cmd_clk;
   logic tag_clk;
@@ -185,6 +187,8 @@ module swell_lane (
   logic write_clk;
   logic tick_clk;
   logic data_clk;
+  logic square_clk;
+  logic group_clk;
   logic peak_clk;
   logic pk_clk;
 
@@ -228,6 +232,20 @@ module swell_lane (
     .enable      (tick & data_valid),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
+  );
+
+  clk_gate u_gate_square (
+    .clk         (core_clk),
+    .enable      (square_load),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  clk_gate u_gate_group (
+    .clk         (core_clk),
+    .enable      (group_load),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
   );
 
   clk_gate u_gate_peak (
@@ -441,7 +459,7 @@ module swell_lane (
   assign octant = angle[8:6];
   assign table_index = octant[0] ? (7'd64 - {1'b0, angle[5:0]}) : {1'b0, angle[5:0]};
 
-  // Counters and squares return to 0 at the end of their pass or symbol
+  // Counters return to 0 at the end of their pass or symbol
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_active <= 1'b0;
@@ -449,8 +467,6 @@ module swell_lane (
       data_count <= 12'd0;
       data_sf <= 4'd0;
       data_down <= 1'b0;
-      data_square <= 13'd0;
-      data_group <= 13'd0;
     end else begin
       data_active <= ~data_ctrl.symbol_last;
       data_sf <= data_sf_now;
@@ -465,20 +481,33 @@ module swell_lane (
       end else begin
         data_count <= data_count + 12'd1;
       end
-      // Pass 0 visits each group of eight offsets twice, a words then b words
-      if (data_pass == 4'd0) begin
-        if (data_last_count) begin
-          data_square <= 13'd0;
-          data_group <= 13'd0;
-        end else if (data_count[2:0] != 3'd7) begin
-          data_square <= square_step;
-        end else if (!data_count[3]) begin
-          data_square <= data_group;
-        end else begin
-          data_square <= square_step;
-          data_group <= square_step;
-        end
-      end
+    end
+  end
+
+  // Pass 0 visits each group of eight offsets twice, a words then b words.
+  // The squares return to 0 at the end of pass 0.
+  assign square_load = tick & data_valid & (data_pass == 4'd0);
+  assign group_load = square_load & (data_count[3:0] == 4'hf);
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_square <= 13'd0;
+    end else if (data_last_count) begin
+      data_square <= 13'd0;
+    end else if (data_count[3:0] == 4'h7) begin
+      data_square <= data_group;
+    end else begin
+      data_square <= square_step;
+    end
+  end
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_group <= 13'd0;
+    end else if (data_last_count) begin
+      data_group <= 13'd0;
+    end else begin
+      data_group <= square_step;
     end
   end
 
