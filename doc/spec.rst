@@ -91,7 +91,8 @@ A capture header is 8 words long: word 0 as above, word 1 is coarse time
 [31:8], word 2 carries coarse time [7:0] in ``W[23:16]``, and words 3 to 7 are
 padding that the parser ignores. The padding covers the credit round trip
 described in section 2.3. A configuration packet is 2 words long, and word 1
-carries the data in ``W[15:0]`` (ignored for a read). Sample words are the
+carries the data in ``W[15:0]`` (ignored for a read). The low 16 bits of
+header word 2 are zero and ignored. Sample words are the
 two's-complement I and Q values in the range -2048 to 2047.
 
 A capture is one header followed by eight symbols, indices 0 to 5 being
@@ -277,10 +278,16 @@ SF7 (the worst case), against 128 - 23 = 105 available, and the lane asserts it.
 A lane accepts its next command as soon as its last read of a symbol is issued,
 so the writes of one symbol overlap the first reads of the next.
 
+A symbol's first read falls in the first lane slot with read bank 0 after
+the cycle in which its command is taken. ``cmd_ready`` is high whenever the
+lane has no read left to issue, from the first cycle after reset on, and
+``rd_data`` is ignored in cycles that carry no read.
+
 On the last pass, each written word also appears on ``pk_valid``,
-``pk_bin`` (the bin number, ``rev_SF(offset)``) and ``pk_mag``. After the
-symbol's last write is presented, ``done_valid`` pulses with ``done_tag``
-(the command's tag, returned unchanged) and ``done_exp``.
+``pk_bin`` (the bin number, ``rev_SF(offset)``) and ``pk_mag``, one cycle
+after its write is presented. Two cycles after the symbol's last write is
+presented, and after its last ``pk_valid``, ``done_valid`` pulses with
+``done_tag`` (the command's tag, returned unchanged) and ``done_exp``.
 
 5.4 Lane ports
 --------------
