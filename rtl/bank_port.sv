@@ -35,7 +35,7 @@ module bank_port (
 
   clk_gate u_wdata_gate (
     .clk         (core_clk),
-    .enable      (req_enable & req_write),
+    .enable      (req_write),
     .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
@@ -46,7 +46,7 @@ module bank_port (
       sram_write  <= 1'b0;
     end else begin
       sram_enable <= req_enable;
-      sram_write  <= req_enable & req_write;
+      sram_write  <= req_write;
     end
   end
 

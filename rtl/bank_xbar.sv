@@ -689,6 +689,10 @@ module bank_xbar #(
       bank_enable[bank] |-> (bank_addr[bank*10 +: 10] == issue_tag[bank][12:3]));
   end
 
+  // The bank ports take a write strobe only with its enable
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    (port_write & ~port_enable) == 8'd0);
+
   // A complete row in an ingress slot goes to all eight banks at one row
   assert property (@(posedge core_clk) disable iff (!rst_n)
     row_written |-> (bank_enable == 8'hff) && (bank_write == 8'hff));
