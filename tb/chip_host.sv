@@ -42,6 +42,8 @@ module chip_host #(
 
   // Counters read by the testbench
   longint throttle_cycles = 0;
+  longint store_throttle_cycles = 0;
+  bit     after_header    = 1'b0;
   longint word_cycles     = 0;
   int     headers_sent    = 0;
   int     symbols_sent    = 0;
@@ -88,6 +90,7 @@ module chip_host #(
       stream.push_back({8'h00, noise24()});
     end
     tags.push_back(tag);
+    idle = 1'b0;
   endtask
 
   task automatic send_symbol(input int index, input int address, input int count, input bit stale);
@@ -97,6 +100,7 @@ module chip_host #(
     for (int i = 0; i < count; i++) begin
       stream.push_back({8'h00, samples[address + i]});
     end
+    idle = 1'b0;
   endtask
 
   // Samples that read as idle words if the parser has left the symbol
@@ -107,6 +111,7 @@ module chip_host #(
     for (int i = 0; i < count; i++) begin
       stream.push_back({8'h00, SYNC_WORD});
     end
+    idle = 1'b0;
   endtask
 
   task automatic send_config(input bit write, input logic [6:0] address, input logic [15:0] data);
@@ -114,29 +119,34 @@ module chip_host #(
     noise = noise24();
     stream.push_back({8'h00, 8'h3C, write, address, noise[7:0]});
     stream.push_back({8'h00, noise[23:16], data});
+    idle = 1'b0;
   endtask
 
   task automatic send_idle(input int count);
     for (int i = 0; i < count; i++) begin
       stream.push_back({8'h00, SYNC_WORD});
     end
+    idle = 1'b0;
   endtask
 
   // Idle until the synchronized credit has been low and is high again
   task automatic await_reset();
     stream.push_back(32'(1) << AWAIT_RESET);
+    idle = 1'b0;
   endtask
 
   // Idle for a number of cycles, then until the credit is high
   task automatic await_cycles(input int count);
     stream.push_back(32'(1) << AWAIT_TIME);
     waits.push_back(count);
+    idle = 1'b0;
   endtask
 
   task automatic flush();
     stream.delete();
     tags.delete();
     waits.delete();
+    reset_seen_low = 1'b0;
   endtask
 
   task automatic wait_idle();
@@ -187,8 +197,13 @@ module chip_host #(
         continue;
       end
 
+      // A wait for a symbol other than the first of a capture is a wait for
+      // a free store region
       if (entry[NEEDS_CREDIT] && !entry[STALE] && !credit_sync) begin
         throttle_cycles++;
+        if (entry[SYMBOL_START] && !after_header) begin
+          store_throttle_cycles++;
+        end
         return SYNC_WORD;
       end
 
@@ -199,9 +214,11 @@ module chip_host #(
         last_header_time = $realtime;
         header_tag       = tags.pop_front();
         header_strobe    = ~header_strobe;
+        after_header     = 1'b1;
       end
       if (entry[SYMBOL_START]) begin
         symbols_sent++;
+        after_header = 1'b0;
       end
       if (entry[STALE]) begin
         stale_sent++;

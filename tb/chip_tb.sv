@@ -424,15 +424,33 @@ module chip_tb;
     print_cycles(start);
   endtask
 
+  // One SF12 symbol is still in a lane while the SF10 captures stream, so
+  // half the store and a lane are taken and the credit must hold the host
+  // back. The SF10 set alone is too short to fill the store.
   task automatic run_sf10();
     int      first;
     int      count;
+    int      long_set;
+    int      long_count;
+    int      tag;
     realtime start;
-    run_full_rate("sf10", first, count, start);
+
+    load_set("sf12", long_set, long_count);
+    load_set("sf10", first, count);
+    verifier.strict_order = 1'b0;
+    chip_reset(200.0);
+    host.wait_credit();
+    start = $realtime;
+
+    send_incomplete(long_set, 0, tag);
+    for (int c = first; c < first + count; c++) begin
+      send_capture(c, tag);
+    end
     wait_results(400000.0);
     $display("FIGURE sf10_throttle_cycles %0d", host.throttle_cycles);
-    if (host.throttle_cycles == 0) begin
-      fail("the credit never throttled the host at SF10");
+    $display("FIGURE sf10_store_throttle_cycles %0d", host.store_throttle_cycles);
+    if (host.store_throttle_cycles == 0) begin
+      fail("the credit never held back a symbol for want of a store region");
     end
     print_cycles(start);
   endtask
@@ -446,14 +464,39 @@ module chip_tb;
     print_cycles(start);
   endtask
 
+  // SF9, SF12, SF7, SF12. The second SF12 capture must stream while the
+  // first is still in the lanes, so both SF12 regions are in use at once.
   task automatic run_mixed();
     int      first;
     int      count;
     realtime start;
+    int      records_before;
+    int      sf12_symbols;
+    int      sf12_tag;
+
     verifier.strict_order = 1'b0;
     rx.ready_mode         = READY_RANDOM;
+    sf12_tag              = next_tag + 2;
     run_full_rate("mixed", first, count, start);
+    sf12_symbols = -1;
+    while (verifier.outstanding() != 0 && total_errors() == 0) begin
+      records_before = verifier.records_checked;
+      while (verifier.records_checked == records_before && $realtime - start < 0.9 * watchdog_ns) begin
+        #(100.0);
+      end
+      if (verifier.last_record_tag == sf12_tag && sf12_symbols < 0) begin
+        sf12_symbols = host.symbols_sent;
+      end
+      if ($realtime - start >= 0.9 * watchdog_ns) begin
+        break;
+      end
+    end
+    $display("symbols streamed before the first SF12 record: %0d", sf12_symbols);
+    if (sf12_symbols <= 24) begin
+      fail("the second SF12 capture did not stream while the first was in the lanes");
+    end
     wait_results(1500000.0);
+    $display("FIGURE mixed_throttle_cycles %0d", host.throttle_cycles);
     print_cycles(start);
   endtask
 
@@ -480,13 +523,25 @@ module chip_tb;
     print_cycles(start);
   endtask
 
+  // One capture at each SF from 7 to 11. The SF12 capture is left out,
+  // since the mixed run carries two and time is short.
   task automatic run_allsf();
     int      first;
     int      count;
+    int      tag;
     realtime start;
+
+    load_set("allsf", first, count);
     verifier.strict_order = 1'b0;
     rx.ready_mode         = READY_RANDOM;
-    run_full_rate("allsf", first, count, start);
+    chip_reset(200.0);
+    host.wait_credit();
+    start = $realtime;
+    for (int c = first; c < first + count; c++) begin
+      if (case_sf[c] < 12) begin
+        send_capture(c, tag);
+      end
+    end
     wait_results(1500000.0);
     print_cycles(start);
   endtask
@@ -629,6 +684,8 @@ module chip_tb;
 
     // First record to hold, from a header-only capture closed by the next
     rx.ready_mode = READY_LOW;
+    packet_time   = $realtime;
+    config_write(REG_IRQ_EN, 16'h0001);
     send_incomplete(short_set, -1, tag);
     closing_tag = new_tag();
     send_header_of(short_set + 1, closing_tag);
@@ -646,8 +703,20 @@ module chip_tb;
       realtime fall;
       int      position;
 
+      // The held record is in the queue once its interrupt bit is set
       wait_host();
-      #(4000.0);
+      while (irq !== 1'b1) begin
+        #(100.0);
+        if ($realtime - packet_time > 100000.0) begin
+          abort_run($sformatf("no record queued before step %0d", step));
+        end
+      end
+      config_write(REG_IRQ_STATUS, 16'h0001);
+      wait_host();
+      #(1000.0);
+      if (irq !== 1'b0) begin
+        fail("irq still high after the record status bit was cleared");
+      end
       frames_before = rx.frames_started;
 
       // Target byte position for the credit fall, from -6 to 21
@@ -693,11 +762,16 @@ module chip_tb;
       end
 
       // Measure where the reset landed
-      while (rx.frames_started == frames_before || rx.in_frame) begin
+      // Hold the next record back as soon as this one has started
+      while (rx.frames_started == frames_before) begin
         @(posedge res_clk);
         if ($realtime - packet_time > 20000.0) begin
           abort_run($sformatf("no record on the bus at step %0d", step));
         end
+      end
+      rx.ready_mode = READY_LOW;
+      while (rx.in_frame) begin
+        @(posedge res_clk);
       end
       frame_start = rx.frame_start_time;
       while (reset_fall_time < packet_time) begin
@@ -712,7 +786,6 @@ module chip_tb;
       end
       position = int'($floor((fall - (frame_start - 0.5 * byte_ns)) / byte_ns));
       hit[position] = 1;
-      rx.ready_mode = READY_LOW;
     end
 
     begin
