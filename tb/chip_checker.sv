@@ -22,7 +22,7 @@ module chip_checker (
   localparam logic [31:0] STAMP_MASK = 32'hFF00_FFFF;
 
   real period_ns      = 9.708;
-  real stamp_window_ns = 1000.0;
+  real stamp_window_ns = 600.0;
   bit  strict_order   = 1'b1;
   bit  ovf_allowed    = 1'b0;
   bit  armed          = 1'b0;

@@ -46,6 +46,7 @@ module chip_host #(
   bit     after_header    = 1'b0;
   longint word_cycles     = 0;
   int     headers_sent    = 0;
+  int     headers_queued  = 0;
   int     symbols_sent    = 0;
   int     stale_sent      = 0;
   int     stale_on_high   = 0;
@@ -90,6 +91,7 @@ module chip_host #(
       stream.push_back({8'h00, noise24()});
     end
     tags.push_back(tag);
+    headers_queued++;
     idle = 1'b0;
   endtask
 
@@ -143,6 +145,7 @@ module chip_host #(
   endtask
 
   task automatic flush();
+    headers_queued -= tags.size();
     stream.delete();
     tags.delete();
     waits.delete();

@@ -132,7 +132,29 @@ module chip_tb;
     core_cycles++;
   end
 
-  realtime reset_fall_time = 0.0;
+  realtime reset_fall_time   = 0.0;
+  realtime credit_rise_time  = 0.0;
+  real     header_after_rise = 0.0;
+
+  always @(posedge smp_credit) begin
+    credit_rise_time = $realtime;
+  end
+
+  always @(header_strobe) begin
+    header_after_rise = $realtime - credit_rise_time;
+  end
+
+  // The header must go out in the first cycle the host may send it: two
+  // synchronizer cycles and the launch edge after the credit rose
+  task automatic check_first_header(input int header_number, input string what);
+    while (host.headers_sent < header_number) begin
+      @(posedge smp_clk);
+    end
+    $display("header %0.1f ns after the credit returned from the %s", header_after_rise, what);
+    if (header_after_rise > 76.0) begin
+      fail($sformatf("header after the %s came %0.1f ns after the credit", what, header_after_rise));
+    end
+  endtask
 
   // First credit fall after a reset request
   task automatic watch_credit_fall();
@@ -322,9 +344,14 @@ module chip_tb;
     end
   endtask
 
-  task automatic chip_reset(input real hold_ns);
+  // With await set, the host idles until the credit returns and then sends
+  // whatever is queued next in the first cycle it may
+  task automatic chip_reset(input real hold_ns, input bit await = 1'b0);
     rst_n = 1'b0;
     host.flush();
+    if (await) begin
+      host.await_reset();
+    end
     rx.abort();
     rx.enabled     = 1'b0;
     verifier.armed = 1'b0;
@@ -631,9 +658,9 @@ module chip_tb;
     $display("reset pin at byte %0d of a record, %0d symbols sent", rx.frame_position + 1,
              host.symbols_sent);
     #(3.3);
-    chip_reset(137.0);
-    host.await_reset();
+    chip_reset(137.0, 1'b1);
     send_capture(short_set + 3, tag);
+    check_first_header(host.headers_queued, "reset pin");
     wait_results(200000.0);
 
     // CTRL[0] after a whole symbol, credit steady before the request
@@ -641,6 +668,7 @@ module chip_tb;
     config_write(REG_CTRL, 16'h0001);
     host.await_reset();
     send_capture(short_set + 1, tag);
+    check_first_header(host.headers_queued, "sample-domain reset");
     wait_results(200000.0);
 
     // CTRL[0] with the next symbol started and words in flight
@@ -699,6 +727,7 @@ module chip_tb;
       int      target;
       real     offset;
       int      frames_before;
+      int      header_number;
       realtime frame_start;
       realtime fall;
       int      position;
@@ -750,6 +779,7 @@ module chip_tb;
       end
 
       // Header right after the reset, and its record held for the next step
+      header_number = host.headers_queued + 1;
       if (step % 7 == 3) begin
         send_capture(short_set + (step % 4), tag);
         open_tag = -1;
@@ -760,6 +790,8 @@ module chip_tb;
         open_tag   = closing_tag;
         open_index = short_set + ((step + 1) % 4);
       end
+
+      check_first_header(header_number, "datapath reset");
 
       // Measure where the reset landed
       // Hold the next record back as soon as this one has started
@@ -1047,15 +1079,15 @@ module chip_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload": watchdog_ns = 3.0e6;
-      "sf10":     watchdog_ns = 3.0e6;
-      "index":    watchdog_ns = 0.5e6;
-      "mixed":    watchdog_ns = 9.0e6;
-      "sf12":     watchdog_ns = 9.0e6;
-      "allsf":    watchdog_ns = 9.0e6;
-      "stale":    watchdog_ns = 3.0e6;
-      "resets":   watchdog_ns = 2.0e6;
-      "dpreset":  watchdog_ns = 2.0e6;
-      "config":   watchdog_ns = 2.0e6;
+      "sf10":     watchdog_ns = 2.5e6;
+      "index":    watchdog_ns = 0.3e6;
+      "mixed":    watchdog_ns = 8.0e6;
+      "sf12":     watchdog_ns = 8.0e6;
+      "allsf":    watchdog_ns = 3.0e6;
+      "stale":    watchdog_ns = 1.5e6;
+      "resets":   watchdog_ns = 1.0e6;
+      "dpreset":  watchdog_ns = 1.0e6;
+      "config":   watchdog_ns = 1.0e6;
       default:    watchdog_ns = 1.0e3;
     endcase
     #(1.0);
