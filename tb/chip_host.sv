@@ -80,15 +80,16 @@ module chip_host #(
     return 24'($urandom);
   endfunction
 
+  // Quiet padding reads as idle words, for headers the parser may drop
   task automatic send_header(input int tag, input logic [3:0] channel, input logic [3:0] sf,
-                             input logic [39:0] coarse);
+                             input logic [39:0] coarse, input bit quiet = 1'b0);
     logic [23:0] noise;
-    noise = noise24();
+    noise = quiet ? SYNC_WORD : noise24();
     stream.push_back({4'b0, 1'b0, 1'b1, 1'b0, 1'b1, 8'hC5, channel, sf, coarse[39:32]});
     stream.push_back({8'h00, coarse[31:8]});
     stream.push_back({8'h00, coarse[7:0], noise[15:0]});
     for (int i = 3; i < 8; i++) begin
-      stream.push_back({8'h00, noise24()});
+      stream.push_back({8'h00, quiet ? SYNC_WORD : noise24()});
     end
     tags.push_back(tag);
     headers_queued++;

@@ -973,6 +973,12 @@ module chip_tb;
     config_read(REG_STATUS, 16'h0000, 16'h0005);
     wait_results(20000.0);
 
+    // Headers of an SF outside 7 to 12 are ignored
+    host.send_header(new_tag(), 4'h3, 4'd13, 40'h00_0000_0011, 1'b1);
+    host.send_header(new_tag(), 4'h4, 4'd6, 40'h00_0000_0022, 1'b1);
+    send_capture(short_set + 2, tag);
+    wait_results(200000.0);
+
     run_pps_sweep(short_set);
     print_cycles(start);
   endtask
