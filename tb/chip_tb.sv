@@ -126,12 +126,6 @@ module chip_tb;
     forever #(0.5 * period_ns) core_clk = ~core_clk;
   end
 
-  longint  core_cycles      = 0;
-
-  always @(posedge core_clk) begin
-    core_cycles++;
-  end
-
   realtime reset_fall_time   = 0.0;
   realtime credit_rise_time  = 0.0;
   real     header_after_rise = 0.0;
@@ -303,10 +297,6 @@ module chip_tb;
     host.send_config(1'b0, address, 16'h0);
     host.send_idle(10);
     verifier.expect_readback(address, data, mask);
-  endtask
-
-  task automatic wait_ns(input real delay);
-    #(delay);
   endtask
 
   task automatic wait_host();
