@@ -901,6 +901,9 @@ module chip_tb;
     if (irq !== 1'b1) begin
       fail("irq did not rise for a queued record");
     end
+    if (busy !== 1'b1) begin
+      fail("busy low while records are queued");
+    end
     config_read(REG_STATUS, 16'h0402, 16'hFF07);
     config_read(REG_REC_COUNT, 16'h0000, 16'hFFFF);
     wait_host();
@@ -947,8 +950,8 @@ module chip_tb;
       values    = '{CHIP_ID, 16'h5A3C, 16'h0001, 16'h0002, 16'h0004, CHIP_ID};
       kept      = verifier.rb_log_address.size();
       $display("readback FIFO kept %0d of 6 reads", kept);
-      if (kept < 4 || kept > 5) begin
-        fail($sformatf("%0d reads answered while the bus was held, expected 4 or 5", kept));
+      if (kept != 4) begin
+        fail($sformatf("%0d reads answered while the bus was held, expected 4", kept));
       end
       for (int i = 0; i < kept && i < 6; i++) begin
         if (verifier.rb_log_address[i] !== addresses[i] || verifier.rb_log_data[i] !== values[i]) begin
