@@ -44,13 +44,13 @@ module async_fifo #(
 
   assign wr_full     = (wr_gray == {~rd_gray_sync[PTR-1:PTR-2], rd_gray_sync[PTR-3:0]});
   assign wr_push     = wr_en & ~wr_full;
-  assign wr_bin_next = wr_bin + 1'b1;
+  assign wr_bin_next = wr_bin + {{(PTR-1){1'b0}}, wr_push};
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-    end else if (wr_push) begin
+    end else begin
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
@@ -100,17 +100,14 @@ module async_fifo #(
 
   assign rd_empty    = rd_clear | (rd_gray == wr_gray_sync);
   assign rd_pop      = rd_en & ~rd_empty;
-  assign rd_bin_next = rd_bin + 1'b1;
+  assign rd_bin_next = rd_clear ? '0 : (rd_bin + {{(PTR-1){1'b0}}, rd_pop});
   assign rd_data     = entries[rd_bin[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin  <= '0;
       rd_gray <= '0;
-    end else if (rd_clear) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-    end else if (rd_pop) begin
+    end else begin
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end

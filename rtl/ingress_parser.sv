@@ -201,6 +201,7 @@ module ingress_parser (
           end
         end
         ST_CONFIG: begin
+          count <= 12'd1;
           state <= ST_OUTSIDE;
         end
         default: begin
