@@ -21,13 +21,13 @@ module chip_checker (
 
   localparam logic [31:0] STAMP_MASK = 32'hFF00_FFFF;
 
-  real period_ns      = 9.708;
-  real stamp_window_ns = 600.0;
-  bit  strict_order   = 1'b1;
-  bit  ovf_allowed    = 1'b0;
-  bit  armed          = 1'b0;
+  real period_ns         = 9.708;
+  real stamp_window_ns   = 600.0;
+  bit  strict_order      = 1'b1;
+  bit  ovf_allowed       = 1'b0;
+  bit  armed             = 1'b0;
   bit  readback_log_only = 1'b0;
-  int  errors         = 0;
+  int  errors            = 0;
 
   // Expected records, oldest first
   int          expect_tag [$];
@@ -53,8 +53,6 @@ module chip_checker (
   int          records_checked   = 0;
   int          readbacks_checked = 0;
   realtime     last_record_time  = 0.0;
-  realtime     first_record_time = 0.0;
-  logic [127:0] last_record      = '0;
   int          last_record_tag   = -1;
   int          last_sequence     = 0;
   longint      last_since        = 0;
@@ -167,7 +165,7 @@ module chip_checker (
 
     index = int'(pps_sequence);
     if (index > pps_time.size()) begin
-      fail($sformatf("capture %0d: PPS pps_sequence %0d after %0d pulses", tag, index, pps_time.size()));
+      fail($sformatf("capture %0d: PPS sequence %0d after %0d pulses", tag, index, pps_time.size()));
       return;
     end
     reference = (index == 0) ? release_time : pps_time[index - 1];
@@ -181,7 +179,7 @@ module chip_checker (
     end
     if (index < pps_time.size()) begin
       if (pps_time[index] + 4.0 * period_ns < (low > header ? low : header)) begin
-        fail($sformatf("capture %0d: PPS pps_sequence %0d, but pulse %0d was latched before the header",
+        fail($sformatf("capture %0d: PPS sequence %0d, but pulse %0d was latched before the header",
                        tag, index, index + 1));
       end
     end
@@ -221,11 +219,7 @@ module chip_checker (
     word1 = record_data[95:64];
     word2 = record_data[63:32];
     word3 = record_data[31:0];
-    last_record      = record_data;
     last_record_time = $realtime;
-    if (records_checked == 0) begin
-      first_record_time = $realtime;
-    end
 
     found = -1;
     first = -1;

@@ -41,19 +41,17 @@ module chip_host #(
   end
 
   // Counters read by the testbench
-  longint throttle_cycles = 0;
+  longint throttle_cycles       = 0;
   longint store_throttle_cycles = 0;
-  bit     after_header    = 1'b0;
-  longint word_cycles     = 0;
-  int     headers_sent    = 0;
-  int     headers_queued  = 0;
-  int     symbols_sent    = 0;
-  int     stale_sent      = 0;
-  int     stale_on_high   = 0;
-  bit     idle            = 1'b1;
-  bit     reset_seen_low  = 1'b0;
-  int     wait_left       = 0;
-  realtime last_header_time = 0.0;
+  int     headers_sent          = 0;
+  int     headers_queued        = 0;
+  int     symbols_sent          = 0;
+  int     stale_sent            = 0;
+  int     stale_on_high         = 0;
+  bit     idle                  = 1'b1;
+
+  bit     after_header   = 1'b0;
+  bit     reset_seen_low = 1'b0;
 
   initial begin
     smp_clk       = 1'b0;
@@ -71,10 +69,6 @@ module chip_host #(
   task automatic load_samples(input string path, input int base);
     $readmemh(path, samples, base);
   endtask
-
-  function automatic logic [23:0] sample_word(input int address);
-    return samples[address];
-  endfunction
 
   function automatic logic [23:0] noise24();
     return 24'($urandom);
@@ -212,13 +206,11 @@ module chip_host #(
       end
 
       void'(stream.pop_front());
-      word_cycles++;
       if (entry[HEADER_START]) begin
         headers_sent++;
-        last_header_time = $realtime;
-        header_tag       = tags.pop_front();
-        header_strobe    = ~header_strobe;
-        after_header     = 1'b1;
+        header_tag    = tags.pop_front();
+        header_strobe = ~header_strobe;
+        after_header  = 1'b1;
       end
       if (entry[SYMBOL_START]) begin
         symbols_sent++;
@@ -242,10 +234,10 @@ module chip_host #(
   // the change the bus carries X, which a two-state simulator turns into noise.
   task automatic launch(input logic [11:0] value);
     real skew;
-    skew = 1.0 + 5.0 * real'($urandom_range(0, 4096)) / 4096.0;
+    skew = 1.001 + 4.999 * real'($urandom_range(0, 4096)) / 4096.0;
     #1.0;
     smp_data = 12'bx ^ 12'($urandom);
-    #(skew - 1.0 + 0.001);
+    #(skew - 1.0);
     smp_data = value;
   endtask
 

@@ -16,8 +16,8 @@ module chip_result_rx (
   output logic [15:0]  readback_data
 );
 
-  localparam logic [7:0] IDLE_BYTE     = 8'h00;
-  localparam logic [7:0] RECORD_START  = 8'hA5;
+  localparam logic [7:0] IDLE_BYTE      = 8'h00;
+  localparam logic [7:0] RECORD_START   = 8'hA5;
   localparam logic [7:0] READBACK_START = 8'h5A;
 
   localparam int READY_HIGH   = 0;
@@ -29,17 +29,15 @@ module chip_result_rx (
   int          errors     = 0;
 
   // Frame state
-  bit          in_frame       = 1'b0;
-  bit          frame_record   = 1'b0;
-  int          frame_length   = 0;
-  int          frame_position = 0;
+  bit          in_frame         = 1'b0;
+  bit          frame_record     = 1'b0;
+  int          frame_length     = 0;
+  int          frame_position   = 0;
   logic [7:0]  frame_bytes [0:16];
-  logic [7:0]  frame_check    = 8'h00;
-  bit          ready_before   = 1'b0;
+  logic [7:0]  frame_check      = 8'h00;
+  bit          ready_before     = 1'b0;
   realtime     frame_start_time = 0.0;
-  realtime     frame_end_time   = 0.0;
-  int          frames_started = 0;
-  longint      edges          = 0;
+  int          frames_started   = 0;
 
   initial begin
     res_ready        = 1'b0;
@@ -63,10 +61,6 @@ module chip_result_rx (
     in_frame = 1'b0;
   endtask
 
-  function automatic bit frame_active();
-    return in_frame;
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Byte capture on the rising edge
   // ---------------------------------------------------------------------------
@@ -76,7 +70,6 @@ module chip_result_rx (
     logic       ready_now;
     value     = res_data;
     ready_now = res_ready;
-    edges++;
 
     if (enabled) begin
       if (!in_frame) begin
@@ -99,8 +92,7 @@ module chip_result_rx (
         frame_check = frame_check ^ value;
         frame_position++;
       end else begin
-        in_frame       = 1'b0;
-        frame_end_time = $realtime;
+        in_frame = 1'b0;
         if (value !== frame_check) begin
           fail($sformatf("check byte %02h, expected %02h", value, frame_check));
         end else if (frame_record) begin

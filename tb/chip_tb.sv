@@ -1075,6 +1075,8 @@ module chip_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("period_ns=%f", period_ns));
+    verifier.period_ns = period_ns;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload": watchdog_ns = 3.0e6;
