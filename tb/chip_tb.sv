@@ -455,6 +455,7 @@ module chip_tb;
     load_set("sf12", long_set, long_count);
     load_set("sf10", first, count);
     verifier.strict_order = 1'b0;
+    rx.ready_mode         = READY_RANDOM;
     chip_reset(200.0);
     host.wait_credit();
     start = $realtime;
