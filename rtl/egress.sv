@@ -106,14 +106,26 @@ module egress (
   // one core cycle after res_ready is sampled and one before the byte is
   // launched.
   logic [7:0] byte_next;
+  logic [7:0] byte_launch;
   logic       ready_sample;
   logic       tick;
+
+  // The byte is handed over on the falling core edge, so that the registers
+  // on the divided clock never read a register of their own source edge and
+  // their hold does not rest on the divider's clock-to-output delay.
+  always_ff @(negedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_launch <= BYTE_IDLE;
+    end else begin
+      byte_launch <= byte_next;
+    end
+  end
 
   always_ff @(negedge res_bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_data <= BYTE_IDLE;
     end else begin
-      res_data <= byte_next;
+      res_data <= byte_launch;
     end
   end
 
