@@ -443,7 +443,8 @@ module chip_tb;
 
   // One SF12 symbol is still in a lane while the SF10 captures stream, so
   // half the store and a lane are taken and the credit must hold the host
-  // back. The SF10 set alone is too short to fill the store.
+  // back. The SF10 set alone is too short to fill the store, and the lane
+  // is free again during the third SF10 capture, so two are sent.
   task automatic run_sf10();
     int      first;
     int      count;
@@ -461,7 +462,7 @@ module chip_tb;
     start = $realtime;
 
     send_incomplete(long_set, 0, tag);
-    for (int c = first; c < first + count; c++) begin
+    for (int c = first; c < first + 2; c++) begin
       send_capture(c, tag);
     end
     wait_results(400000.0);
