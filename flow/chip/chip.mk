@@ -1,0 +1,148 @@
+# ============================================================================
+# chip.mk
+# Chip synthesis, floorplan, power grid and placement
+# ============================================================================
+
+# Included by the root Makefile after the kit and the tool command lines.
+# Stages follow the lane's scheme: STAGE.in holds the hash of the stage's
+# inputs, and STAGE.odb and STAGE.def the result under build/chip.
+
+CHIP          := $(BUILD)/chip
+CHIP_DESIGN   := design.json
+CHIP_TOP      := $(shell $(DESIGN) $(CHIP_DESIGN) top)
+CHIP_RTL      := $(shell $(DESIGN) $(CHIP_DESIGN) files)
+CHIP_SDC      := constraints/chip_func.sdc constraints/chip_ports.sdc constraints/chip_shift.sdc \
+                 constraints/chip_synth.sdc
+
+.PHONY: chip chip-outline chip-picture early-chip early-chip-layout
+
+chip: $(CHIP)/place.done
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The lane is a macro from its own flow's abstract and slow-corner timing view
+LANE_LEF      ?= $(BUILD)/lane/swell_lane.lef
+LANE_LIB_SLOW ?= $(BUILD)/lane/swell_lane_slow.lib
+
+CHIP_SRAMS     := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+                  RM_IHPSG13_1P_256x32_c2_bm_bist
+CHIP_IO_LEFS   := $(CHIP)/views/sg13g2_io.lef $(CHIP)/views/bondpad_70x70.lef
+CHIP_IO_LIB    := $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+CHIP_SRAM_LEFS := $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lef/$(sram).lef)
+CHIP_SRAM_LIBS := $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Until the lane's flow writes its timing view, synthesis keeps the lane as a
+# black box and the layout has no arcs through it
+ifneq ($(wildcard $(LANE_LIB_SLOW)),)
+CHIP_LANE_LIB   := $(LANE_LIB_SLOW)
+CHIP_BLACKBOXES :=
+else
+CHIP_LANE_LIB   :=
+CHIP_BLACKBOXES := swell_lane
+endif
+
+# Kit cells first, since the first Liberty file sets the units
+CHIP_LIBS       = $(LIB_SLOW) $(CHIP_IO_LIB) $(CHIP_SRAM_LIBS) $(CHIP_LANE_LIB)
+CHIP_MACRO_LEFS = $(CHIP_IO_LEFS) $(CHIP_SRAM_LEFS) $(LANE_LEF)
+CHIP_VIEWS      = $(CHIP_IO_LEFS) $(CHIP_IO_LIB) $(CHIP_SRAM_LEFS) $(CHIP_SRAM_LIBS) \
+                  $(LANE_LEF) $(CHIP_LANE_LIB)
+
+CHIP_SETTINGS := flow/common/setup.tcl flow/chip/settings.tcl $(CHIP_SDC) $(PNR_INPUTS) \
+                 $(KIT_VIEWS) $(CHIP_VIEWS)
+
+# The pad views end without END LIBRARY and the bond pad's pin has no
+# direction, on which the router stops; run-time copies add both. The kit's
+# pad view has the pad sites and the fillers' true obstructions.
+$(CHIP)/views/sg13g2_io.lef: $(KIT_IO)/lef/sg13g2_io.lef
+	@mkdir -p $(dir $@)
+	@{ cat $<; echo "END LIBRARY"; } > $@
+
+$(CHIP)/views/bondpad_70x70.lef: $(PLATFORM)/lef/bondpad_70x70.lef
+	@mkdir -p $(dir $@)
+	@{ sed 's/^\( *\)PIN pad$$/&\n\1  DIRECTION INOUT ;/' $<; echo "END LIBRARY"; } > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The lane is a macro: its timing view stands for its RTL, or its RTL gives
+# the ports of a black box
+CHIP_SYNTH_RTL = $(if $(CHIP_LANE_LIB),$(filter-out rtl/swell_lane.sv rtl/lane_trig_rom.sv,$(CHIP_RTL)),$(CHIP_RTL))
+
+$(CHIP)/synth.in: FORCE
+	@$(STAMP) $@ $(SYNTH_STAMP) $(CHIP_TOP) $(CHIP_BLACKBOXES) -- $(CHIP_DESIGN) $(CHIP_RTL) \
+	    $(CHIP_SDC) $(SYNTH_INPUTS) $(KIT_VIEWS) $(CHIP_IO_LIB) $(CHIP_SRAM_LIBS) $(CHIP_LANE_LIB)
+
+$(CHIP)/synth.done: SYNTH_TOP        = $(CHIP_TOP)
+$(CHIP)/synth.done: SYNTH_FILES      = $(CHIP_SYNTH_RTL)
+$(CHIP)/synth.done: SYNTH_BLACKBOXES = $(CHIP_BLACKBOXES)
+$(CHIP)/synth.done: SYNTH_SDC        = constraints/chip_synth.sdc
+$(CHIP)/synth.done: SYNTH_LIBS       = $(CHIP_LIBS)
+$(CHIP)/synth.done: SYNTH_LEFS       = $(TECH_LEF) $(CELL_LEF)
+$(CHIP)/synth.done: SYNTH_OUT        = $(CHIP)/synth
+$(CHIP)/synth.done: $(CHIP)/synth.in
+	$(synth_run)
+	@touch $@
+
+# Outline figures at 53% utilization, from the chip netlist and the lane's;
+# recorded in flow/chip/settings.tcl when the RTL is frozen
+chip-outline: $(CHIP)/synth.done $(LANE)/synth.done
+	python3 scripts/floorplan_chip.py outline --netlist $(CHIP)/synth/synth.v --top $(CHIP_TOP) \
+	    --lane-netlist $(LANE)/synth/synth.v --lib $(LIB_SLOW) \
+	    $(addprefix --lef ,$(CHIP_SRAM_LEFS) $(LANE_LEF)) --json $(CHIP)/outline.json
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+
+$(CHIP)/%.done: PNR_LEVEL      = chip
+$(CHIP)/%.done: PNR_STAGE      = $*
+$(CHIP)/%.done: PNR_DIR        = $(CHIP)
+$(CHIP)/%.done: PNR_NETLIST    = $(CHIP)/synth/synth.v
+$(CHIP)/%.done: PNR_LIBS       = $(CHIP_LIBS)
+$(CHIP)/%.done: PNR_MACRO_LEFS = $(CHIP_MACRO_LEFS)
+
+$(CHIP)/floorplan.in: $(CHIP)/synth.done $(CHIP_IO_LEFS) FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/synth/synth.v flow/chip/floorplan.tcl flow/chip/pads.tcl \
+	    scripts/floorplan_chip.py flow/scripts/scan_swap.tcl $(CHIP_SETTINGS)
+
+$(CHIP)/pdn.in: $(CHIP)/floorplan.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/floorplan.odb flow/chip/pdn.tcl $(CHIP_SETTINGS)
+
+$(CHIP)/place.in: $(CHIP)/pdn.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/pdn.odb flow/chip/place.tcl flow/chip/pads.tcl \
+	    flow/scripts/scan_stitch.tcl $(CHIP_SETTINGS)
+
+$(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done: $(CHIP)/%.done: $(CHIP)/%.in
+	$(pnr_run)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# OpenROAD draws the saved DEF; the picture of the floorplan is committed
+chip-picture: $(CHIP)/floorplan.done
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHIP_MACRO_LEFS)" \
+	    BUILD_DIR=$(CHIP) STAGE=floorplan IMAGE=$(CHIP)/floorplan.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/chip/picture.tcl > $(CHIP)/logs/picture.log 2>&1
+	cp $(CHIP)/floorplan.png doc/floorplan_chip.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The constraints against the limits in every mode, on the synthesized
+# netlist until the lane's abstract lets the chip be placed in CI
+early-chip: $(CHIP)/synth.done
+	$(SIGNOFF) signoff/chip.toml --early $(CHIP)/synth/synth.v --out $(BUILD)/signoff/chip.early
+
+early-chip-layout: $(CHIP)/place.done
+	$(SIGNOFF) signoff/chip.toml --early $(CHIP)/place.def --out $(BUILD)/signoff/chip.early
+
+bench-chip:
+	$(SIGNOFF) signoff/chip.toml --only lock,design,bench --out $(BUILD)/signoff/chip.bench
+
+ci-chip: bench-chip early-chip
