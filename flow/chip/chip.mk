@@ -91,7 +91,7 @@ $(CHIP)/synth.done: $(CHIP)/synth.in
 chip-outline: $(CHIP)/synth.done $(LANE)/synth.done
 	python3 scripts/floorplan_chip.py outline --netlist $(CHIP)/synth/synth.v --top $(CHIP_TOP) \
 	    --lane-netlist $(LANE)/synth/synth.v --lib $(LIB_SLOW) \
-	    $(addprefix --lef ,$(CHIP_SRAM_LEFS) $(LANE_LEF)) --json $(CHIP)/outline.json
+	    $(addprefix --lef ,$(CHIP_SRAM_LEFS)) --json $(CHIP)/outline.json
 
 # ----------------------------------------------------------------------------
 # Floorplan, power grid and placement

@@ -108,6 +108,7 @@ set placed {}
 foreach {side row} {west IO_WEST north IO_NORTH south IO_SOUTH east IO_EAST} {
     set names [side_pads $side]
     set pitch [expr {$side_length / [llength $names]}]
+    if {$pitch < $io_width + 1} { error "floorplan: the $side side's pads would abut" }
     set index 0
     foreach name $names {
         set width [expr {double([[[$block findInst $name] getMaster] getWidth]) / $dbu}]

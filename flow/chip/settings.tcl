@@ -20,7 +20,7 @@ set flow_free_ports  {scan_en}
 # Outline from scripts/floorplan_chip.py outline at 53% utilization, fixed
 # at RTL freeze
 set die_size         2711.0
-set core_width       1949.76
+set core_width       1950.24
 set core_height      1950.48
 
 set site             CoreSite
@@ -36,6 +36,7 @@ set fence_density    0.6
 # Pad ring: the seal-ring keep-out and the bond pads lie outside the I/O cells
 set io_offset        140.0
 set io_length        180.0
+set io_width         80.0
 set bond_pad         bondpad_70x70
 set bond_offset      {5.0 -70.0}
 set io_corner        sg13g2_Corner
