@@ -84,30 +84,43 @@ endef
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The checker refuses paths through links and inputs in its working folder,
-# so it runs in the real folder with its inputs one folder below
+# The layout netlist is proved against the RTL in two steps that chain: the
+# RTL against the synthesis netlist, guided by the synthesis stages, then the
+# synthesis netlist against the layout netlist, whose repairs rebuild logic
+# that those stages do not describe. The checker refuses paths through links
+# and inputs in its working folder, so each step runs in the real folder with
+# its inputs one folder below.
 EQUIV_BUDGET_S := 1800
 
-# equiv_run: EQUIV_TOP, EQUIV_FILES (RTL), EQUIV_BLACKBOXES, EQUIV_LIBS,
-# EQUIV_NETLIST, EQUIV_STAGES (synthesis stages), EQUIV_CLOCKS,
-# EQUIV_CONSTANTS (port:value), EQUIV_REMOVE_PORTS, EQUIV_DIR
-define equiv_run
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	@echo "equivalence: $(EQUIV_NETLIST) against the RTL of $(EQUIV_TOP)"
-	@$(SYNTH) ref --top $(EQUIV_TOP) --threads $(THREADS) \
-	    $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BLACKBOXES)) \
-	    $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
-	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_FILES) \
-	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
-	@python3 flow/scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_REMOVE_PORTS) > $(EQUIV_DIR)/in/net.v
-	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+# equiv_step: $(1) step folder under EQUIV_DIR, $(2) job template
+define equiv_step
 	@sed -e 's|@TOP@|$(EQUIV_TOP)|g' \
 	    -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))',)|; s|,]|]|" \
 	    -e "s|@CLOCKS@|$(foreach clock,$(EQUIV_CLOCKS),'$(clock)',)|; s|,]|]|" \
 	    -e "s|@CONSTANTS@|$(foreach constant,$(EQUIV_CONSTANTS),$(subst :,: ,$(constant)),)|; s|,}|}|" \
 	    -e 's|@THREADS@|$(THREADS)|; s|@BUDGET@|$(EQUIV_BUDGET_S)|' \
-	    tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
-	@cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equiv.out 2>&1 \
-	    || { tail -n 40 equiv.out; exit 1; }
-	@tail -n 3 $(EQUIV_DIR)/equiv.out
+	    $(2) > $(EQUIV_DIR)/$(1)/job.yaml
+	@cd "$$(realpath $(EQUIV_DIR)/$(1))" && $(EQUIV) --config job.yaml > equiv.out 2>&1 \
+	    || { tail -n 20 equiv.out; exit 1; }
+	@echo "equivalence, $(1): $$(grep -o 'Verdict: [A-Z-]*' $(EQUIV_DIR)/$(1)/equiv.out | tail -n 1)"
+endef
+
+# equiv_run: EQUIV_TOP, EQUIV_FILES (RTL), EQUIV_BLACKBOXES, EQUIV_LIBS,
+# EQUIV_SYNTH and EQUIV_STAGES (synthesis netlist and stages), EQUIV_NETLIST
+# (layout netlist), EQUIV_CLOCKS, EQUIV_CONSTANTS (port:value),
+# EQUIV_REMOVE_PORTS, EQUIV_DIR
+define equiv_run
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/layout/in
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL of $(EQUIV_TOP)"
+	@$(SYNTH) ref --top $(EQUIV_TOP) --threads $(THREADS) \
+	    $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BLACKBOXES)) \
+	    $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
+	    --findings $(EQUIV_DIR)/rtl/in/ref.findings -o $(EQUIV_DIR)/rtl/in/ref.v $(EQUIV_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
+	@python3 flow/scripts/drop_ports.py $(EQUIV_SYNTH) $(EQUIV_REMOVE_PORTS) > $(EQUIV_DIR)/rtl/in/net.v
+	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/rtl/in/stages
+	$(call equiv_step,rtl,tools/equiv_rtl.yaml)
+	@cp $(EQUIV_DIR)/rtl/in/net.v $(EQUIV_DIR)/layout/in/golden.v
+	@python3 flow/scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_REMOVE_PORTS) > $(EQUIV_DIR)/layout/in/net.v
+	$(call equiv_step,layout,tools/equiv_layout.yaml)
 endef
