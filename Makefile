@@ -37,7 +37,7 @@ LANE_DESIGN   := designs/lane.json
 LANE_TOP      := $(shell $(DESIGN) $(LANE_DESIGN) top)
 LANE_RTL      := $(shell $(DESIGN) $(LANE_DESIGN) files)
 LANE_CLOCKS   := $(shell $(DESIGN) $(LANE_DESIGN) clocks)
-LANE_SDC      := constraints/lane_func.sdc constraints/lane_ports.sdc
+LANE_SDC      := constraints/lane_func.sdc constraints/lane_ports.sdc constraints/lane_synth.sdc
 LANE_SETTINGS := flow/common/setup.tcl flow/lane/settings.tcl $(LANE_SDC) $(PNR_INPUTS) $(KIT_VIEWS)
 
 lane: $(LANE)/place.done $(LANE)/reports/place_paths_by_module.txt
@@ -52,7 +52,7 @@ $(LANE)/synth.in: FORCE
 
 $(LANE)/synth.done: SYNTH_TOP   = $(LANE_TOP)
 $(LANE)/synth.done: SYNTH_FILES = $(LANE_RTL)
-$(LANE)/synth.done: SYNTH_SDC   = constraints/lane_func.sdc
+$(LANE)/synth.done: SYNTH_SDC   = constraints/lane_synth.sdc
 $(LANE)/synth.done: SYNTH_LIBS  = $(LIB_SLOW)
 $(LANE)/synth.done: SYNTH_LEFS  = $(TECH_LEF) $(CELL_LEF)
 $(LANE)/synth.done: SYNTH_OUT   = $(LANE)/synth
@@ -98,6 +98,7 @@ equiv-lane: EQUIV_TOP          = $(LANE_TOP)
 equiv-lane: EQUIV_FILES        = $(LANE_RTL)
 equiv-lane: EQUIV_LIBS         = $(LIB_SLOW)
 equiv-lane: EQUIV_NETLIST      = $(LANE)/place.v
+equiv-lane: EQUIV_SYNTH        = $(LANE)/synth/synth.v
 equiv-lane: EQUIV_STAGES       = $(LANE)/synth/stages
 equiv-lane: EQUIV_CLOCKS       = $(LANE_CLOCKS)
 equiv-lane: EQUIV_CONSTANTS    = scan_en:0

@@ -32,6 +32,33 @@ proc scan_buffer {master input output name box} {
     $buffer setPlacementStatus PLACED
 }
 
+# Removes INST if its outputs drive nothing, then the drivers that this leaves
+# without loads, back to registers and ports (the tie cell or feed-through
+# that stood in for the chain in the RTL)
+proc scan_prune {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} return
+        } else {
+            lappend inputs $net
+        }
+    }
+    if {[[$inst getMaster] isSequential]} return
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {!$loads && $driver ne ""} { scan_prune $driver }
+    }
+}
+
 proc scan_stitch {from to flops buffer_name} {
     if {![llength $flops]} { error "scan_stitch: no flops for $from -> $to" }
     set buffer [[ord::get_db] findMaster $buffer_name]
@@ -99,11 +126,7 @@ proc scan_stitch {from to flops buffer_name} {
         if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
         $iterm disconnect
-        set used 0
-        foreach other [$driver getITerms] {
-            if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} { set used 1 }
-        }
-        if {!$used} { odb::dbInst_destroy $driver }
+        scan_prune $driver
     }
     scan_buffer $buffer $previous $to_net "${to}_scan_buffer" $to_box
     return [llength $ordered]
