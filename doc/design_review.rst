@@ -131,7 +131,7 @@ column gives the state at the commit named in the README.
      - The host sees the old high credit right after a short header and
        starts a 4,096-sample symbol for which no region was reserved.
      - high
-     - The header is padded to 8 words, and the host samples
+     - The header is padded to 16 words, and the host samples
        ``smp_credit`` for the first symbol only after the last padding word
        (section 2.3).
      - bench host with a two-flop synchronizer sampling only at the allowed

@@ -87,9 +87,9 @@ classified by its top byte.
 other        idle; the host sends the sync word 0x800800 when it has nothing to send
 ============ ====================================================================
 
-A capture header is 8 words long: word 0 as above, word 1 is coarse time
-[31:8], word 2 carries coarse time [7:0] in ``W[23:16]``, and words 3 to 7 are
-padding that the parser ignores. The padding covers the credit round trip
+A capture header is 16 words long: word 0 as above, word 1 is coarse time
+[31:8], word 2 carries coarse time [7:0] in ``W[23:16]``, and words 3 to 15
+are padding that the parser ignores. The padding covers the credit round trip
 described in section 2.3. A configuration packet is 2 words long, and word 1
 carries the data in ``W[15:0]`` (ignored for a read). The low 16 bits of
 header word 2 are zero and ignored. Sample words are the
@@ -108,9 +108,17 @@ start word. The core raises it again after it has reserved a store region of
 the SF of the last header (after reset, before any header, the grant needs no
 region). The host may send a header word 0 or a symbol start word only while
 it sees ``smp_credit`` high, and samples the pin for the first symbol of a
-capture only after the last padding word of the header, so the fall caused by
-the header has reached it (fall in 2 sample cycles, host synchronizer 2 more,
-against 8 header words). Configuration packets need no credit.
+capture only after the last padding word of the header. Configuration packets
+need no credit.
+
+The header length covers the whole credit round trip, so a host that follows
+these rules is never throttled while a region is free. The fall reaches the
+host 4 sample cycles after word 0 (2 to lower the pin, 2 in the host's
+synchronizer). The rise takes about 9 sample cycles after word 0 (the header
+event leaves the parser after word 2, crosses the FIFO, the allocator reserves
+a region and grants, and the grant crosses back), and the host needs 2 more,
+against 16 header words. The remaining 5 cycles absorb samples of the previous
+symbol still queued in the FIFO ahead of the header.
 
 A symbol start that arrives while ``smp_credit`` is low is a protocol error.
 Its 2^SF samples are discarded, ``STATUS.ovf`` is set, ``OVF_COUNT``

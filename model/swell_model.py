@@ -299,7 +299,7 @@ def header_words(channel, sf, coarse_time):
         (coarse_time >> 8) & 0xFFFFFF,
         (coarse_time & 0xFF) << 16,
     ]
-    return words + [SYNC] * 5
+    return words + [SYNC] * 13
 
 
 def symbol_start_word(index):

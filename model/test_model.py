@@ -293,7 +293,7 @@ def test_record_and_frames():
 def test_bus_words():
     header = model.header_words(5, 10, 0xAB12345678)
     assert header[:3] == [0xC55AAB, 0x123456, 0x780000]
-    assert header[3:] == [model.SYNC] * 5
+    assert header[3:] == [model.SYNC] * 13
     assert model.symbol_start_word(6) == 0x5A0006
     assert model.config_words(1, 0x07, 0xBEEF) == [0x3C8700, 0xBEEF]
     assert model.sample_word(-1, -2048) == 0xFFF800

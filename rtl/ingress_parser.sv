@@ -150,7 +150,7 @@ module ingress_parser (
       push_entry = {KIND_CONTROL, CTRL_CFG_DATA, 6'd0, word_q[15:0]};
     end
 
-    // header words 1 and 2 carry the coarse time, 3 to 7 are padding
+    // header words 1 and 2 carry the coarse time, 3 to 15 are padding
     if ((state == ST_HEADER) && header_kept && (count <= 12'd2)) begin
       push_valid = 1'b1;
       push_entry = {KIND_HEADER_N, word_q};
@@ -196,7 +196,7 @@ module ingress_parser (
         end
         ST_HEADER: begin
           count <= count + 12'd1;
-          if (count == 12'd7) begin
+          if (count == 12'd15) begin
             state <= ST_OUTSIDE;
           end
         end

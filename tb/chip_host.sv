@@ -82,7 +82,7 @@ module chip_host #(
     stream.push_back({4'b0, 1'b0, 1'b1, 1'b0, 1'b1, 8'hC5, channel, sf, coarse[39:32]});
     stream.push_back({8'h00, coarse[31:8]});
     stream.push_back({8'h00, coarse[7:0], noise[15:0]});
-    for (int i = 3; i < 8; i++) begin
+    for (int i = 3; i < 16; i++) begin
       stream.push_back({8'h00, quiet ? SYNC_WORD : noise24()});
     end
     tags.push_back(tag);
