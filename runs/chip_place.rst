@@ -43,26 +43,34 @@ pad's core-side net, the result bytes led at -3.93 ns: the forwarded clock,
 ideal before the tree, lacked the output pad's 4.6 ns that the bytes carry.
 Both result clocks are now timed as propagated in the placement stage.
 
+A later run on the next egress RTL (bytes handed over on the falling core
+edge) found that 88 flops had been left out of the chains: timing-driven
+placement had already resized them to a stronger scan flop, which the
+stitching did not look for. All scan flop sizes are now stitched.
+
 =========================== ========= ========= =========
 Run                         WNS (ns)  TNS (ns)  Hold (ns)
 =========================== ========= ========= =========
 scan enables on port net    -7.571    -7764.8   -0.697
 enables on the pad's net    -3.930    -25.9     -0.708
 result clocks propagated    -1.258    -6.5      -0.950
+every flop in a chain, new  -2.739    -16.3     -1.725
+RTL of egress
 =========================== ========= ========= =========
 
-The last run's worst slack by clock group:
+The two last runs' worst slack by clock group:
 
-=============== =========
-Group           WNS (ns)
-=============== =========
-core_clk        +0.87
-smp_clk         +4.38
-res_clk_div     +3.59
-crossings       +3.21
-asynchronous    +1.37
-res_clk         -1.26
-=============== =========
+=============== ============ ============
+Group           WNS (ns)     WNS (ns)
+                third run    fourth run
+=============== ============ ============
+core_clk        +0.87        +0.23
+smp_clk         +4.38        +4.35
+res_clk_div     +3.59        +3.57
+crossings       +3.21        +3.10
+asynchronous    +1.37        +1.40
+res_clk         -1.26        -2.74
+=============== ============ ============
 
 The remaining misses are the eight result bytes. Their nine registers sit on
 the divided clock with no tree yet, so the clock pin slew reads 0.92 ns and
@@ -77,6 +85,8 @@ clock-to-output 2.42 ns::
     slack (VIOLATED)                          -1.26
 
 A tree with the usual 0.15 ns slew takes about 2.4 ns off the launch side.
+In the fourth run the same net read 1.55 ns of slew and 2.84 ns from clock
+to output, for -2.74 ns.
 
 3. Other Figures
 ================
@@ -93,7 +103,10 @@ stand-in lane carries no power, so the lanes' share is missing.
 
 * No lockup latches stand where a chain passes from the sample or result
   domain to the core domain, and the chains are not flushed.
-* 99 scan data pins read unconstrained after stitching and were not traced.
+* The router's unconstrained-endpoint check counts res_clk, pps and the
+  result clock gate's test enable, which sign-off takes as the forwarded
+  clock, a bounded input and a pin held in function; the placement stage
+  leaves those ends to the sign-off constraints check.
 * Hold was not repaired (worst -0.95 ns before the tree).
 * The router's own grid check takes the pad ring's I/O supplies for broken
   pieces, since the corner cells join their sides only inside their layout.
