@@ -54,8 +54,7 @@ Run                         WNS (ns)  TNS (ns)  Hold (ns)
 scan enables on port net    -7.571    -7764.8   -0.697
 enables on the pad's net    -3.930    -25.9     -0.708
 result clocks propagated    -1.258    -6.5      -0.950
-every flop in a chain, new  -2.739    -16.3     -1.725
-RTL of egress
+all flops chained, new RTL  -2.739    -16.3     -1.725
 =========================== ========= ========= =========
 
 The two last runs' worst slack by clock group:
