@@ -65,12 +65,37 @@ add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
 pdngen
 
 # ----------------------------------------------------------------------------
+# Pad ring supplies
+# ----------------------------------------------------------------------------
+
+# The I/O supplies run only in the pad ring. The corner cells join its sides
+# inside their layout, which their views do not show, so each supply gets a
+# closed ring of TopMetal2 laid on its own rail band of the pad cells; the
+# corner cells carry the same bands there.
+proc pad_ring_wire {net_name band} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set net   [$block findNet $net_name]
+    $net setSpecial
+    set wire  [odb::dbSWire_create $net ROUTED]
+    set die   [expr {[[$block getDieArea] xMax]}]
+    lassign [lmap edge $band {expr {round(($::io_offset + $edge) * $dbu)}}] near far
+    odb::dbSBox_create $wire $layer $near $near [expr {$die - $near}] $far STRIPE
+    odb::dbSBox_create $wire $layer $near [expr {$die - $far}] [expr {$die - $near}] \
+        [expr {$die - $near}] STRIPE
+    odb::dbSBox_create $wire $layer $near $near $far [expr {$die - $near}] STRIPE
+    odb::dbSBox_create $wire $layer [expr {$die - $far}] $near [expr {$die - $near}] \
+        [expr {$die - $near}] STRIPE
+}
+pad_ring_wire IOVDD $io_vdd_band
+pad_ring_wire IOVSS $io_vss_band
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-# The I/O supplies run only in the pad ring, whose corner cells join its
-# sides inside their layout; their views show no such join
-foreach net {VDD VSS} {
+foreach net {VDD VSS IOVDD IOVSS} {
     check_power_grid -net $net -floorplanning
 }
 

@@ -70,6 +70,10 @@ set strap_offset     20.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
+# TopMetal2 rail bands of the I/O supplies, from the pad cells' outer edge
+set io_vdd_band      {68.75 88.75}
+set io_vss_band      {37.25 57.25}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
