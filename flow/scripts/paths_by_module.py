@@ -26,10 +26,11 @@ def module_of(name, previous):
 
 
 def group_of(point):
-    """u_a.acc_q[3]$_DFF_PN0_/Q -> u_a.acc_q; a port keeps its bus name."""
+    """u_a.acc_q[3]$_DFF_PN0_/Q -> u_a.acc_q, rows of an array together; a
+    port keeps its bus name."""
     name = point.split("/")[0] if "/" in point else point
     name = name.split("$")[0]
-    return re.sub(r"\[\d+\]$", "", name.replace("\\", ""))
+    return re.sub(r"(\[\d+\])+$", "", name.replace("\\", ""))
 
 
 def describe(check):

@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. runs.rst
+.. Flow runs that decided something
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each row below is a run of the flow that decided something, failed ones
+too, with its record beside this file. Slacks are at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty, before the
+clock tree, so hold is read with ideal clocks. Overflow is that of the trial
+global route after placement, DRC is counted after detailed routing only,
+and area is the cell area of the stage reached. The commit is that of the
+flow; the lane RTL of each is named in its record.
+
+=== ===== ================ ============= ====== ====== ======= ======== === ======== ============================
+Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area um2 Record
+=== ===== ================ ============= ====== ====== ======= ======== === ======== ============================
+1   lane  stand-in netlist place         +0.822 0      +0.442  0        --  32,942   lane_01_grid_pitch.rst
+2   lane  working tree     place, failed +0.960 0      +0.349  0        --  --       lane_02_clock_pin_limits.rst
+3   lane  f75f569          synthesis     --     --     --      --       --  108,468  lane_03_scan_feedthrough.rst
+4   lane  working tree     equivalence   --     --     --      --       --  --       lane_04_equivalence.rst
+5   lane  f75f569          place         +1.320 0      +0.340  0        --  134,255  lane_05_first_placement.rst
+=== ===== ================ ============= ====== ====== ======= ======== === ======== ============================
