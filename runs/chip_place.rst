@@ -107,6 +107,8 @@ stand-in lane carries no power, so the lanes' share is missing.
   clock, a bounded input and a pin held in function; the placement stage
   leaves those ends to the sign-off constraints check.
 * Hold was not repaired (worst -0.95 ns before the tree).
-* The router's own grid check takes the pad ring's I/O supplies for broken
-  pieces, since the corner cells join their sides only inside their layout.
-* The bond pads have no Liberty, so the router's timing check is not made.
+* The bond pads have no Liberty, so the router's timing check is not made;
+  with a view for them it would stop on the same three ends as above.
+* The pad ring's I/O supplies were first taken for broken pieces, since the
+  corner cells join their sides only inside their layout. TopMetal2 rings on
+  their rail bands now close them, and all four supplies pass the grid check.
