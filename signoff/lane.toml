@@ -45,3 +45,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "the chain is stitched after placement, so the RTL leaves scan_in unread and scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane has no test-mode logic; the port keeps its pins equal to the chip's lane interface"

@@ -15,6 +15,9 @@ set flow_free_ports  {scan_en test_mode}
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Cells over the core with every register counted as a scan flop. The clock
+# tree, hold buffers and repair add 10 to 15 points, which leaves the placed
+# core near 70% full.
 set utilization      60
 set aspect_ratio     1.0
 set site             CoreSite
@@ -41,6 +44,9 @@ set scan_buffer      sg13g2_buf_2
 # Power grid
 # ----------------------------------------------------------------------------
 
+# Straps 20 um apart for each net keep every Metal1 rail within 10 um of one;
+# at 40 um the placement estimate read 1.6% of drop against the lane's 0.5%
+# share, and at 20 um the lane reads 0.19% (runs 1 and 5)
 set rail_width       0.44
 set strap_layer      TopMetal1
 set strap_width      2.20
