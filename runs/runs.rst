@@ -23,4 +23,8 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area
 3   lane  f75f569          synthesis     --     --     --      --       --  108,468  lane_03_scan_feedthrough.rst
 4   lane  working tree     equivalence   --     --     --      --       --  --       lane_04_equivalence.rst
 5   lane  f75f569          place         +1.320 0      +0.340  0        --  134,255  lane_05_first_placement.rst
+6   chip  working tree     place         -7.571 -7765  -0.697  --       --  --       chip_place.rst
+7   chip  working tree     place         -3.930 -25.9  -0.708  --       --  --       chip_place.rst
+8   chip  working tree     place         -1.258 -6.5   -0.950  --       --  --       chip_place.rst
+9   chip  a02dd38          place         -2.739 -16.3  -1.725  --       --  399,001  chip_place.rst
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================
