@@ -54,7 +54,8 @@ PNR_STAMP  = $(TOOL_VERSIONS) $(THREADS) $(PNR_FLAGS)
 PNR_INPUTS = tools/pnr_hooks.tcl
 
 # pnr_run: PNR_LEVEL, PNR_STAGE (runs flow/PNR_LEVEL/PNR_STAGE.tcl), PNR_DIR,
-# PNR_NETLIST, PNR_LIBS, PNR_MACRO_LEFS
+# PNR_NETLIST, PNR_LIBS, PNR_MACRO_LEFS, and PNR_ALLOW (message codes that
+# may pass the stop on guesses, comma-separated, each with its reason)
 define pnr_run
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "layout: $(PNR_LEVEL) $(PNR_STAGE)"
@@ -62,7 +63,8 @@ define pnr_run
 	    THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	    LIBS="$(PNR_LIBS)" MACRO_LEFS="$(PNR_MACRO_LEFS)" RC_FILE=$(RC_FILE) \
 	    FLOW_HOOKS=tools/pnr_hooks.tcl \
-	    $(PNR) $(PNR_FLAGS) --run-record $(PNR_DIR)/logs/$(PNR_STAGE).run.json \
+	    $(PNR) $(PNR_FLAGS) $(if $(PNR_ALLOW),--allow $(PNR_ALLOW)) \
+	    --run-record $(PNR_DIR)/logs/$(PNR_STAGE).run.json \
 	    -log $(PNR_DIR)/logs/$(PNR_STAGE).log flow/$(PNR_LEVEL)/$(PNR_STAGE).tcl \
 	    > /dev/null 2>&1 \
 	    || { tail -n 40 $(PNR_DIR)/logs/$(PNR_STAGE).log; exit 1; }
