@@ -12,7 +12,7 @@ set reports $build_dir/reports
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# The scan ports are still constant or open here, so the chain buffers them
+# The scan ports get buffers of their own when the chain is stitched
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
@@ -89,9 +89,10 @@ write_verilog $build_dir/place.v
 # Both run on the saved placement and change nothing that the next stage reads
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
-# Inputs toggle once in ten cycles until a workload's activity is read
+# Inputs toggle once in ten cycles until a workload's activity is read; the
+# drop is fed from the straps, which are the lane's supply pins
 set_power_activity -input -activity 0.1
 report_power > $reports/place_power.rpt
 foreach net {VDD VSS} {
-    analyze_power_grid -net $net -source_type STRAPS > $reports/place_drop_$net.rpt
+    analyze_power_grid -net $net -source_type STRAPS -voltage_file $reports/place_drop_$net.csv
 }
