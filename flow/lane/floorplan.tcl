@@ -33,9 +33,8 @@ set area [expr {$area / $dbu / $dbu}]
 
 set site_width  [expr {double([[$scan getSite] getWidth]) / $dbu}]
 set row_height  [expr {double([[$scan getSite] getHeight]) / $dbu}]
-set core_area   [expr {$area * 100.0 / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {ceil($area * 100.0 / $utilization / $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

@@ -19,7 +19,11 @@ set flow_free_ports  {scan_en test_mode}
 # tree, hold buffers and repair add 10 to 15 points, which leaves the placed
 # core near 70% full.
 set utilization      60
-set aspect_ratio     1.0
+
+# The chip's band between the bank rows holds two lanes above each other with
+# 10 um around each, which leaves a lane at most 360 um tall: the core keeps
+# 93 rows (359.10 um of die) and the width follows from the area
+set core_rows        93
 set site             CoreSite
 set core_margin_x    4.80
 set core_margin_y    3.78
