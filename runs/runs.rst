@@ -27,4 +27,5 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area
 7   chip  working tree     place         -3.930 -25.9  -0.708  --       --  --       chip_place.rst
 8   chip  working tree     place         -1.258 -6.5   -0.950  --       --  --       chip_place.rst
 9   chip  a02dd38          place         -2.739 -16.3  -1.725  --       --  399,001  chip_place.rst
+10  lane  db661b1          place         +0.582 0      +0.335  0        --  134,197  lane_10_outline.rst
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================
