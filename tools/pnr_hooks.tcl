@@ -14,3 +14,8 @@ proc hook_after_constraints {} {
 proc hook_stage_checks {args} {
     check_run $args
 }
+
+# Timing views carry the library's own tables, not the sign-off forecast
+proc hook_before_views {} {
+    set_signoff_aim -off
+}
