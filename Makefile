@@ -40,7 +40,7 @@ LANE_CLOCKS   := $(shell $(DESIGN) $(LANE_DESIGN) clocks)
 LANE_SDC      := constraints/lane_func.sdc constraints/lane_ports.sdc constraints/lane_synth.sdc
 LANE_SETTINGS := flow/common/setup.tcl flow/lane/settings.tcl $(LANE_SDC) $(PNR_INPUTS) $(KIT_VIEWS)
 
-lane: $(LANE)/place.done $(LANE)/reports/place_paths_by_module.txt
+lane: $(LANE)/place.done $(LANE)/reports/place_paths_by_module.txt $(LANE)/abstract.done
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -81,7 +81,11 @@ $(LANE)/place.in: $(LANE)/pdn.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/pdn.odb flow/lane/place.tcl \
 	    flow/scripts/scan_stitch.tcl $(LANE_SETTINGS)
 
-$(LANE)/floorplan.done $(LANE)/pdn.done $(LANE)/place.done: $(LANE)/%.done: $(LANE)/%.in
+# The chip reads the lane as a macro: its abstract LEF and slow timing view
+$(LANE)/abstract.in: $(LANE)/place.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/place.odb flow/lane/abstract.tcl $(LANE_SETTINGS)
+
+$(LANE)/floorplan.done $(LANE)/pdn.done $(LANE)/place.done $(LANE)/abstract.done: $(LANE)/%.done: $(LANE)/%.in
 	$(pnr_run)
 	@touch $@
 

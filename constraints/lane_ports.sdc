@@ -16,7 +16,11 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The lane's timing view for the chip is written without the driver, since
+# the chip's own cells drive these ports there
+if {![info exists ::lane_timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ----------------------------------------------------------------------------
