@@ -53,19 +53,21 @@ PNR_FLAGS := -exit -no_splash -threads $(THREADS) --no-guess
 PNR_STAMP  = $(TOOL_VERSIONS) $(THREADS) $(PNR_FLAGS)
 PNR_INPUTS = tools/pnr_hooks.tcl
 
-# pnr_run: PNR_LEVEL, PNR_STAGE (runs flow/PNR_LEVEL/PNR_STAGE.tcl), PNR_DIR,
-# PNR_NETLIST, PNR_LIBS, PNR_MACRO_LEFS, and PNR_ALLOW (message codes that
-# may pass the stop on guesses, comma-separated, each with its reason)
+# pnr_run: PNR_LEVEL, PNR_STAGE (runs flow/PNR_LEVEL/PNR_STAGE.tcl, or
+# PNR_SCRIPT.tcl where several stages share a script; the script sees the
+# stage as FLOW_STAGE), PNR_DIR, PNR_NETLIST, PNR_LIBS, PNR_MACRO_LEFS, and
+# PNR_ALLOW (message codes that may pass the stop on guesses, comma-separated,
+# each with its reason)
 define pnr_run
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "layout: $(PNR_LEVEL) $(PNR_STAGE)"
-	@env FLOW_LEVEL=$(PNR_LEVEL) BUILD_DIR=$(PNR_DIR) NETLIST="$(PNR_NETLIST)" \
+	@env FLOW_LEVEL=$(PNR_LEVEL) FLOW_STAGE=$(PNR_STAGE) BUILD_DIR=$(PNR_DIR) NETLIST="$(PNR_NETLIST)" \
 	    THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	    LIBS="$(PNR_LIBS)" MACRO_LEFS="$(PNR_MACRO_LEFS)" RC_FILE=$(RC_FILE) \
 	    FLOW_HOOKS=tools/pnr_hooks.tcl \
 	    $(PNR) $(PNR_FLAGS) $(if $(PNR_ALLOW),--allow $(PNR_ALLOW)) \
 	    --run-record $(PNR_DIR)/logs/$(PNR_STAGE).run.json \
-	    -log $(PNR_DIR)/logs/$(PNR_STAGE).log flow/$(PNR_LEVEL)/$(PNR_STAGE).tcl \
+	    -log $(PNR_DIR)/logs/$(PNR_STAGE).log flow/$(PNR_LEVEL)/$(or $(PNR_SCRIPT),$(PNR_STAGE)).tcl \
 	    > /dev/null 2>&1 \
 	    || { tail -n 40 $(PNR_DIR)/logs/$(PNR_STAGE).log; exit 1; }
 	@grep -h "^$(PNR_STAGE):" $(PNR_DIR)/logs/$(PNR_STAGE).log || true
