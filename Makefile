@@ -40,7 +40,10 @@ LANE_CLOCKS   := $(shell $(DESIGN) $(LANE_DESIGN) clocks)
 LANE_SDC      := constraints/lane_func.sdc constraints/lane_ports.sdc constraints/lane_synth.sdc
 LANE_SETTINGS := flow/common/setup.tcl flow/lane/settings.tcl $(LANE_SDC) $(PNR_INPUTS) $(KIT_VIEWS)
 
-lane: $(LANE)/place.done $(LANE)/reports/place_paths_by_module.txt $(LANE)/abstract.done
+LANE_VIEWS    := $(LANE)/abstract.done $(LANE)/view_slow.done $(LANE)/view_typ.done \
+                 $(LANE)/view_fast.done
+
+lane: $(LANE)/place.done $(LANE)/reports/place_paths_by_module.txt $(LANE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -81,11 +84,21 @@ $(LANE)/place.in: $(LANE)/pdn.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/pdn.odb flow/lane/place.tcl \
 	    flow/scripts/scan_stitch.tcl $(LANE_SETTINGS)
 
-# The chip reads the lane as a macro: its abstract LEF and slow timing view
+# The chip reads the lane as a macro: its abstract LEF and a timing view of
+# each corner, build/lane/swell_lane.lef and swell_lane_CORNER.lib
 $(LANE)/abstract.in: $(LANE)/place.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/place.odb flow/lane/abstract.tcl $(LANE_SETTINGS)
 
-$(LANE)/floorplan.done $(LANE)/pdn.done $(LANE)/place.done $(LANE)/abstract.done: $(LANE)/%.done: $(LANE)/%.in
+$(LANE)/view_slow.in $(LANE)/view_typ.in $(LANE)/view_fast.in: $(LANE)/place.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) $(PNR_LIBS) -- $(LANE)/place.odb flow/lane/view.tcl $(LANE_SETTINGS)
+
+$(LANE)/view_%.done: PNR_SCRIPT = view
+$(LANE)/view_slow.in $(LANE)/view_slow.done: PNR_LIBS = $(LIB_SLOW)
+$(LANE)/view_typ.in $(LANE)/view_typ.done: PNR_LIBS = $(LIB_TYP)
+$(LANE)/view_fast.in $(LANE)/view_fast.done: PNR_LIBS = $(LIB_FAST)
+
+$(LANE)/floorplan.done $(LANE)/pdn.done $(LANE)/place.done $(LANE_VIEWS): \
+    $(LANE)/%.done: $(LANE)/%.in
 	$(pnr_run)
 	@touch $@
 

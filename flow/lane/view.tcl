@@ -1,0 +1,18 @@
+# ============================================================================
+# view.tcl
+# Lane timing view of one corner for the chip
+# ============================================================================
+
+# Each corner is written in a session of its own (stage view_CORNER, with
+# that corner's library alone), so no view takes another corner's delays.
+# The view leaves out the ports' driving cell, which the chip's own cells
+# replace; with it every arc would count the driver twice at the chip.
+set ::lane_timing_view 1
+
+source flow/common/setup.tcl
+load_stage place
+
+set corner [string range $::env(FLOW_STAGE) [string length view_] end]
+run_hook before_views
+estimate_parasitics -placement
+write_timing_model -library_name ${top}_$corner $build_dir/${top}_$corner.lib
