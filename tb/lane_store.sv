@@ -76,6 +76,15 @@ module lane_store (
     end
   end
 
+  // The datapath reset clears the crossbar's request registers along with the
+  // lane, so requests on their way to the banks are dropped
+  task automatic flush();
+    read_en_1  = 1'b0;
+    read_en_2  = 1'b0;
+    write_en_1 = 1'b0;
+    write_en_2 = 1'b0;
+  endtask
+
   // Backdoor for the testbench
   task automatic load(input int address, input logic [31:0] value);
     words[address] <= value;

@@ -18,12 +18,17 @@ module lane_tb;
   localparam int GAP_CYCLES    = 40;
   localparam int RESET_CYCLES  = 6;
   localparam int TAKE_CYCLES   = 2;
+  localparam int MAX_RESETS    = 8;
+  localparam int EARLY_READS   = 20;
 
   // ==========================================================================
   // Run options
   // ==========================================================================
 
   real   period_ns = 9.708;
+  real   input_ns  = -1.0;
+  int    resets    = -1;
+  bit    shuffle   = 1'b0;
   int    lane      = 0;
   int    sf_filter = 0;
   int    skip      = 0;
@@ -36,12 +41,13 @@ module lane_tb;
   // Lane and its surroundings
   // ==========================================================================
 
-  logic        clk        = 1'b0;
-  logic        rst_n      = 1'b1;
-  bit          configured = 1'b0;
-  bit          reset_seen = 1'b0;
-  bit          running    = 1'b0;
-  bit          finished   = 1'b0;
+  logic        clk         = 1'b0;
+  logic        rst_n       = 1'b1;
+  logic        slots_rst_n = 1'b1;
+  bit          configured  = 1'b0;
+  bit          reset_seen  = 1'b0;
+  bit          running     = 1'b0;
+  bit          finished    = 1'b0;
 
   logic [1:0]  lane_number = 2'd0;
   logic [6:0]  slot_phase  = 7'd0;
@@ -64,6 +70,7 @@ module lane_tb;
   logic        rd_en;
   logic [12:0] rd_addr;
   logic [31:0] rd_data;
+  logic [31:0] store_data;
   logic        wr_en;
   logic [12:0] wr_addr;
   logic [31:0] wr_data;
@@ -75,6 +82,16 @@ module lane_tb;
   logic [3:0]  done_exp;
   logic        scan_out;
 
+  // Lane inputs as they arrive, input_ns after each rising edge
+  logic        port_cmd_valid    = 1'b0;
+  logic [12:0] port_cmd_base     = 13'd0;
+  logic [3:0]  port_cmd_sf       = 4'd0;
+  logic        port_cmd_down     = 1'b0;
+  logic [17:0] port_cmd_tag      = 18'd0;
+  logic        port_slot_service = 1'b0;
+  logic [2:0]  port_slot_rd_bank = 3'd0;
+  logic [2:0]  port_slot_wr_bank = 3'd0;
+
   swell_lane dut (
     .core_clk     (clk),
     .rst_n        (rst_n),
@@ -82,15 +99,15 @@ module lane_tb;
     .scan_en      (1'b0),
     .scan_in      (1'b0),
     .scan_out     (scan_out),
-    .cmd_valid    (cmd_valid),
+    .cmd_valid    (port_cmd_valid),
     .cmd_ready    (cmd_ready),
-    .cmd_base     (cmd_base),
-    .cmd_sf       (cmd_sf),
-    .cmd_down     (cmd_down),
-    .cmd_tag      (cmd_tag),
-    .slot_service (slot_service),
-    .slot_rd_bank (slot_rd_bank),
-    .slot_wr_bank (slot_wr_bank),
+    .cmd_base     (port_cmd_base),
+    .cmd_sf       (port_cmd_sf),
+    .cmd_down     (port_cmd_down),
+    .cmd_tag      (port_cmd_tag),
+    .slot_service (port_slot_service),
+    .slot_rd_bank (port_slot_rd_bank),
+    .slot_wr_bank (port_slot_wr_bank),
     .rd_en        (rd_en),
     .rd_addr      (rd_addr),
     .rd_data      (rd_data),
@@ -105,9 +122,10 @@ module lane_tb;
     .done_exp     (done_exp)
   );
 
+  // The crossbar keeps its slot count through a lane reset
   lane_slots u_slots (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slots_rst_n),
     .lane         (lane_number),
     .phase        (slot_phase),
     .slot_service (slot_service),
@@ -123,11 +141,28 @@ module lane_tb;
     .clk     (clk),
     .rd_en   (rd_en),
     .rd_addr (rd_addr),
-    .rd_data (rd_data),
+    .rd_data (store_data),
     .wr_en   (wr_en),
     .wr_addr (wr_addr),
     .wr_data (wr_data)
   );
+
+  // A real source of every lane input is a core_clk register across the core,
+  // so each input changes input_ns after the rising edge. Beyond half a
+  // period (the port budget allows 5.0 ns), a register of the lane that
+  // captured on the falling edge would take the previous cycle's values.
+  always @(posedge clk) begin
+    #(input_ns);
+    port_cmd_valid    = cmd_valid;
+    port_cmd_base     = cmd_base;
+    port_cmd_sf       = cmd_sf;
+    port_cmd_down     = cmd_down;
+    port_cmd_tag      = cmd_tag;
+    port_slot_service = slot_service;
+    port_slot_rd_bank = slot_rd_bank;
+    port_slot_wr_bank = slot_wr_bank;
+    rd_data           = store_data;
+  end
 
   // ==========================================================================
   // Cases, symbols and word state
@@ -150,6 +185,7 @@ module lane_tb;
   int          job_peak_bin         [MAX_CASES];
   int          job_peak_mag         [MAX_CASES];
   int          job_gap              [MAX_CASES];
+  bit          job_aborted          [MAX_CASES];
   int          job_reads            [MAX_CASES];
   int          job_writes           [MAX_CASES];
   int          job_peaks            [MAX_CASES];
@@ -178,6 +214,18 @@ module lane_tb;
   logic [31:0] final_word    [WORDS];
   int          peak_seen     [WORDS];
   int          peak_value    [WORDS];
+
+  // Resets while a symbol is in flight
+  int          reset_total    = 0;
+  int          reset_index    = 0;
+  int          reset_job      [MAX_RESETS];
+  int          reset_reads    [MAX_RESETS];
+  bit          reset_short    [MAX_RESETS];
+  bit          reset_pending  = 1'b0;
+  bit          reset_pulse    = 1'b0;
+  bit          after_reset    = 1'b0;
+  bit          release_cycle  = 1'b0;
+  int          aborted_total  = 0;
 
   longint      cycle         = 0;
   longint      last_activity = 0;
@@ -220,6 +268,7 @@ module lane_tb;
       job_peak_bin[j]         = 0;
       job_peak_mag[j]         = 0;
       job_gap[j]              = -1;
+      job_aborted[j]          = 1'b0;
       job_reads[j]            = 0;
       job_writes[j]           = 0;
       job_peaks[j]            = 0;
@@ -252,6 +301,11 @@ module lane_tb;
       return;
     end
     finished = 1'b1;
+    if (errors == 0 && reset_index < reset_total) begin
+      errors++;
+      $display("ERROR lane %0d: %0d of %0d planned resets reached a symbol in flight",
+               lane, reset_index, reset_total);
+    end
     if (errors == 0) begin
       $display("LATENCY command accepted to first read    %0d to %0d cycles",
                accept_to_read_min, accept_to_read_max);
@@ -262,6 +316,9 @@ module lane_tb;
       if (read_to_accept_min >= 0) begin
         $display("LATENCY last read to next command taken   %0d to %0d cycles",
                  read_to_accept_min, read_to_accept_max);
+      end
+      if (reset_total > 0) begin
+        $display("RESETS %0d in flight, %0d symbols aborted and repeated", reset_index, aborted_total);
       end
       $display("FIGURE cycles %0d", job_done_cycle[job_count-1] + 1);
       $display("BENCH PASS");
@@ -489,20 +546,24 @@ module lane_tb;
     return region * size;
   endfunction
 
+  task automatic load_region(input int job);
+    for (int offset = 0; offset < job_size[job]; offset++) begin
+      u_store.load(job_base[job] + offset, expect_words[job_buffer[job] + 2 + offset]);
+    end
+  endtask
+
   task automatic present(input int job);
     int base;
-    int start;
     load_case(job);
     if (finished) begin
       return;
     end
-    base  = choose_base(job);
-    start = job_buffer[job];
+    base = choose_base(job);
     job_base[job]          = base;
     job_tag[job]           = 18'($urandom);
     job_present_cycle[job] = cycle;
+    load_region(job);
     for (int offset = 0; offset < job_size[job]; offset++) begin
-      u_store.load(base + offset, expect_words[start + 2 + offset]);
       pending[base + offset]    = 1'b0;
       owner[base + offset]      = job;
       writes[base + offset]     = 0;
@@ -525,6 +586,12 @@ module lane_tb;
     if (job >= job_count || presented != accepted || job != presented) begin
       return 1'b0;
     end
+    if (reset_pending && !reset_pulse) begin
+      return 1'b0;
+    end
+    if (after_reset) begin
+      return 1'b1;
+    end
     if (job >= 2 && verify_job < job - 1) begin
       return 1'b0;
     end
@@ -540,32 +607,94 @@ module lane_tb;
     return 1'b1;
   endfunction
 
+  task automatic noise_commands();
+    cmd_valid <= 1'b0;
+    cmd_base  <= 13'($urandom);
+    cmd_sf    <= 4'($urandom);
+    cmd_down  <= 1'($urandom);
+    cmd_tag   <= 18'($urandom);
+  endtask
+
+  // ==========================================================================
+  // Resets in flight
+  // ==========================================================================
+
+  function automatic bit reset_due();
+    int job;
+    int total;
+    if (reset_index >= reset_total || reset_pending) begin
+      return 1'b0;
+    end
+    job = read_job;
+    if (job < reset_job[reset_index] || job >= accepted || verify_job != done_job) begin
+      return 1'b0;
+    end
+    total = job_sf[job] * job_size[job];
+    return job_reads[job] >= reset_reads[reset_index] || job_reads[job] == total - 1;
+  endfunction
+
+  // Every symbol taken and not yet done is lost to the reset, so it is
+  // repeated at the end of the run. A command still waiting is withdrawn.
+  task automatic abort_in_flight();
+    int address;
+    $display("RESET %0s at cycle %0d, reading %s (read %0d), %0d symbols in flight",
+             reset_short[reset_index] ? "within one cycle" : "over several cycles",
+             cycle, job_label(read_job), job_reads[read_job], accepted - done_job);
+    for (int job = done_job; job < accepted; job++) begin
+      if (job_count >= MAX_CASES) begin
+        fatal($sformatf("more than %0d symbols with the repeats", MAX_CASES));
+        return;
+      end
+      job_aborted[job] = 1'b1;
+      for (int offset = 0; offset < job_size[job]; offset++) begin
+        address = job_base[job] + offset;
+        if (owner[address] == job) begin
+          pending[address] = 1'b0;
+          owner[address]   = -1;
+        end
+      end
+      case_names.push_back(case_names[job]);
+      job_gap[job_count] = -1;
+      job_count++;
+      aborted_total++;
+    end
+    read_job      = accepted;
+    done_job      = accepted;
+    presented     = accepted;
+    reset_pending = 1'b1;
+    reset_pulse   = reset_short[reset_index];
+    after_reset   = reset_pulse;
+    reset_index++;
+  endtask
+
   task automatic drive_commands();
     int job;
     if (cmd_valid && cmd_ready) begin
       job = accepted;
-      if (job > 0 && job_reads[job-1] < job_sf[job-1] * job_size[job-1]) begin
+      if (job > 0 && !job_aborted[job-1] && job_reads[job-1] < job_sf[job-1] * job_size[job-1]) begin
         fail(job, "command taken before the last read of the symbol before it");
       end
-      if (job > 0 && job_present_cycle[job] < job_last_read_cycle[job-1]
+      if (job > 0 && !job_aborted[job-1] && job_present_cycle[job] < job_last_read_cycle[job-1]
           && job_reads[job-1] == job_sf[job-1] * job_size[job-1]) begin
         note_latency(cycle - job_last_read_cycle[job-1], read_to_accept_min, read_to_accept_max);
       end
       job_accept_cycle[job] = cycle;
       accepted++;
+      after_reset   = 1'b0;
       last_activity = cycle;
       cmd_valid <= 1'b0;
     end
 
+    if (reset_due()) begin
+      abort_in_flight();
+    end
+
+    // Command fields carry noise while no command is offered, from the cycle
+    // after the accepting edge on
     if (ready_to_present(presented)) begin
       present(presented);
-    end else if (!(cmd_valid && !cmd_ready)) begin
-      // Command fields carry noise while no command is offered
-      cmd_valid <= 1'b0;
-      cmd_base  <= 13'($urandom);
-      cmd_sf    <= 4'($urandom);
-      cmd_down  <= 1'($urandom);
-      cmd_tag   <= 18'($urandom);
+    end else if (reset_pending || !(cmd_valid && !cmd_ready)) begin
+      noise_commands();
     end
   endtask
 
@@ -585,6 +714,22 @@ module lane_tb;
     if (wr_en && wr_addr[2:0] != now_wr_bank) begin
       fail(done_job, $sformatf("write of %0d in bank %0d, the slot gives the write path bank %0d",
                                wr_addr, wr_addr[2:0], now_wr_bank));
+    end
+  endtask
+
+  // The lane is ready exactly when it has no read left to issue, which
+  // includes the cycle of its last read. The cycle in which the reset is
+  // released still shows the reset value, and the first edge after it is the
+  // first at which the lane can take a command.
+  task automatic check_ready();
+    logic expected;
+    expected = (read_job == accepted);
+    if (release_cycle && expected) begin
+      return;
+    end
+    if (cmd_ready !== expected) begin
+      fail(read_job, $sformatf("cmd_ready %b while the lane has %0s read left to issue",
+                               cmd_ready, expected ? "no" : "a"));
     end
   endtask
 
@@ -742,8 +887,16 @@ module lane_tb;
     int          mismatches;
     logic [31:0] actual;
     logic [31:0] expected;
-    while (verify_job < done_job && cycle >= job_done_cycle[verify_job] + SETTLE_CYCLES) begin
-      job        = verify_job;
+    while (verify_job < done_job
+           && (job_aborted[verify_job] || cycle >= job_done_cycle[verify_job] + SETTLE_CYCLES)) begin
+      job = verify_job;
+      if (job_aborted[job]) begin
+        $display("CASE %-22s lane %0d base %4d aborted by reset, taken %0d",
+                 case_names[job], lane, job_base[job], job_accept_cycle[job]);
+        job_verify_cycle[job] = cycle;
+        verify_job++;
+        continue;
+      end
       start      = job_buffer[job] + 2 + job_size[job];
       mismatches = 0;
       for (int offset = 0; offset < job_size[job]; offset++) begin
@@ -804,6 +957,10 @@ module lane_tb;
       if (rd_en || wr_en || pk_valid || done_valid) begin
         fail(-1, "request or result during reset");
       end
+      // A command taken at an edge inside the reset would be lost
+      if (cmd_ready !== 1'b0) begin
+        fail(-1, $sformatf("cmd_ready %b during reset", cmd_ready));
+      end
     end else if (running) begin
       check_slots();
       track_start();
@@ -819,9 +976,11 @@ module lane_tb;
       if (done_valid) begin
         check_done();
       end
+      check_ready();
       compare_regions();
       drive_commands();
       watch();
+      release_cycle = 1'b0;
       cycle++;
     end
   end
@@ -832,6 +991,9 @@ module lane_tb;
 
   task automatic configure();
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("input_ns=%f", input_ns));
+    void'($value$plusargs("resets=%d", resets));
+    shuffle = $test$plusargs("shuffle");
     void'($value$plusargs("lane=%d", lane));
     void'($value$plusargs("sf=%d", sf_filter));
     void'($value$plusargs("skip=%d", skip));
@@ -847,17 +1009,67 @@ module lane_tb;
       fatal("bad clock period");
       return;
     end
+
+    // Odd lanes see their inputs at the late end of the port budget, even
+    // lanes early, and the runs with one SF each reset the lane twice in flight
+    if (input_ns < 0.0) begin
+      input_ns = (lane % 2 == 1) ? 5.0 : 1.0;
+    end
+    if (input_ns <= 0.0 || input_ns >= period_ns * 0.75) begin
+      fatal($sformatf("input delay %.3f ns outside the cycle", input_ns));
+      return;
+    end
+    if (resets < 0) begin
+      resets = (sf_filter != 0) ? 2 : 0;
+    end
+    if (resets > MAX_RESETS) begin
+      fatal($sformatf("%0d resets, at most %0d", resets, MAX_RESETS));
+      return;
+    end
     lane_number = 2'(lane);
     slot_phase  = 7'((seed * 37 + lane * 29) % 96);
     void'($urandom(seed * 4 + lane));
 
     read_list();
+    if (shuffle) begin
+      for (int job = job_count - 1; job > 0; job--) begin
+        int    other;
+        string name;
+        other             = int'($urandom % (job + 1));
+        name              = case_names[job];
+        case_names[job]   = case_names[other];
+        case_names[other] = name;
+      end
+    end
+
     cycle_limit = 2000;
     for (int job = 0; job < job_count; job++) begin
       int sf;
       void'($sscanf(case_names[job], "sf%d_", sf));
       cycle_limit += 2 * (longint'(sf) * (longint'(1) << sf) * 12 / 11 + 200);
       job_gap[job] = (job % 3 == 0) ? int'($urandom % GAP_CYCLES) : -1;
+    end
+
+    // Each reset falls while a symbol is read, the even ones on a symbol
+    // offered back to back and early enough to meet the writes of the symbol
+    // before. The two symbols a reset can abort are repeated, so the budget
+    // allows for two more of the largest.
+    reset_total = resets;
+    for (int index = 0; index < reset_total; index++) begin
+      int job;
+      int sf;
+      int total;
+      job = ((index + 1) * job_count) / (reset_total + 1);
+      if (index % 2 == 0 && job_gap[job] >= 0 && job + 1 < job_count) begin
+        job++;
+      end
+      void'($sscanf(case_names[job], "sf%d_", sf));
+      total = sf * (1 << sf);
+      reset_job[index]   = job;
+      reset_reads[index] = (index % 2 == 0) ? 1 + int'($urandom % EARLY_READS)
+                                            : 1 + int'($urandom % (total - 1));
+      reset_short[index] = ((index + lane) % 2 == 1);
+      cycle_limit += 4 * (longint'(12) * (longint'(1) << 12) * 12 / 11 + 200) + RESET_CYCLES;
     end
   endtask
 
@@ -869,17 +1081,67 @@ module lane_tb;
       configured = 1'b1;
 
       #(period_ns * 0.3);
-      rst_n      = 1'b0;
-      reset_seen = 1'b1;
+      rst_n       = 1'b0;
+      slots_rst_n = 1'b0;
+      reset_seen  = 1'b1;
       repeat (RESET_CYCLES) @(posedge clk);
-      @(negedge clk);
-      rst_n   = 1'b1;
-      running = 1'b1;
+      #(input_ns);
+      rst_n         = 1'b1;
+      slots_rst_n   = 1'b1;
+      running       = 1'b1;
+      release_cycle = 1'b1;
 
-      #(period_ns * real'(cycle_limit + 1000));
-      fatal("watchdog: simulation time limit");
+      fork
+        begin
+          #(period_ns * real'(cycle_limit + 1000));
+          fatal("watchdog: simulation time limit");
+        end
+        reset_in_flight();
+      join_any
     end
   end
+
+  // A reset within one cycle is asserted at half the input delay and released
+  // with the inputs, so no clock edge falls inside it. A longer one is
+  // asserted while the clock is low and released with the inputs after
+  // RESET_CYCLES edges, the last of which presents the next command.
+  task automatic reset_in_flight();
+    forever begin
+      @(posedge clk);
+      #(input_ns / 2.0);
+      if (reset_pending && !finished) begin
+        reset_pending = 1'b0;
+        if (!reset_pulse) begin
+          #(period_ns * 0.7 - input_ns / 2.0);
+        end
+        rst_n   = 1'b0;
+        running = 1'b0;
+        u_store.flush();
+        if (reset_pulse) begin
+          // The next region was loaded at the edge that also landed the last
+          // write of an aborted symbol, so load it again now that none is left
+          if (presented > accepted) begin
+            load_region(accepted);
+          end
+          #(input_ns / 2.0);
+        end else begin
+          repeat (RESET_CYCLES - 1) begin
+            @(posedge clk);
+            noise_commands();
+          end
+          @(posedge clk);
+          present(presented);
+          #(input_ns);
+        end
+        if (rd_en || wr_en || pk_valid || done_valid) begin
+          fail(-1, "request or result at the end of a reset");
+        end
+        rst_n         = 1'b1;
+        running       = 1'b1;
+        release_cycle = 1'b1;
+      end
+    end
+  endtask
 
   initial begin
     wait (configured);
