@@ -38,7 +38,8 @@
       "+lane=0 +list=list_full.txt +sf=10",
       "+lane=1 +list=list_full.txt +sf=11",
       "+lane=2 +list=list_full.txt +sf=12 +count=5",
-      "+lane=3 +list=list_full.txt +sf=12 +skip=5"
+      "+lane=3 +list=list_full.txt +sf=12 +skip=5",
+      "+lane=1 +list=list_full.txt +shuffle +count=12 +resets=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -287,8 +287,9 @@ A lane accepts its next command as soon as its last read of a symbol is issued,
 so the writes of one symbol overlap the first reads of the next.
 
 A symbol's first read falls in the first lane slot with read bank 0 after
-the cycle in which its command is taken. ``cmd_ready`` is high whenever the
-lane has no read left to issue, from the first cycle after reset on, and
+the cycle in which its command is taken. ``cmd_ready`` is low during reset
+and high whenever the lane has no read left to issue, from the first rising
+edge after reset is released, and
 ``rd_data`` is ignored in cycles that carry no read.
 
 On the last pass, each written word also appears on ``pk_valid``,
