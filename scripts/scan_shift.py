@@ -318,24 +318,29 @@ class Tracer:
                     inverted ^= passing[3]
                     net = connections[name].get(passing[1], ["0"])[0]
                     continue
+                # Latches are kept with the number of flops found after them
                 latch = match_cell(LATCH_CELLS, cell)
                 if latch and pin == latch[2]:
-                    latches.append(name)
+                    latches.append((name, len(stages)))
                     net = connections[name].get(latch[1], ["0"])[0]
                     continue
                 if cell in self.modules and pin == self.scan_out:
                     inner = self.trace(cell)
                     inner_output = self.modules[cell].port_bits(self.scan_out)[0]
                     _, inner_stages, inner_inverted, inner_latches = inner[inner_output]
-                    stages += [f"{name}/{stage}" for stage in inner_stages]
-                    latches += [f"{name}/{latch}" for latch in inner_latches]
+                    after = len(stages)
+                    stages += [f"{name}/{stage}" for stage in reversed(inner_stages)]
+                    latches += [(f"{name}/{latch}", after + len(inner_stages) - link)
+                                for latch, link in inner_latches]
                     inverted ^= inner_inverted
                     net = connections[name].get(self.scan_in, ["0"])[0]
                     continue
                 faults.append(f"{output}: reaches {cell} {name} pin {pin} after {len(stages)} flops")
                 break
+            # From the input on; a latch at link k stands between flops k - 1 and k
             stages.reverse()
-            latches.reverse()
+            latches = sorted(((latch, len(stages) - after) for latch, after in latches),
+                             key=lambda entry: entry[1])
             chains[output] = (expected_input, stages, inverted, latches)
 
         # Every scan flop of the module on some chain, blocks counted whole
@@ -409,9 +414,10 @@ class Tracer:
                 return None
         return None
 
-    def edge_faults(self, module_name, stages):
-        """Links where a falling-edge flop takes its data from a rising-edge
-        flop; each one shortens the shift by a cycle."""
+    def edge_faults(self, module_name, stages, latches):
+        """Links where a falling-edge flop takes its data straight from a
+        rising-edge flop; each one shortens the shift by a cycle."""
+        held = {link for _, link in latches}
         _, connections = self.maps[module_name]
         cells = {name: cell for cell, name, _ in self.modules[module_name].instances}
         edges = []
@@ -428,7 +434,7 @@ class Tracer:
             else:
                 edges.append(self.clock_edge(module_name, connections[stage]["CLK"][0]))
         found = [stages[k] for k in range(1, len(stages))
-                 if edges[k - 1] == "rise" and edges[k] == "fall"]
+                 if edges[k - 1] == "rise" and edges[k] == "fall" and k not in held]
         unknown = sum(1 for edge in edges if edge is None)
         return found, unknown
 
@@ -642,10 +648,10 @@ def main():
     for output in reversed(modules[args.top].port_bits(args.scan_out)):
         source, stages, inverted, latches = chains[output]
         expected.append((f"{source} -> {output}", len(stages), inverted))
-        extra = f", {len(latches)} lockup latches" if latches else ""
+        extra = f", {len(latches)} lockup latch{'es' if len(latches) > 1 else ''}" if latches else ""
         extra += ", inverting" if inverted else ""
         print(f"scan: {source} -> {output}: {len(stages)} flops{extra}")
-        falling, unknown = tracer.edge_faults(args.top, stages)
+        falling, unknown = tracer.edge_faults(args.top, stages, latches)
         if falling:
             shown = ", ".join(falling[:3]) + (", ..." if len(falling) > 3 else "")
             notes.append(f"{source} -> {output}: falling-edge flops after a rising-edge flop "
@@ -656,7 +662,8 @@ def main():
                          f"could not be traced")
     print(f"scan: {flops} scan flops, every one on a chain")
     (out / "chains.json").write_text(json.dumps(
-        {output: {"from": source, "flops": stages, "inverted": inverted, "latches": latches}
+        {output: {"from": source, "flops": stages, "inverted": inverted,
+                  "latches": [{"name": latch, "before_flop": link} for latch, link in latches]}
          for output, (source, stages, inverted, latches) in chains.items()}, indent=1) + "\n")
     if len(expected) > BENCH_WIDTH:
         fail(f"{len(expected)} chains, the bench takes {BENCH_WIDTH}")
