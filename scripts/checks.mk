@@ -17,10 +17,10 @@ CHECKS_CHIP  := $(BUILD)/chip
 # Models
 # ----------------------------------------------------------------------------
 
-CHECKS_CELLS  := $(KIT)/libs.ref/sg13g2_stdcell/verilog
-CHECKS_SRAMS  := $(foreach size,1024x32 512x64 256x32,$(KIT_SRAM)/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
-CHECKS_MODELS := $(CHECKS_CELLS)/sg13g2_stdcell.v $(KIT_IO)/verilog/sg13g2_io.v $(CHECKS_SRAMS)
-CHECKS_INNER  := $(CHECKS_CELLS)/sg13g2_udp.v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECKS_CELLS   = $(KIT)/libs.ref/sg13g2_stdcell/verilog
+CHECKS_SRAMS   = $(foreach size,1024x32 512x64 256x32,$(KIT_SRAM)/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+CHECKS_MODELS  = $(CHECKS_CELLS)/sg13g2_stdcell.v $(KIT_IO)/verilog/sg13g2_io.v $(CHECKS_SRAMS)
+CHECKS_INNER   = $(CHECKS_CELLS)/sg13g2_udp.v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # expect_fault: $(1) case name, $(2) text that the report must hold, $(3)
 # command. The case passes only if the command finds a fault (exit 1) and
