@@ -20,6 +20,7 @@ DESIGN  := python3 flow/scripts/design_files.py
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: all lane bench ci signoff FORCE
+.PHONY: lane-final lane-picture signoff-lane
 .PHONY: bench-lane equiv-lane early-lane floorplan-check-lane floorplan-tests bench-chip ci-chip
 FORCE:
 
@@ -43,7 +44,16 @@ LANE_SETTINGS := flow/common/setup.tcl flow/lane/settings.tcl $(LANE_SDC) $(PNR_
 LANE_VIEWS    := $(LANE)/abstract.done $(LANE)/view_slow.done $(LANE)/view_typ.done \
                  $(LANE)/view_fast.done
 
-lane: $(LANE)/place.done $(LANE)/reports/place_paths_by_module.txt $(LANE_VIEWS)
+# Extraction rules of the kit, which sign-off reads too
+LANE_RCX      := $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_CELL_GDS  := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KIT_GDS_MAP   := $(KIT)/libs.tech/klayout/tech/sg13g2.map
+
+# CI stops at placement; the routed lane, its GDS and the chip's views of it
+# come from lane-final
+lane: $(LANE)/place.done $(LANE)/reports/place_paths_by_module.txt
+
+lane-final: $(LANE)/final.gds $(LANE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -84,23 +94,70 @@ $(LANE)/place.in: $(LANE)/pdn.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/pdn.odb flow/lane/place.tcl \
 	    flow/scripts/scan_stitch.tcl $(LANE_SETTINGS)
 
-# The chip reads the lane as a macro: its abstract LEF and a timing view of
-# each corner, build/lane/swell_lane.lef and swell_lane_CORNER.lib
-$(LANE)/abstract.in: $(LANE)/place.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/place.odb flow/lane/abstract.tcl $(LANE_SETTINGS)
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
 
-$(LANE)/view_slow.in $(LANE)/view_typ.in $(LANE)/view_fast.in: $(LANE)/place.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) $(PNR_LIBS) -- $(LANE)/place.odb flow/lane/view.tcl $(LANE_SETTINGS)
+# These stages repair and time the slow and fast corners together, so the
+# common setup reads no Liberty and flow/lane/corners.tcl reads both
+LANE_ROUTED := $(LANE)/cts.done $(LANE)/route.done $(LANE)/finish.done
+
+$(LANE_ROUTED): PNR_LIBS =
+$(LANE_ROUTED): PNR_ALLOW = $(LANE_PNR_ALLOW)
+$(LANE_ROUTED): export LIB_SLOW := $(LIB_SLOW)
+$(LANE_ROUTED): export LIB_FAST := $(LIB_FAST)
+$(LANE)/finish.done: export RCX_RULES := $(LANE_RCX)
+
+$(LANE)/cts.in: $(LANE)/place.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/place.odb flow/lane/cts.tcl flow/lane/corners.tcl \
+	    $(LIB_FAST) $(LANE_SETTINGS)
+
+$(LANE)/route.in: $(LANE)/cts.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/cts.odb flow/lane/route.tcl flow/lane/corners.tcl \
+	    $(LIB_FAST) $(LANE_SETTINGS)
+
+$(LANE)/finish.in: $(LANE)/route.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/route.odb flow/lane/finish.tcl flow/lane/corners.tcl \
+	    $(LIB_FAST) $(LANE_RCX) $(LANE_SETTINGS)
+
+# The kit's cell layouts replace the LEF abstracts of the final DEF
+$(LANE)/final.gds: $(LANE)/finish.done flow/lane/stream.py $(KIT_CELL_GDS) $(KIT_GDS_MAP)
+	klayout -zz -r flow/lane/stream.py -rd def_file=$(LANE)/final.def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF)" -rd cells_gds=$(KIT_CELL_GDS) \
+	    -rd map=$(KIT_GDS_MAP) -rd out=$@ > $(LANE)/logs/stream.log 2>&1 \
+	    || { tail -n 20 $(LANE)/logs/stream.log; exit 1; }
+	@grep -h "^stream:" $(LANE)/logs/stream.log
+
+# ----------------------------------------------------------------------------
+# Views for the chip
+# ----------------------------------------------------------------------------
+
+# The chip reads the routed lane as a macro: its abstract LEF and a timing
+# view of each corner, build/lane/swell_lane.lef and swell_lane_CORNER.lib
+$(LANE)/abstract.in: $(LANE)/finish.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(LANE)/final.odb flow/lane/abstract.tcl $(LANE_SETTINGS)
+
+$(LANE)/view_slow.in $(LANE)/view_typ.in $(LANE)/view_fast.in: $(LANE)/finish.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) $(PNR_LIBS) -- $(LANE)/final.odb flow/lane/view.tcl $(LANE_RCX) \
+	    $(LANE_SETTINGS)
 
 $(LANE)/view_%.done: PNR_SCRIPT = view
+$(LANE)/view_%.done: export RCX_RULES := $(LANE_RCX)
 $(LANE)/view_slow.in $(LANE)/view_slow.done: PNR_LIBS = $(LIB_SLOW)
 $(LANE)/view_typ.in $(LANE)/view_typ.done: PNR_LIBS = $(LIB_TYP)
 $(LANE)/view_fast.in $(LANE)/view_fast.done: PNR_LIBS = $(LIB_FAST)
 
-$(LANE)/floorplan.done $(LANE)/pdn.done $(LANE)/place.done $(LANE_VIEWS): \
+$(LANE)/floorplan.done $(LANE)/pdn.done $(LANE)/place.done $(LANE_ROUTED) $(LANE_VIEWS): \
     $(LANE)/%.done: $(LANE)/%.in
 	$(pnr_run)
 	@touch $@
+
+# OpenROAD draws the final DEF; the picture is committed
+lane-picture: $(LANE)/finish.done flow/lane/picture.tcl
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) BUILD_DIR=$(LANE) IMAGE=$(LANE)/final.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lane/picture.tcl \
+	    > $(LANE)/logs/picture.log 2>&1 || { tail -n 20 $(LANE)/logs/picture.log; exit 1; }
+	cp $(LANE)/final.png doc/lane.png
 
 # Long paths of the placement, by module, for the RTL's owners
 $(LANE)/reports/place_paths_by_module.txt: $(LANE)/place.done flow/scripts/paths_by_module.py
@@ -133,6 +190,10 @@ floorplan-check-lane: $(LANE)/place.done
 bench-lane:
 	$(SIGNOFF) signoff/lane.toml --only lock,design,bench --out $(BUILD)/signoff/lane.bench
 
+# The whole sign-off of the routed lane, rebuilt from the sources
+signoff-lane: lane-final
+	$(SIGNOFF) signoff/lane.toml --out $(BUILD)/signoff/lane
+
 # ============================================================================
 # Chip
 # ============================================================================
@@ -146,6 +207,11 @@ bench-chip ci-chip:
 else
 include flow/chip/chip.mk
 endif
+
+# Own checks: scan shift, unknowns after reset, utilization, timing across
+# the hierarchy, clock tree, bank slack, current density and drop split
+-include scripts/checks.mk
+-include scripts/timing_checks.mk
 
 # ============================================================================
 # Project targets
