@@ -650,3 +650,82 @@ The crossbar holds one ``bank_port`` for each bank (``u_port0`` to
 ``u_port7``), with that bank's request register and data register, placed at
 the bank's pin edge. The SRAM wrappers ``u_bank0`` to ``u_bank7`` sit in
 ``swell_core`` between them.
+
+13. Floorplan
+=============
+
+13.1 Outline
+------------
+
+The core is square, and its side follows from a starting utilization of 53%,
+counted as the standard-cell area of both levels plus the SRAM area, over the
+core area. The first synthesized netlists give the figures below, before scan
+(``scripts/floorplan_chip.py`` computes them and ``scripts/utilization.py``
+checks them).
+
+=============================== ==============
+Item                            Area (um2)
+=============================== ==============
+chip cells, lanes excluded      260,651
+four lanes, 108,468 each        433,871
+ten SRAMs                       1,321,053
+total                           2,015,575
+core at 53%                     3,802,971
+=============================== ==============
+
+The core is 1950.24 um by 1950.48 um after snapping to rows and sites. Around
+it lie a 60 um gap for the core ring, the 180 um I/O cells, 70 um bond pads
+and a 70 um seal-ring keep-out, so the die is 2711 um square.
+
+13.2 Macros
+-----------
+
+The eight banks stand in two rows of four, flush with the west and east core
+edges, so the three channels between neighbouring banks are
+(1950.24 - 4 x 416.64) / 3 = 94.6 um wide, above the 80 um minimum that the
+grid and the edge-pad wires need. The north row is placed R0 and the south row
+MX, so both pin edges face the band between the rows. A 40 um strip along each
+pin edge is kept free of macros and holds that bank's port registers and the
+hold buffers of its inputs. ``u_res_ram`` sits on the north core edge and
+``u_est_ram`` on the south edge, each with its pins towards the rows and a
+channel of 63.7 um between it and its row, so neither covers a bank's pin
+edge.
+
+The band between the two strips is 1950.48 - 1190.44 = 760 um tall. It holds
+two lanes above each other on each side (2 x 359.10 um plus 10 um halos), the
+west lanes R0 and the east lanes MY, so that all four pin edges face the
+crossbar in the middle. Ingress sits in a 160 um column at the west end of the
+band beside the sample pads, with its sample-clock registers in a fenced
+region next to them, and timebase and status sit in the same column at the
+east end. Refinement stays by the crossbar, and egress between the north row
+and the result pads.
+
+13.3 Pads
+---------
+
+The 64 pads are placed by side as the interface description lists them, with
+``core_clk`` in the west slot nearest the southwest corner and the supply
+pairs spread between the signal groups. I/O fillers close every gap between
+pads.
+
+14. Clock Distribution
+======================
+
+``core_clk`` enters at the southwest corner. A buffered trunk on a
+non-default rule (double width and spacing) runs about 1.4 mm to the middle of
+the band, and a balanced tree serves the SRAM clock pins, the four lanes'
+clock pins and the flops from there. Insertion delay must stay within 3.5 ns
+from the pad and skew within 0.6 ns over every flop and SRAM clock pin, flat
+across the lanes; the lane's own tree (under 1 ns) is part of that insertion
+delay. The SRAM inputs need 0.85 ns to 0.97 ns of hold at the slow corner, more
+than a port register's clock-to-output, so every SRAM input gets hold buffers
+in its pin-edge strip. The read path has about 1.3 ns of setup margin into the
+bank data register, so the SRAM clock may lag the flops within the skew limit,
+never lead them.
+
+The divided clock ``res_clk_div`` gets its own small tree from the clock-gate
+wrapper after the divider, and the sample clock its own tree inside the
+sample fence. In test mode both are replaced by ``core_clk`` through their
+clock-mux wrappers. Each scan chain shifts in exactly as many cycles as it
+holds flops: falling-edge flops are placed at the end of a chain segment, and
+a lockup latch sits wherever a chain passes from one clock tree to another.
