@@ -727,5 +727,7 @@ The divided clock ``res_clk_div`` gets its own small tree from the clock-gate
 wrapper after the divider, and the sample clock its own tree inside the
 sample fence. In test mode both are replaced by ``core_clk`` through their
 clock-mux wrappers. Each scan chain shifts in exactly as many cycles as it
-holds flops: falling-edge flops are placed at the end of a chain segment, and
-a lockup latch sits wherever a chain passes from one clock tree to another.
+holds flops. A falling-edge flop never takes its scan data straight from a
+rising-edge flop, since both would then load the same bit: falling-edge flops
+start a chain segment, or a lockup latch stands between. A lockup latch also
+sits wherever a chain passes from one clock tree to another.
