@@ -73,6 +73,16 @@ define pnr_run
 	@grep -h "^$(PNR_STAGE):" $(PNR_DIR)/logs/$(PNR_STAGE).log || true
 endef
 
+# Messages that the chip's stages may pass, each with its reason:
+# STA-3792  the lane's timing view gives every bus bit checks of its own and
+#           cannot say which bits switch together inside the lane; sign-off
+#           times the lane by the same view, bit by bit
+# CTS-9354  the clock ports' nets run from the bond pad into the pad cell
+#           alone; each tree starts at the pad's core side
+# STA-9764  check_setup's unconstrained ends; the chip's stages hold them to
+#           a list of their own, of ends that sign-off takes as constrained
+CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------

@@ -19,3 +19,9 @@ proc hook_stage_checks {args} {
 proc hook_before_views {} {
     set_signoff_aim -off
 }
+
+# A check that a level makes itself, recorded in the run record beside the
+# router's own
+proc hook_note {name state text} {
+    check_run -note [list $name $state $text]
+}
