@@ -30,6 +30,7 @@ CHIP_SRAMS     := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
                   RM_IHPSG13_1P_256x32_c2_bm_bist
 CHIP_IO_LEFS   := $(CHIP)/views/sg13g2_io.lef $(CHIP)/views/bondpad_70x70.lef
 CHIP_IO_LIB    := $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+CHIP_BOND_LIB  := $(CHIP)/views/bondpad_70x70.lib
 CHIP_SRAM_LEFS := $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lef/$(sram).lef)
 CHIP_SRAM_LIBS := $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
 
@@ -50,7 +51,7 @@ CHIP_VIEWS      = $(CHIP_IO_LEFS) $(CHIP_IO_LIB) $(CHIP_SRAM_LEFS) $(CHIP_SRAM_L
                   $(LANE_LEF) $(CHIP_LANE_LIB)
 
 CHIP_SETTINGS := flow/common/setup.tcl flow/chip/settings.tcl $(CHIP_SDC) $(PNR_INPUTS) \
-                 $(KIT_VIEWS) $(CHIP_VIEWS)
+                 $(KIT_VIEWS) $(CHIP_VIEWS) $(CHIP_BOND_LIB)
 
 # The pad views end without END LIBRARY and the bond pad's pin has no
 # direction, on which the router stops; run-time copies add both. The kit's
@@ -62,6 +63,23 @@ $(CHIP)/views/sg13g2_io.lef: $(KIT_IO)/lef/sg13g2_io.lef
 $(CHIP)/views/bondpad_70x70.lef: $(PLATFORM)/lef/bondpad_70x70.lef
 	@mkdir -p $(dir $@)
 	@{ sed 's/^\( *\)PIN pad$$/&\n\1  DIRECTION INOUT ;/' $<; echo "END LIBRARY"; } > $@
+
+# The bond pad has no Liberty, so the layout's timer would take its 64
+# instances for unknown cells; a view with its one pin and no arcs stands in
+$(CHIP)/views/bondpad_70x70.lib:
+	@mkdir -p $(dir $@)
+	@printf '%s\n' 'library (bondpad_70x70) {' '  delay_model : table_lookup ;' \
+	    '  time_unit : "1ns" ;' '  voltage_unit : "1V" ;' '  current_unit : "1mA" ;' \
+	    '  capacitive_load_unit (1, pf) ;' '  pulling_resistance_unit : "1kohm" ;' \
+	    '  leakage_power_unit : "1nW" ;' '  nom_process : 1 ;' '  nom_voltage : 1.08 ;' \
+	    '  nom_temperature : 125 ;' '  input_threshold_pct_rise : 50 ;' \
+	    '  input_threshold_pct_fall : 50 ;' '  output_threshold_pct_rise : 50 ;' \
+	    '  output_threshold_pct_fall : 50 ;' '  slew_lower_threshold_pct_rise : 20 ;' \
+	    '  slew_lower_threshold_pct_fall : 20 ;' '  slew_upper_threshold_pct_rise : 80 ;' \
+	    '  slew_upper_threshold_pct_fall : 80 ;' '  slew_derate_from_library : 1 ;' \
+	    '  cell (bondpad_70x70) {' '    area : 4900 ;' \
+	    '    dont_use : true ;' '    pin (pad) {' '      direction : inout ;' \
+	    '      capacitance : 0 ;' '    }' '  }' '}' > $@
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -101,10 +119,11 @@ $(CHIP)/%.done: PNR_LEVEL      = chip
 $(CHIP)/%.done: PNR_STAGE      = $*
 $(CHIP)/%.done: PNR_DIR        = $(CHIP)
 $(CHIP)/%.done: PNR_NETLIST    = $(CHIP)/synth/synth.v
-$(CHIP)/%.done: PNR_LIBS       = $(CHIP_LIBS)
+$(CHIP)/%.done: PNR_LIBS       = $(CHIP_LIBS) $(CHIP_BOND_LIB)
 $(CHIP)/%.done: PNR_MACRO_LEFS = $(CHIP_MACRO_LEFS)
+$(CHIP)/%.done: PNR_ALLOW      = $(CHIP_PNR_ALLOW)
 
-$(CHIP)/floorplan.in: $(CHIP)/synth.done $(CHIP_IO_LEFS) FORCE
+$(CHIP)/floorplan.in: $(CHIP)/synth.done $(CHIP_IO_LEFS) $(CHIP_BOND_LIB) FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/synth/synth.v flow/chip/floorplan.tcl flow/chip/pads.tcl \
 	    scripts/floorplan_chip.py flow/scripts/scan_swap.tcl $(CHIP_SETTINGS)
 
@@ -112,7 +131,7 @@ $(CHIP)/pdn.in: $(CHIP)/floorplan.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/floorplan.odb flow/chip/pdn.tcl $(CHIP_SETTINGS)
 
 $(CHIP)/place.in: $(CHIP)/pdn.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/pdn.odb flow/chip/place.tcl flow/chip/pads.tcl \
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/pdn.odb flow/chip/place.tcl flow/chip/pads.tcl flow/chip/checks.tcl \
 	    flow/scripts/scan_stitch.tcl $(CHIP_SETTINGS)
 
 $(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done: $(CHIP)/%.done: $(CHIP)/%.in

@@ -157,8 +157,11 @@ remove_io_rows
 # ----------------------------------------------------------------------------
 
 # The swap makes new instances, so it comes before the regions take theirs
+# The enables hang on the pad's core side; the port's own net is the bond
+# pad's, with the board load on it
 source flow/scripts/scan_swap.tcl
-puts "floorplan: [scan_swap $scan_flop $scan_enable] registers now $scan_flop"
+set enable_pin [[pad_of_port $scan_enable] getName]/p2c
+puts "floorplan: [scan_swap $scan_flop $enable_pin] registers now $scan_flop"
 
 # ----------------------------------------------------------------------------
 # Macros and regions

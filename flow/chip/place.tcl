@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common/setup.tcl
+source flow/chip/checks.tcl
 load_stage pdn
 
 set block   [ord::get_db_block]
@@ -54,9 +55,47 @@ source flow/scripts/scan_stitch.tcl
 set chain 0
 foreach quarter [list $west_north $west_south $east_north $east_south] {
     set from [[pad_of_port scan_in\[$chain\]] getName]/p2c
-    set count [scan_stitch $from u_core.u_lane$chain/scan_in $quarter $scan_buffer]
+    set count [scan_stitch $from u_core.u_lane$chain/scan_in $quarter $scan_buffer \
+        $scan_lockup $scan_trees]
     puts "place: chain $chain takes $count flops ahead of lane $chain"
     incr chain
+}
+
+# Each chain walked from its scan input: flops, lockup latches and the pin
+# it ends on
+proc chain_walk {net} {
+    set flops 0
+    set latches 0
+    while 1 {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[$iterm getInst] getMaster]
+            if {$pin eq "SCD"} {
+                incr flops
+            } elseif {$pin eq "D" && [$master getName] eq $::scan_lockup} {
+                incr latches
+            } else {
+                continue
+            }
+            set next [[[$iterm getInst] findITerm Q] getNet]
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock]} {
+            lappend ends [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    list $flops $latches $ends
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set start [[$block findITerm [[pad_of_port scan_in\[$chain\]] getName]/p2c] getNet]
+    lassign [chain_walk $start] flops latches ends
+    puts "place: chain $chain runs $flops flops and $latches lockup latches into $ends"
+    if {$ends ne "u_core.u_lane$chain/scan_in"} { error "place: chain $chain ends at $ends" }
 }
 
 # ----------------------------------------------------------------------------
@@ -75,13 +114,12 @@ check_placement -verbose
 # Checks
 # ----------------------------------------------------------------------------
 
-# Clocks reach every register and no loop or generated clock is left open.
-# Unconstrained ends are judged by the sign-off constraints check instead,
-# which takes pps and rst_n as bounded by set_max_delay alone and res_clk as
-# the forwarded clock that it is.
+# Clocks reach every register and no loop or generated clock is left open,
+# and no end is unconstrained but those that sign-off takes as constrained
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks \
     > $reports/place_check_setup.rpt
 require_empty $reports/place_check_setup.rpt "place: the constraints leave gaps"
+chip_timed $reports/place_open_ends.rpt
 
 # Every cell is on the grid
 foreach net {VDD VSS} {
@@ -92,7 +130,7 @@ foreach net {VDD VSS} {
 # for the tree, and the pads' board loads lie beyond their own limits
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
-run_hook stage_checks placement timed
+run_hook stage_checks placement
 
 # ----------------------------------------------------------------------------
 # Reports

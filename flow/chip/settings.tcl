@@ -12,6 +12,12 @@ set flow_sdc         {constraints/chip_func.sdc}
 # test_mode stays held: left free, it lets core_clk reach the sample and result
 # registers through their clock muxes and times paths that no mode has
 set flow_free_ports  {scan_en}
+# Ends that the layout's timer finds unconstrained and sign-off does not:
+# the forwarded clock's port, the pps synchronizer's first stage, which
+# set_max_delay alone bounds, and the result clock gate's test enable, held
+# in every sign-off mode and free here
+set open_ends        {res_clk u_core.u_egress.u_res_clk_gate.u_cell/SCE
+                      u_core.u_timebase.u_pps_sync.stage1$_DFF_PP0_/D}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -55,6 +61,11 @@ set pads(east)  {vdd vss pps vdd vss irq ovf busy iovdd iovss vdd vss}
 set scan_flop        sg13g2_sdfrbp_1
 set scan_enable      scan_en
 set scan_buffer      sg13g2_buf_2
+set scan_lockup      sg13g2_dllrq_1
+# Clock trees in the order that a chain visits them on rising edges, and in
+# reverse on falling edges: the sample tree never meets the divided one,
+# whose clocks share no period
+set scan_trees       {*res_clk_mux* u_pad_core_clk* *smp_clk_mux*}
 
 # ----------------------------------------------------------------------------
 # Power grid

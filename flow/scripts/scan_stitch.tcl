@@ -3,12 +3,25 @@
 # Stitches placed scan flops into one chain by location
 # ============================================================================
 
-# scan_stitch FROM TO FLOPS BUFFER: FROM is an input port or an INSTANCE/PIN
-# output, TO an output port or an INSTANCE/PIN input, FLOPS odb instances of a
-# scan flop (SCD, Q). The chain runs up one half of the flops' box and down
-# the other, row band by row band, starting on the side nearer FROM. A port
-# is joined through a new BUFFER cell at its pin, and whatever drove an output
-# port before is taken off it. Returns the number of flops in the chain.
+# scan_stitch FROM TO FLOPS BUFFER ?LOCKUP? ?ORDER?: FROM is an input port or an
+# INSTANCE/PIN output, TO an output port or an INSTANCE/PIN input, FLOPS odb
+# instances of a scan flop (SCD, Q). The flops are grouped by the clock tree
+# that reaches them: the root (port, pad, clock mux or divider register) and
+# whether an odd number of inverters stands in between. Rising-edge groups
+# come first, in the order of the root patterns in ORDER, and falling-edge
+# groups last, in the reverse order; each group runs up one half of
+# its flops' box and down the other, row band by row band. Where the chain
+# passes from one group to another of the same edge, and from a rising-edge
+# group into a TO pin of a hardened block, a LOCKUP latch (D, GATE_N,
+# RESET_B, Q) clocked by the group before is put between. A port is joined
+# through a new BUFFER cell at its pin, and whatever drove an output port
+# before is taken off it. Returns the number of flops in the chain.
+
+# A synchronizer's first stage never ends a group, so that its output reaches
+# no other clock tree or block
+set scan_sync_first {_sync\.stage1}
+set scan_tie_cell   sg13g2_tiehi
+set scan_tie_pin    L_HI
 
 proc scan_terminal {name} {
     set block [ord::get_db_block]
@@ -23,14 +36,121 @@ proc scan_net {name} {
     odb::dbNet_create [ord::get_db_block] [string map {[ _ ] _ / _} $name]
 }
 
+proc scan_place {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 # A buffer from net INPUT to net OUTPUT, at the centre of BOX
 proc scan_buffer {master input output name box} {
     set buffer [odb::dbInst_create [ord::get_db_block] $master [string map {[ _ ] _ / _} $name]]
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
+    scan_place $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The driver of NET as {instance pin}, or {} for a port or no driver
+proc scan_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [list [$iterm getInst] [[$iterm getMTerm] getName]] }
+    }
+    return {}
+}
+
+# Root and edge of the clock tree at FLOP's CLK pin. Buffers and clock gates
+# are walked through, inverters flip the edge, anything else is the root.
+proc scan_clock_tree {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} { error "scan_stitch: [$flop getName] has no clock" }
+    set falling 0
+    while 1 {
+        if {[llength [$net getBTerms]]} {
+            return [list [[lindex [$net getBTerms] 0] getName] $falling]
+        }
+        set driver [scan_driver $net]
+        if {![llength $driver]} { return [list [$net getName] $falling] }
+        set inst [lindex $driver 0]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_inv_* -
+            sg13g2_clkinv_* { set falling [expr {!$falling}]; set input A }
+            sg13g2_buf_* -
+            sg13g2_clkbuf_* { set input A }
+            sg13g2_*lgcp_*  { set input CLK }
+            default         { return [list [$inst getName] $falling] }
+        }
+        set net [[$inst findITerm $input] getNet]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+# The half nearer FROM_X going up, the other half coming down, each band of
+# two rows in the opposite direction to the one before
+proc scan_order {flops from_x} {
+    set xs {}
+    foreach flop $flops { lappend xs [lindex [$flop getLocation] 0] }
+    set xs [lsort -integer $xs]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set band [expr {2 * [[[lindex $flops 0] getMaster] getHeight]}]
+    set first_left [expr {$from_x <= $middle}]
+
+    set keyed {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set row [expr {$y / $band}]
+        set half [expr {($x < $middle) != $first_left}]
+        if {$half} { set row [expr {-$row}] }
+        set across [expr {($row % 2) ? -$x : $x}]
+        lappend keyed [list $half $row $across $flop]
+    }
+    set ordered [lsort -integer -index 2 $keyed]
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    set ordered [lmap entry $ordered { lindex $entry 3 }]
+
+    # The last flop that is no synchronizer's first stage moves to the end
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+        if {![regexp $::scan_sync_first [[lindex $ordered $index] getName]]} break
+    }
+    if {$index < 0} { error "scan_stitch: a group holds only synchronizer first stages" }
+    set last [lindex $ordered $index]
+    return [concat [lreplace $ordered $index $index] [list $last]]
+}
+
+# ----------------------------------------------------------------------------
+# Lockup latches
+# ----------------------------------------------------------------------------
+
+# A latch from net INPUT, open while the clock of FLOP is low, so that the
+# next group samples what FLOP launched on its last edge. Returns its output.
+proc scan_lockup {master flop input} {
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] _ / _} "[$flop getName]_lockup"]
+    set latch [odb::dbInst_create $block $master $name]
+    [$latch findITerm D] connect $input
+    [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_tie_cell] "${name}_tie"]
+    set high [scan_net "${name}_high"]
+    [$tie findITerm $::scan_tie_pin] connect $high
+    [$latch findITerm RESET_B] connect $high
+    set output [scan_net "${name}_q"]
+    [$latch findITerm Q] connect $output
+    lassign [$flop getLocation] x y
+    scan_place $latch $x $y
+    scan_place $tie $x $y
+    return $output
+}
+
+# ----------------------------------------------------------------------------
+# Chain
+# ----------------------------------------------------------------------------
 
 # Removes INST if its outputs drive nothing, then the drivers that this leaves
 # without loads, back to registers and ports (the tie cell or feed-through
@@ -59,33 +179,45 @@ proc scan_prune {inst} {
     }
 }
 
-proc scan_stitch {from to flops buffer_name} {
+# Place of a group in the chain: rising edges by ORDER, then falling edges by
+# ORDER reversed; roots that ORDER does not name go after those it names
+proc scan_rank {key order} {
+    lassign $key falling root
+    set rank [llength $order]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        if {[string match [lindex $order $index] $root]} {
+            set rank $index
+            break
+        }
+    }
+    if {$falling} { set rank [expr {2 * [llength $order] + 1 - $rank}] }
+    return [list $rank $root]
+}
+
+proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
     if {![llength $flops]} { error "scan_stitch: no flops for $from -> $to" }
     set buffer [[ord::get_db] findMaster $buffer_name]
+    set lockup ""
+    if {$lockup_name ne ""} {
+        set lockup [[ord::get_db] findMaster $lockup_name]
+        if {$lockup eq "NULL"} { error "scan_stitch: no cell $lockup_name" }
+    }
     lassign [scan_terminal $from] from_kind from_term from_net from_box
     lassign [scan_terminal $to]   to_kind   to_term   to_net   to_box
+    set from_x [expr {([$from_box xMin] + [$from_box xMax]) / 2}]
 
-    # Order: the half nearer FROM going up, the other half coming down, each
-    # band of two rows in the opposite direction to the one before
-    set xs {}
-    foreach flop $flops { lappend xs [lindex [$flop getLocation] 0] }
-    set xs [lsort -integer $xs]
-    set middle [lindex $xs [expr {[llength $xs] / 2}]]
-    set band [expr {2 * [[[lindex $flops 0] getMaster] getHeight]}]
-    set first_left [expr {([$from_box xMin] + [$from_box xMax]) / 2 <= $middle}]
-
-    set keyed {}
+    # Groups by clock tree
     foreach flop $flops {
-        lassign [$flop getLocation] x y
-        set row [expr {$y / $band}]
-        set half [expr {($x < $middle) != $first_left}]
-        if {$half} { set row [expr {-$row}] }
-        set across [expr {($row % 2) ? -$x : $x}]
-        lappend keyed [list $half $row $across $flop]
+        lassign [scan_clock_tree $flop] root falling
+        lappend members([list $falling $root]) $flop
     }
-    set ordered [lsort -integer -index 2 $keyed]
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 $ordered]
+    set ranked {}
+    foreach key [array names members] { lappend ranked [list {*}[scan_rank $key $order] $key] }
+    set ranked [lsort -index 1 $ranked]
+    set keys [lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 2 }]
+    if {[llength $keys] > 1 && $lockup eq ""} {
+        error "scan_stitch: flops on [llength $keys] clock trees ([join $keys {, }]) and no lockup cell"
+    }
 
     # Chain input
     if {$from_net eq "NULL"} {
@@ -99,24 +231,41 @@ proc scan_stitch {from to flops buffer_name} {
     }
 
     # Each flop's SCD takes the link before it
-    foreach entry $ordered {
-        set flop [lindex $entry 3]
-        set scd [$flop findITerm SCD]
-        if {[$scd getNet] ne "NULL"} { $scd disconnect }
-        $scd connect $previous
-        set q [$flop findITerm Q]
-        set previous [$q getNet]
-        if {$previous eq "NULL"} {
-            set previous [scan_net "[$flop getName]_scan_q"]
-            $q connect $previous
+    set count 0
+    set last_key ""
+    set last_flop ""
+    foreach key $keys {
+        if {$last_key ne "" && [lindex $key 0] == [lindex $last_key 0]} {
+            set previous [scan_lockup $lockup $last_flop $previous]
         }
+        lassign $key falling root
+        puts [format "scan_stitch: %4d flops on the %s edge of %s" [llength $members($key)] \
+            [expr {$falling ? "falling" : "rising"}] $root]
+        foreach flop [scan_order $members($key) $from_x] {
+            set scd [$flop findITerm SCD]
+            if {[$scd getNet] ne "NULL"} { $scd disconnect }
+            $scd connect $previous
+            set q [$flop findITerm Q]
+            set previous [$q getNet]
+            if {$previous eq "NULL"} {
+                set previous [scan_net "[$flop getName]_scan_q"]
+                $q connect $previous
+            }
+            set last_flop $flop
+            incr count
+        }
+        set from_x [lindex [$last_flop getLocation] 0]
+        set last_key $key
     }
 
     # Chain output
     if {$to_kind eq "pin"} {
+        if {$lockup ne "" && ![lindex $last_key 0]} {
+            set previous [scan_lockup $lockup $last_flop $previous]
+        }
         $to_term disconnect
         $to_term connect $previous
-        return [llength $ordered]
+        return $count
     }
     if {$to_net eq "NULL"} {
         set to_net [scan_net "${to}_net"]
@@ -129,5 +278,5 @@ proc scan_stitch {from to flops buffer_name} {
         scan_prune $driver
     }
     scan_buffer $buffer $previous $to_net "${to}_scan_buffer" $to_box
-    return [llength $ordered]
+    return $count
 }
