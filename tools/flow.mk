@@ -83,6 +83,15 @@ endef
 #           a list of their own, of ends that sign-off takes as constrained
 CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764
 
+# Messages that the lane's stages behind the clock tree may pass, each with
+# its reason:
+# STA-1556  the run record's timing checks name no corner and read the slow
+#           one alone; the stages judge setup and hold at both corners
+# DRT-9890  the technology LEF's density, current density and preferred
+#           enclosure rules, which no routing step holds; the sign-off decks
+#           judge enclosures, while density and current density go unchecked
+LANE_PNR_ALLOW := STA-1556,DRT-9890
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
