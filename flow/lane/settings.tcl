@@ -63,3 +63,30 @@ set strap_offset      5.00
 
 set place_density    0.65
 set layer_adjustment 0.30
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most 8 sinks. The skew bound stops the builder from spending skew on
+# data paths, which would lengthen the insertion delay that the chip pays.
+set cts_cluster_size 8
+set cts_max_skew     0.10
+
+# Clock wires are estimated on Metal5 across and Metal4 upward, where the
+# router lays 80% of the tree
+set clock_layers     {Metal5 Metal4}
+set hold_margin      0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals stay on Metal2 to Metal5 and the supply on TopMetal1. Crowding
+# Metal2 slows detailed routing most, so global routing leaves it the fewest
+# tracks.
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   10
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

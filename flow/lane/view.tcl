@@ -8,11 +8,12 @@
 # The view leaves out the ports' driving cell, which the chip's own cells
 # replace; with it every arc would count the driver twice at the chip.
 set ::lane_timing_view 1
+set ::clock_tree_built 1
 
 source flow/common/setup.tcl
-load_stage place
+load_stage final
 
 set corner [string range $::env(FLOW_STAGE) [string length view_] end]
 run_hook before_views
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name ${top}_$corner $build_dir/${top}_$corner.lib
