@@ -731,3 +731,24 @@ holds flops. A falling-edge flop never takes its scan data straight from a
 rising-edge flop, since both would then load the same bit: falling-edge flops
 start a chain segment, or a lockup latch stands between. A lockup latch also
 sits wherever a chain passes from one clock tree to another.
+
+15. Power Grid
+==============
+
+The core has a ring and straps on TopMetal1 and TopMetal2, Metal1 rails, and
+Metal5 macro grids across each SRAM's Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). Each lane brings its supply pins out on TopMetal1,
+and the chip joins them from its TopMetal2 straps. The static IR drop limit of
+3% of the supply per rail is shared between the levels, since their drops add:
+2.5% at the chip, from the supply pads to the lane's pins, and 0.5% inside the
+lane. DC current density on every grid segment, via and pad connection stays
+within the DCCURRENTDENSITY limits of the kit's technology LEF.
+
+16. Hand-off Figures
+====================
+
+Besides the sign-off report, the hand-off carries a table of the worst setup
+and hold slack of each bank's request side (paths ending at the SRAM's input
+pins) and return side (paths from ``A_DOUT`` to the bank data register), at
+the slow and fast corners. Every entry must be positive; the read pipeline of
+section 4.2 allows no extra stage for a bank that misses.
