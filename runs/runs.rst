@@ -13,7 +13,9 @@ too, with its record beside this file. Slacks are at the slow corner
 clock tree, so hold is read with ideal clocks. Overflow is that of the trial
 global route after placement, DRC is counted after detailed routing only,
 and area is the cell area of the stage reached. The commit is that of the
-flow; the lane RTL of each is named in its record.
+flow; the lane RTL of each is named in its record. Rows that reach sign-off
+give its slacks instead, setup at the slow corner and hold at the fast one
+after routing, and the overflow of the layout's own global route.
 
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area um2 Record
@@ -28,4 +30,6 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area
 8   chip  working tree     place         -1.258 -6.5   -0.950  --       --  --       chip_place.rst
 9   chip  a02dd38          place         -2.739 -16.3  -1.725  --       --  399,001  chip_place.rst
 10  lane  db661b1          place         +0.582 0      +0.335  0        --  134,197  lane_10_outline.rst
+11  lane  working tree     sign-off fail +2.085 0      +0.087  0        0   138,925  lane_11_routed.rst
+12  lane  0c1e46f          sign-off      +2.085 0      +0.087  0        0   138,925  lane_11_routed.rst
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================
