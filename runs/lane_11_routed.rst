@@ -83,8 +83,10 @@ verdict             SIGNOFF FAIL            SIGNOFF PASS
 4. Not checked
 ==============
 
-Metal density was not checked, since fill is added at the chip, and the
-LEF's current density rules are held by no step. The timing views are
+Metal density was not checked, since fill is added at the chip. No layout
+step holds the LEF's current density rules, but the project's own check on
+sign-off's drop analysis passes, with the worst of 86,109 supply segments at
+5% of its limit (Metal1). The timing views are
 extracted with the kit's nominal rules, while sign-off scales their
 capacitance by 1.12 and 0.88 at the slow and fast corners. The abstract
 blocks Metal1 to TopMetal1 over the whole lane, and the chip has not yet
