@@ -89,8 +89,8 @@ CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764
 #           one alone; the stages judge setup and hold at both corners
 # DRT-9890  the technology LEF's density, current density and preferred
 #           enclosure rules, which no routing step holds; the sign-off decks
-#           judge enclosures, the chip's fill density, and the project's own
-#           check current density
+#           judge enclosures, density is left to the chip's fill, and the
+#           project's own check holds current density
 LANE_PNR_ALLOW := STA-1556,DRT-9890
 
 # ----------------------------------------------------------------------------
