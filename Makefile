@@ -187,8 +187,9 @@ early-lane: $(LANE)/place.done
 floorplan-check-lane: $(LANE)/place.done
 	python3 scripts/check_floorplan.py flow/lane/rules.toml $(LANE)/place.def
 
+# Mutants and coverage join the bench once it passes, as they do at every landing
 bench-lane:
-	$(SIGNOFF) signoff/lane.toml --only lock,design,bench --out $(BUILD)/signoff/lane.bench
+	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/lane.bench
 
 # The whole sign-off of the routed lane, rebuilt from the sources
 signoff-lane: lane-final
