@@ -659,30 +659,32 @@ the bank's pin edge. The SRAM wrappers ``u_bank0`` to ``u_bank7`` sit in
 
 The core is square, and its side follows from a starting utilization of 53%,
 counted as the standard-cell area of both levels plus the SRAM area, over the
-core area. The first synthesized netlists give the figures below, before scan
+core area. The first synthesized netlists give the figures below, with every
+register counted as the scan flop it becomes after the floorplan
 (``scripts/floorplan_chip.py`` computes them and ``scripts/utilization.py``
 checks them).
 
 =============================== ==============
 Item                            Area (um2)
 =============================== ==============
-chip cells, lanes excluded      260,651
-four lanes, 108,468 each        433,871
+chip cells, lanes excluded      330,121
+four lanes, 129,584 each        518,335
 ten SRAMs                       1,321,053
-total                           2,015,575
-core at 53%                     3,802,971
+total                           2,169,509
+core at 53%                     4,093,413
 =============================== ==============
 
-The core is 1950.24 um by 1950.48 um after snapping to rows and sites. Around
-it lie a 60 um gap for the core ring, the 180 um I/O cells, 70 um bond pads
-and a 70 um seal-ring keep-out, so the die is 2711 um square.
+The core is 2026.08 um square, the next common multiple of the row height and
+the site width. Around it lie a 60 um gap for the core ring, the 180 um I/O
+cells, 70 um bond pads and a 70 um seal-ring keep-out, so the die is 2787 um
+square.
 
 13.2 Macros
 -----------
 
 The eight banks stand in two rows of four, flush with the west and east core
 edges, so the three channels between neighbouring banks are
-(1950.24 - 4 x 416.64) / 3 = 94.6 um wide, above the 80 um minimum that the
+(2026.08 - 4 x 416.64) / 3 = 119.8 um wide, above the 80 um minimum that the
 grid and the edge-pad wires need. The north row is placed R0 and the south row
 MX, so both pin edges face the band between the rows. A 40 um strip along each
 pin edge is kept free of macros and holds that bank's port registers and the
@@ -691,7 +693,7 @@ hold buffers of its inputs. ``u_res_ram`` sits on the north core edge and
 channel of 63.7 um between it and its row, so neither covers a bank's pin
 edge.
 
-The band between the two strips is 1950.48 - 1190.44 = 760 um tall. It holds
+The band between the two strips is 2026.08 - 1190.44 = 835.6 um tall. It holds
 two lanes above each other on each side (2 x 359.10 um plus 10 um halos), the
 west lanes R0 and the east lanes MY, so that all four pin edges face the
 crossbar in the middle. Ingress sits in a 160 um column at the west end of the

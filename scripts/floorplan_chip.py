@@ -38,7 +38,9 @@ IO_LENGTH   = 180.0
 # the east ones MY, so their pin edges face the crossbar in the middle of the
 # band. A column of 160 um at the west end holds ingress, with its
 # sample-clock registers fenced beside the sample pads, and the same column
-# at the east end holds timebase and status beside their pads.
+# at the east end holds timebase and status beside their pads. Reset control
+# stands in the middle of the band, beside the clock tap, so that its reset
+# tree reaches every corner of the core within half a cycle.
 #
 BANK_CHANNEL_MIN   = 80.0
 PIN_STRIP          = 40.0
@@ -46,6 +48,7 @@ RAM_CHANNEL_MIN    = 60.0
 LANE_HALO          = 10.0
 END_COLUMN         = 160.0
 SAMPLE_FENCE_WIDTH = 140.0
+RESET_BOX          = (120.0, 60.0)
 
 # Gap between the core and the inner edge of the pad ring, for the core ring
 # and the pad wiring
@@ -123,12 +126,20 @@ def snap_up(value, step):
 # Outline
 # ----------------------------------------------------------------------------
 
+# Every register becomes a scan flop right after the floorplan, so the
+# starting utilization counts each flop at the scan flop's area
+SCAN_FLOP = "sg13g2_sdfrbp_1"
+PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq?_\d+$")
+
+
 def cell_area(instances, areas, skip):
     total = 0.0
     unknown = set()
     for cell, _ in instances:
         if skip(cell):
             continue
+        if PLAIN_FLOP.match(cell):
+            cell = SCAN_FLOP
         if cell not in areas:
             unknown.add(cell)
             continue
@@ -167,8 +178,10 @@ def outline(args):
 
     logic = chip_cells + lanes * lane + sram_area
     core = math.sqrt(logic / args.utilization)
-    core_width = snap_up(core, SITE_WIDTH)
-    core_height = snap_up(core, ROW_HEIGHT)
+    # A common multiple of the site width and the row height keeps the core square
+    square_step = math.lcm(round(SITE_WIDTH * 1000), round(ROW_HEIGHT * 1000)) / 1000
+    core_width = snap_up(core, square_step)
+    core_height = core_width
     ring = SEAL_OFFSET + BOND_PAD + IO_LENGTH + RING_GAP
     die = snap_up(max(core_width, core_height) + 2 * ring, 1.0)
     figures = {
@@ -270,6 +283,11 @@ def plan(args):
     place(lanes[3], core_width - END_COLUMN - lane_width, lower_y, "MY")
 
     fence_middle = (band_bottom + band_top) / 2
+    reset_width, reset_height = RESET_BOX
+    reset_x = core_width / 2 - reset_width / 2
+    reset_y = fence_middle - reset_height / 2
+    regions.append(("reset", (reset_x, reset_y, reset_x + reset_width, reset_y + reset_height),
+                    r"u_core[./]u_reset_ctrl[./].*"))
 
     figures = {
         "die_um": die,
