@@ -107,12 +107,18 @@ def main():
 
     areas = liberty_areas(args.lib)
 
+    # Registers count at the scan flop's area, since scan flops replace them
+    # right after the floorplan
+    plain_flop = re.compile(r"sg13g2_dfrbpq?_\d+$")
+
     def area_of(counts, skip):
         total = 0.0
         unknown = []
         for cell, count in counts.items():
             if skip(cell):
                 continue
+            if plain_flop.match(cell):
+                cell = "sg13g2_sdfrbp_1"
             if cell not in areas:
                 unknown.append(cell)
                 continue
