@@ -89,6 +89,11 @@ IRQ_STATUS bit set and cleared in one cycle      The set wins.
 OVF_COUNT at 0xFFFF                              It stays at 0xFFFF.
 Datapath reset during a record push              The record enters the queue whole or not at all.
 Reset request during a soft reset                The requests merge into one reset.
+Symbol start before any valid header             Discarded like a stale start: STATUS.ovf set, OVF_COUNT + 1, no credit used.
+Header with an SF outside 7 to 12                All 16 words ignored; no capture opens and the credit is left as it was.
+A ninth symbol in one capture                    Stored and freed without a transform; the capture's record is unchanged.
+Datapath reset with captures open                The open captures are dropped and give no record; the queue keeps its records.
+Configuration write to a read-only register      Ignored.
 Two lanes complete in one cycle                  Both are held; refinement serves them in lane order.
 Records of captures that complete together       Queued in completion order; equal cycles in lane order.
 ================================================ ==========================================================
