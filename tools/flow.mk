@@ -81,7 +81,9 @@ endef
 #           alone; each tree starts at the pad's core side
 # STA-9764  check_setup's unconstrained ends; the chip's stages hold them to
 #           a list of their own, of ends that sign-off takes as constrained
-CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764
+# DRT-9910  the detailed route's own rounds leave markers; finish_route mends
+#           them, and the stage then stops unless none is left
+CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764,DRT-9910
 
 # Messages that the lane's stages behind the clock tree may pass, each with
 # its reason:

@@ -25,3 +25,10 @@ proc hook_before_views {} {
 proc hook_note {name state text} {
     check_run -note [list $name $state $text]
 }
+
+# Mends the markers that the detailed route left, and writes those that stay
+proc hook_after_detailed_route {report} {
+    set left [finish_route]
+    puts "route: $left markers left after the detailed route"
+    detailed_route -check_only -output_drc $report
+}
