@@ -100,11 +100,13 @@ set_input_delay  -clock res_clk -min 0.0  [get_ports res_ready]
 # ----------------------------------------------------------------------------
 
 # irq, ovf and busy are levels that the host reads without a clock of its
-# own. Each must settle within the core cycle that launched it, pad and board
-# load included.
+# own. Each must settle within two core cycles of the edge that launched it,
+# pad and board load included: the pad alone takes 5.5 ns at 10 pF.
 set status [get_ports {irq ovf busy}]
 set_output_delay -clock core_clk -max 0.0 $status
 set_output_delay -clock core_clk -min 0.0 $status
+set_multicycle_path 2 -setup -to $status
+set_multicycle_path 1 -hold  -to $status
 
 # ----------------------------------------------------------------------------
 # Reset
@@ -122,9 +124,15 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 # In function the chains hold data flops' outputs at scan_out, which takes
-# the status pins' budget. scan_in reaches only the idle scan inputs, and
+# the status pins' budget over two cycles. scan_in reaches only the idle scan inputs, and
 # scan_en only once the layout flow frees it to time and buffer its tree.
 set_input_delay  -clock core_clk -max 0.0 [get_ports {scan_in* scan_en}]
 set_input_delay  -clock core_clk -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay -clock core_clk -max 0.0 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
+
+# The chains' ends carry a lane's last flop, which the host never samples in
+# function. Its wire from the lane to the pad and the pad at the board load
+# take more than one core cycle, so it gets two.
+set_multicycle_path 2 -setup -to [get_ports scan_out*]
+set_multicycle_path 1 -hold  -to [get_ports scan_out*]

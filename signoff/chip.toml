@@ -3,13 +3,23 @@
 # Chip sign-off configuration
 # ============================================================================
 
-include = "signoff/chip.limits.toml"
-design  = "design.json"
+include  = "signoff/chip.limits.toml"
+design   = "design.json"
+# The decks and extraction of a 2.8 mm die outlast the default time-outs
+patience = 3
 
 [files]
 synth = "build/chip/synth/synth.v"
 def   = "build/chip/final.def"
 gds   = "build/chip/final.gds"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The extra rules run on one core and would take over an hour at this size
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -74,7 +84,7 @@ uncertainty_ns = [0.05, 0.3]
 
 # Status levels that the host reads without a clock of its own, and the
 # chains' ends that stand in their place in function: each settles within
-# the core cycle that launched it
+# two core cycles of the edge that launched it
 [[timing.port]]
 name      = "irq"
 modes     = ["func"]

@@ -40,3 +40,65 @@ proc chip_timed {report} {
     puts "$::env(FLOW_STAGE): $summary"
     run_hook note timed pass $summary
 }
+
+# Late rising arrival from the clock port at every flop and SRAM clock pin
+# of CLOCK, as a dict of pin and time, and the SRAM pins among them
+proc chip_clock_arrivals {clock_name} {
+    set arrival {}
+    set srams {}
+    set half [expr {[get_property [get_clocks $clock_name] period] / 2}]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {$clock_name ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq $::lane_cell} continue
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq ""} continue
+        # A falling-edge register's pin sees the clock's falling edge
+        if {$time > $half} { set time [expr {$time - $half}] }
+        dict set arrival [get_full_name $pin] $time
+        if {[get_property $cell is_memory]} { lappend srams $pin }
+    }
+    list $arrival $srams
+}
+
+# Each SRAM's clock arrival less the mean arrival at the flops that launch
+# into its request pins, as a dict of SRAM and lag
+proc chip_sram_lags {arrival srams} {
+    set lags {}
+    foreach pin $srams {
+        set sram [get_full_name [get_cells -of_objects $pin]]
+        set inputs [get_pins [lmap pattern $::sram_request_pins { string cat $sram / $pattern }]]
+        set launch {}
+        foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+            set start [get_full_name $start]
+            if {[dict exists $arrival $start]} { lappend launch [dict get $arrival $start] }
+        }
+        if {![llength $launch]} continue
+        set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+        dict set lags $sram [expr {[dict get $arrival [get_full_name $pin]] - $mean}]
+    }
+    return $lags
+}
+
+# Insertion, skew and SRAM lag of CLOCK, printed as STAGE's figures
+proc chip_clock_figures {stage clock_name} {
+    lassign [chip_clock_arrivals $clock_name] arrival srams
+    if {![dict size $arrival]} { error "$stage: $clock_name reaches no flop" }
+    set times [lsort -real [dict values $arrival]]
+    set earliest [lindex $times 0]
+    set latest [lindex $times end]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "%s: %s insertion %.3f ns, earliest %.3f, mean %.3f, skew %.3f ns over %d pins" \
+        $stage $clock_name $latest $earliest $mean [expr {$latest - $earliest}] [llength $times]]
+    set lags [chip_sram_lags $arrival $srams]
+    dict for {sram lag} $lags {
+        puts [format "%s: %s lags its flops by %.3f ns" $stage $sram $lag]
+    }
+    if {$clock_name ne "core_clk"} { return [list $latest [expr {$latest - $earliest}] $lags] }
+    foreach pin [get_pins -quiet */$::lane_clock_pin] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $::lane_cell} continue
+        puts [format "%s: %s at %.3f ns, the lane's own tree after it" $stage [get_full_name $pin] \
+            [get_property $pin arrival_max_rise]]
+    }
+    return [list $latest [expr {$latest - $earliest}] $lags]
+}

@@ -12,7 +12,7 @@ CHIP_DESIGN   := design.json
 CHIP_TOP      := $(shell $(DESIGN) $(CHIP_DESIGN) top)
 CHIP_RTL      := $(shell $(DESIGN) $(CHIP_DESIGN) files)
 CHIP_SDC      := constraints/chip_func.sdc constraints/chip_ports.sdc constraints/chip_shift.sdc \
-                 constraints/chip_synth.sdc
+                 constraints/chip_synth.sdc constraints/chip_layout.sdc
 
 .PHONY: chip chip-outline chip-picture early-chip early-chip-layout
 
@@ -25,12 +25,13 @@ chip: $(CHIP)/place.done
 # The lane is a macro from its own flow's abstract and slow-corner timing view
 LANE_LEF      ?= $(BUILD)/lane/swell_lane.lef
 LANE_LIB_SLOW ?= $(BUILD)/lane/swell_lane_slow.lib
+LANE_CELL     := swell_lane
 
 CHIP_SRAMS     := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
                   RM_IHPSG13_1P_256x32_c2_bm_bist
 CHIP_IO_LEFS   := $(CHIP)/views/sg13g2_io.lef $(CHIP)/views/bondpad_70x70.lef
 CHIP_IO_LIB    := $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-CHIP_BOND_LIB  := $(CHIP)/views/bondpad_70x70.lib
+CHIP_BOND_LIB  := $(CHIP)/views/bondpad_70x70_slow.lib
 CHIP_SRAM_LEFS := $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lef/$(sram).lef)
 CHIP_SRAM_LIBS := $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
 
@@ -55,10 +56,12 @@ CHIP_SETTINGS := flow/common/setup.tcl flow/chip/settings.tcl $(CHIP_SDC) $(PNR_
 
 # The pad views end without END LIBRARY and the bond pad's pin has no
 # direction, on which the router stops; run-time copies add both. The kit's
-# pad view has the pad sites and the fillers' true obstructions.
-$(CHIP)/views/sg13g2_io.lef: $(KIT_IO)/lef/sg13g2_io.lef
+# pad view has the pad sites and the fillers' true obstructions, and its
+# corner cell shows the supply rails at its two edges only: the copy draws
+# the rails' turns, as its layout has them, so the pad ring's sides join.
+$(CHIP)/views/sg13g2_io.lef: $(KIT_IO)/lef/sg13g2_io.lef scripts/pad_views.py
 	@mkdir -p $(dir $@)
-	@{ cat $<; echo "END LIBRARY"; } > $@
+	@python3 scripts/pad_views.py $< $@
 
 $(CHIP)/views/bondpad_70x70.lef: $(PLATFORM)/lef/bondpad_70x70.lef
 	@mkdir -p $(dir $@)
@@ -66,9 +69,9 @@ $(CHIP)/views/bondpad_70x70.lef: $(PLATFORM)/lef/bondpad_70x70.lef
 
 # The bond pad has no Liberty, so the layout's timer would take its 64
 # instances for unknown cells; a view with its one pin and no arcs stands in
-$(CHIP)/views/bondpad_70x70.lib:
+$(CHIP)/views/bondpad_70x70_%.lib:
 	@mkdir -p $(dir $@)
-	@printf '%s\n' 'library (bondpad_70x70) {' '  delay_model : table_lookup ;' \
+	@printf '%s\n' 'library (bondpad_70x70_$*) {' '  delay_model : table_lookup ;' \
 	    '  time_unit : "1ns" ;' '  voltage_unit : "1V" ;' '  current_unit : "1mA" ;' \
 	    '  capacitive_load_unit (1, pf) ;' '  pulling_resistance_unit : "1kohm" ;' \
 	    '  leakage_power_unit : "1nW" ;' '  nom_process : 1 ;' '  nom_voltage : 1.08 ;' \
@@ -134,9 +137,91 @@ $(CHIP)/place.in: $(CHIP)/pdn.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/pdn.odb flow/chip/place.tcl flow/chip/pads.tcl flow/chip/checks.tcl \
 	    flow/scripts/scan_stitch.tcl $(CHIP_SETTINGS)
 
-$(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done: $(CHIP)/%.done: $(CHIP)/%.in
+# The stages behind the tree read both corners themselves
+CHIP_FAST_LIBS = $(LIB_FAST) $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                 $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib) \
+                 $(BUILD)/lane/swell_lane_fast.lib $(CHIP)/views/bondpad_70x70_fast.lib
+CHIP_CORNER_STAGES := $(CHIP)/cts.done $(CHIP)/route.done $(CHIP)/finish.done
+
+$(CHIP_CORNER_STAGES): private PNR_LIBS =
+$(CHIP_CORNER_STAGES): private export CHIP_LIBS_SLOW = $(CHIP_LIBS) $(CHIP_BOND_LIB)
+$(CHIP_CORNER_STAGES): private export CHIP_LIBS_FAST = $(CHIP_FAST_LIBS)
+
+$(CHIP)/cts.in: $(CHIP)/place.done $(CHIP)/views/bondpad_70x70_fast.lib FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/place.odb flow/chip/cts.tcl flow/chip/corners.tcl \
+	    flow/chip/checks.tcl flow/chip/pads.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
+
+$(CHIP)/route.in: $(CHIP)/cts.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/cts.odb flow/chip/route.tcl flow/chip/corners.tcl \
+	    flow/chip/checks.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
+
+$(CHIP)/finish.in: $(CHIP)/route.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/route.odb flow/chip/finish.tcl flow/chip/corners.tcl \
+	    flow/chip/checks.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
+
+$(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done $(CHIP)/cts.done $(CHIP)/route.done \
+    $(CHIP)/finish.done: $(CHIP)/%.done: $(CHIP)/%.in
 	$(pnr_run)
 	@touch $@
+
+# Slack by clock group and the clock figures of a stage, one corner to a
+# session: report_STAGE_CORNER.done, with reports/STAGE_CORNER.rpt
+$(CHIP)/report_%.done: private PNR_SCRIPT = report
+$(CHIP)/report_%_slow.done: private PNR_LIBS = $(CHIP_LIBS) $(CHIP_BOND_LIB)
+$(CHIP)/report_%_fast.done: private PNR_LIBS = $(CHIP_FAST_LIBS)
+$(CHIP)/report_%.done: private export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
+$(CHIP)/report_%.done: private PNR_STAGE = report_$*
+$(CHIP)/report_cts_slow.done $(CHIP)/report_cts_fast.done: $(CHIP)/report_%.done: $(CHIP)/cts.done \
+    flow/chip/report.tcl
+	$(pnr_run)
+	@touch $@
+
+$(CHIP)/report_route_slow.done $(CHIP)/report_route_fast.done: $(CHIP)/report_%.done: \
+    $(CHIP)/route.done flow/chip/report.tcl
+	$(pnr_run)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The routed DEF takes the layouts of the kit's cells, pads, bond pad and
+# SRAMs and the lane's own GDS; until the lane flow has written it, the lane
+# stays its LEF abstract and the decks cannot pass. The seal ring is the
+# kit's, for the die of settings.tcl.
+CHIP_DIE      := $(shell sed -n 's/^set die_size *//p' flow/chip/settings.tcl)
+LANE_GDS      ?= $(BUILD)/lane/final.gds
+CHIP_LANE_GDS := $(wildcard $(LANE_GDS))
+CHIP_GDS_LEFS  = $(TECH_LEF) $(CELL_LEF) $(CHIP_MACRO_LEFS)
+CHIP_CELL_GDS  = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_IO)/gds/sg13g2_io.gds \
+                 $(PLATFORM)/gds/bondpad_70x70.gds \
+                 $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/gds/$(sram).gds) $(CHIP_LANE_GDS)
+KLAYOUT_KIT    = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(CHIP)/gds/sealring.gds: flow/chip/settings.tcl
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_KIT) -r $(KIT)/libs.tech/klayout/tech/scripts/sealring.py \
+	    -rd width=$(CHIP_DIE) -rd height=$(CHIP_DIE) -rd output=$@ > $(CHIP)/logs/sealring.log 2>&1
+
+$(CHIP)/gds/merged.gds: $(CHIP)/finish.done $(CHIP)/gds/sealring.gds scripts/stream_chip.py \
+    $(CHIP_CELL_GDS)
+	python3 scripts/stream_chip.py --def $(CHIP)/final.def $(addprefix --lef ,$(CHIP_GDS_LEFS)) \
+	    --map $(PLATFORM)/sg13g2.map $(addprefix --gds ,$(CHIP_CELL_GDS)) \
+	    $(if $(CHIP_LANE_GDS),,--abstract $(LANE_CELL)) --seal $(CHIP)/gds/sealring.gds \
+	    --out $@ > $(CHIP)/logs/stream.log 2>&1 || { tail -n 20 $(CHIP)/logs/stream.log; exit 1; }
+	@grep "^stream:" $(CHIP)/logs/stream.log
+
+# Metal fill is the kit's; Activ and GatPoly fill is the chip's own, in the
+# gaps between the cells' outlines, since the kit's takes far longer there
+$(CHIP)/gds/metal_fill.gds: $(CHIP)/gds/merged.gds
+	cd $(CHIP)/gds && $(KLAYOUT_KIT) -r $(KIT)/libs.tech/klayout/tech/scripts/filler.py \
+	    -rd output_file=metal_fill.gds -rd no_activ merged.gds > ../logs/metal_fill.log 2>&1 \
+	    || { tail -n 20 ../logs/metal_fill.log; exit 1; }
+
+$(CHIP)/final.gds: $(CHIP)/gds/metal_fill.gds scripts/fill_chip.py
+	python3 scripts/fill_chip.py $< --out $@ > $(CHIP)/logs/fill.log 2>&1 \
+	    || { tail -n 20 $(CHIP)/logs/fill.log; exit 1; }
+	@grep "^fill:" $(CHIP)/logs/fill.log
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -68,14 +68,15 @@ pdngen
 # Pad ring supplies
 # ----------------------------------------------------------------------------
 
-# The I/O supplies run only in the pad ring. The corner cells join its sides
-# inside their layout, which their views do not show, so each supply gets a
-# closed ring of TopMetal2 laid on its own rail band of the pad cells; the
-# corner cells carry the same bands there.
+# The I/O supplies run only in the pad ring, where the pads join them by
+# abutment. Each supply also gets a closed ring laid inside its own rail band
+# on TopMetal1, where every pad, filler and corner cell carries that supply
+# across its width, so that the net is one piece of wire as well. TopMetal2
+# is no place for it: the supply pads hold plates of other nets there.
 proc pad_ring_wire {net_name band} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set layer [[ord::get_db_tech] findLayer $::io_ring_layer]
     set net   [$block findNet $net_name]
     $net setSpecial
     set wire  [odb::dbSWire_create $net ROUTED]

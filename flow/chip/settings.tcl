@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------------
 
 set top              swell_demod
-set flow_sdc         {constraints/chip_func.sdc}
+set flow_sdc         {constraints/chip_func.sdc constraints/chip_layout.sdc}
 # test_mode stays held: left free, it lets core_clk reach the sample and result
 # registers through their clock muxes and times paths that no mode has
 set flow_free_ports  {scan_en}
@@ -25,9 +25,9 @@ set open_ends        {res_clk u_core.u_egress.u_res_clk_gate.u_cell/SCE
 
 # Outline from scripts/floorplan_chip.py outline at 53% utilization, fixed
 # at RTL freeze
-set die_size         2711.0
-set core_width       1950.24
-set core_height      1950.48
+set die_size         2787.0
+set core_width       2026.08
+set core_height      2026.08
 
 set site             CoreSite
 set track_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -62,9 +62,9 @@ set scan_flop        sg13g2_sdfrbp_1
 set scan_enable      scan_en
 set scan_buffer      sg13g2_buf_2
 set scan_lockup      sg13g2_dllrq_1
-# Clock trees in the order that a chain visits them on rising edges, and in
-# reverse on falling edges: the sample tree never meets the divided one,
-# whose clocks share no period
+# Clock trees in the order that a chain visits them on falling edges, and in
+# reverse on rising edges, so that the sample tree seldom meets the divided
+# one, whose clocks share no period
 set scan_trees       {*res_clk_mux* u_pad_core_clk* *smp_clk_mux*}
 
 # ----------------------------------------------------------------------------
@@ -81,9 +81,10 @@ set strap_offset     20.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
-# TopMetal2 rail bands of the I/O supplies, from the pad cells' outer edge
-set io_vdd_band      {68.75 88.75}
-set io_vss_band      {37.25 57.25}
+# I/O supply rings inside the pads' TopMetal1 rail bands, from their outer edge
+set io_ring_layer    TopMetal1
+set io_vdd_band      {67.0 90.5}
+set io_vss_band      {35.5 59.0}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -91,3 +92,58 @@ set io_vss_band      {37.25 57.25}
 
 set place_density    0.60
 set layer_adjustment 0.30
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set lane_cell         swell_lane
+set lane_clock_pin    core_clk
+set sram_clock_pin    A_CLK
+set sram_request_pins {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN}
+
+# The trunk's ends and channel come from these macros' outlines
+set estimate_ram      u_core.u_est_ram.u_mem
+set south_bank        u_core.u_bank4.u_mem
+set north_bank        u_core.u_bank0.u_mem
+set result_clock_pin  u_core.u_egress.u_res_clk_gate.u_cell/GCLK
+
+set trunk_buffer      sg13g2_buf_16
+set trunk_step        250.0
+set trunk_inset       10.0
+set trunk_rule        clock_trunk
+set clock_wire_layers {Metal4 Metal5}
+set cts_cluster_size  8
+set cts_max_skew      0.30
+
+# SRAM clocks lag their launching flops by at least this much
+set sram_min_lag      0.05
+set sram_lag_buffer   sg13g2_buf_2
+set sram_lag_step     0.10
+
+# Falling-edge branches later than the mean by more than this move up
+set inverter_lift_above 0.10
+
+# Hold into the SRAMs needs about 0.1 ns in hand at placement
+set hold_margin       0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set antenna_cell       sg13g2_antennanp
+set antenna_pin        A
+set route_layers       {Metal1 Metal5}
+set clock_route_layers {Metal3 Metal5}
+# Metal2 kept light, since crowding it slows the detailed route most
+set route_adjustments  {Metal1 0.50 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_hold_margin  0.05
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads      6
+set route_busy_load    10.0
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report_groups     {core_clk smp_clk res_clk_div res_clk asynchronous}

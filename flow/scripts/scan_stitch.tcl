@@ -3,17 +3,23 @@
 # Stitches placed scan flops into one chain by location
 # ============================================================================
 
-# scan_stitch FROM TO FLOPS BUFFER ?LOCKUP? ?ORDER?: FROM is an input port or an
-# INSTANCE/PIN output, TO an output port or an INSTANCE/PIN input, FLOPS odb
-# instances of a scan flop (SCD, Q). The flops are grouped by the clock tree
-# that reaches them: the root (port, pad, clock mux or divider register) and
-# whether an odd number of inverters stands in between. Rising-edge groups
-# come first, in the order of the root patterns in ORDER, and falling-edge
-# groups last, in the reverse order; each group runs up one half of
-# its flops' box and down the other, row band by row band. Where the chain
-# passes from one group to another of the same edge, and from a rising-edge
-# group into a TO pin of a hardened block, a LOCKUP latch (D, GATE_N,
-# RESET_B, Q) clocked by the group before is put between. A port is joined
+# scan_stitch FROM TO FLOPS BUFFER ?LOCKUP? ?ORDER?: FROM is an input port or
+# an INSTANCE/PIN output, TO an output port or an INSTANCE/PIN input, FLOPS
+# odb instances of a scan flop (SCD, Q). The flops are grouped by the clock
+# tree that reaches them: the root (port, pad, clock mux or divider register)
+# and whether an odd number of inverters stands in between. Falling-edge
+# groups come first, in the order of the root patterns in ORDER, and
+# rising-edge groups after them, in the reverse order, so that no falling-edge
+# flop takes its scan data straight from a rising-edge one. Each group runs up
+# one half of its flops' box and down the other, row band by row band.
+#
+# Wherever the chain passes from one tree to another, and into a TO pin of a
+# hardened block, a LOCKUP latch (D, GATE_N, RESET_B, Q) stands between. It
+# is open while its clock is low: the clock of the group before, so that the
+# next group still reads what that group launched on its last edge, or, from
+# a falling-edge group into a rising-edge one, the clock of the group after,
+# so that the latch passes the data in the same cycle. Every chain therefore
+# shifts in exactly as many cycles as it holds flops. A port is joined
 # through a new BUFFER cell at its pin, and whatever drove an output port
 # before is taken off it. Returns the number of flops in the chain.
 
@@ -128,14 +134,14 @@ proc scan_order {flops from_x} {
 # Lockup latches
 # ----------------------------------------------------------------------------
 
-# A latch from net INPUT, open while the clock of FLOP is low, so that the
-# next group samples what FLOP launched on its last edge. Returns its output.
-proc scan_lockup {master flop input} {
+# A latch from net INPUT beside FLOP, open while net CLOCK is low. Returns
+# its output.
+proc scan_lockup {master flop clock input} {
     set block [ord::get_db_block]
     set name [string map {[ _ ] _ / _} "[$flop getName]_lockup"]
     set latch [odb::dbInst_create $block $master $name]
     [$latch findITerm D] connect $input
-    [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm GATE_N] connect $clock
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_tie_cell] "${name}_tie"]
     set high [scan_net "${name}_high"]
     [$tie findITerm $::scan_tie_pin] connect $high
@@ -179,7 +185,7 @@ proc scan_prune {inst} {
     }
 }
 
-# Place of a group in the chain: rising edges by ORDER, then falling edges by
+# Place of a group in the chain: falling edges by ORDER, then rising edges by
 # ORDER reversed; roots that ORDER does not name go after those it names
 proc scan_rank {key order} {
     lassign $key falling root
@@ -190,8 +196,21 @@ proc scan_rank {key order} {
             break
         }
     }
-    if {$falling} { set rank [expr {2 * [llength $order] + 1 - $rank}] }
+    if {!$falling} { set rank [expr {2 * [llength $order] + 1 - $rank}] }
     return [list $rank $root]
+}
+
+proc scan_clock_net {flop} { [$flop findITerm CLK] getNet }
+
+# The net on the clock pin of a hardened block, by its timing view
+proc scan_block_clock {iterm} {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] eq "NULL"} continue
+        set name [$inst getName]/[[$pin getMTerm] getName]
+        if {[get_property [get_pins $name] is_clock]} { return [$pin getNet] }
+    }
+    error "scan_stitch: [$inst getName] has no clock pin"
 }
 
 proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
@@ -235,13 +254,22 @@ proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
     set last_key ""
     set last_flop ""
     foreach key $keys {
-        if {$last_key ne "" && [lindex $key 0] == [lindex $last_key 0]} {
-            set previous [scan_lockup $lockup $last_flop $previous]
-        }
         lassign $key falling root
+        set ordered [scan_order $members($key) $from_x]
+        if {$last_key ne ""} {
+            lassign $last_key last_falling last_root
+            if {$last_falling && !$falling} {
+                if {$root ne $last_root} {
+                    set first [lindex $ordered 0]
+                    set previous [scan_lockup $lockup $first [scan_clock_net $first] $previous]
+                }
+            } else {
+                set previous [scan_lockup $lockup $last_flop [scan_clock_net $last_flop] $previous]
+            }
+        }
         puts [format "scan_stitch: %4d flops on the %s edge of %s" [llength $members($key)] \
             [expr {$falling ? "falling" : "rising"}] $root]
-        foreach flop [scan_order $members($key) $from_x] {
+        foreach flop $ordered {
             set scd [$flop findITerm SCD]
             if {[$scd getNet] ne "NULL"} { $scd disconnect }
             $scd connect $previous
@@ -260,8 +288,10 @@ proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
 
     # Chain output
     if {$to_kind eq "pin"} {
-        if {$lockup ne "" && ![lindex $last_key 0]} {
-            set previous [scan_lockup $lockup $last_flop $previous]
+        if {$lockup ne "" && [[$to_term getInst] isBlock]} {
+            set clock [expr {[lindex $last_key 0] ? [scan_block_clock $to_term] \
+                : [scan_clock_net $last_flop]}]
+            set previous [scan_lockup $lockup $last_flop $clock $previous]
         }
         $to_term disconnect
         $to_term connect $previous
