@@ -1,0 +1,84 @@
+# Swell-Demod
+
+Swell-Demod is a LoRa fine-timestamp demodulator chip in IHP SG13G2. A gateway
+receiver forwards the preambles of captured packets over a 12-bit DDR sample
+bus. The chip dechirps and transforms each symbol in one of four demodulation
+lanes, refines the spectral peak to 1/256 bin, separates arrival time from
+carrier offset with the up- and down-chirps, and returns one 128-bit record
+per capture on an 8-bit result bus, stamped against a counter that GPS PPS
+latches. The core runs at 103 MHz with ten SRAMs inside a 64-pad ring. The
+design is described in `doc/spec.rst` (specification), `doc/interface.rst`
+(ports, registers, contention rules) and `doc/integration.rst`.
+
+<img src="doc/floorplan_chip.png" alt="Chip floorplan" width="420">
+
+The chip is **not signed off**. The lane level passes the whole sign-off; the
+chip level is open, as the table and `signoff/pending` say.
+
+## Targets and results
+
+Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
+
+| Target | Limit | Lane | Chip | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | open | lane: run 12 (commit 0c1e46f) |
+| Core clock, setup slack at slow | >= 0 ns | +2.085 ns | +0.479 ns after the tree, not routed | lane run 12; chip CTS report |
+| Hold slack at fast | >= 0 ns | +0.087 ns | open | lane run 12 |
+| Clock insertion delay from the pad | <= 3.5 ns | 0.791 ns inside the lane | 3.415 ns to the lane pins | lane run 12; chip CTS report |
+| Clock skew, flops and SRAM pins | <= 0.6 ns | 0.058 ns | 0.402 ns | as above |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | open | lane run 12 |
+| DRC, LVS | 0 markers | 0, clean | open | lane run 12 |
+| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | chip bench at commit 2522730 |
+| Bank read latency | 6 cycles, every bank | | asserted in every bench run | chip bench |
+| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um) | `make check-utilization` at commit 66e95c0 |
+| Cells (synthesis) | 33,000 planned | 7,086 each | 13,010 without lanes, 41,354 in all | `runs/first_synthesis_cells.rst` |
+
+## Closed and open
+
+Closed: the full-size RTL (four lanes, ten SRAMs, 64 pads), the bit-exact
+reference model, both testbenches with coverage above 97% and mutants within
+their bars at the lane level, the lane's whole sign-off, the SF9 throughput
+goal, the chip floorplan and placement.
+
+Open: the chip's routing, GDS and whole sign-off run, the chip's own
+checks that need a routed layout (flat timing, clock tree, bank slack,
+current density, drop split), and the cell count above the plan. Each stands
+in `signoff/pending` with its figure.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface description, plan review, integration notes, verification status, layout pictures |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | chip and lane testbenches, own-check benches |
+| `model/` | bit-exact Python reference model and the case generator |
+| `tests/` | generated cases (`tests/cases/`) and check inputs |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout stages by level, shared scan scripts |
+| `scripts/` | floorplan derivation and the project's own checks |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `runs/` | run table and run records |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+the four tools that `tools/README.rst` names for synthesis, layout, simulation
+and equivalence, plus OpenROAD, KLayout, Verilator and Python 3.11 with numpy.
+The PDK is IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+```
+make ci
+```
+
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+at both levels, the lane flow through placement with equivalence, the early
+sign-off at both levels, and the floorplan check with its failing case.
+`make signoff-lane` and `make signoff-chip` rebuild a level to GDS and run the
+whole sign-off; `make check-own-tests` and `make timing-checks` run the
+project's own checks.
