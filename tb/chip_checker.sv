@@ -46,6 +46,7 @@ module chip_checker (
 
   // Stamp references
   realtime     header_time [int];
+  real         stamp_slack [int];
   realtime     pps_time [$];
   realtime     release_time = 0.0;
 
@@ -172,7 +173,7 @@ module chip_checker (
 
     low  = reference + (real'(since) + 1.0) * period_ns;
     high = reference + (real'(since) + 5.0) * period_ns;
-    if (high < header || low > header + stamp_window_ns) begin
+    if (high < header || low > header + (stamp_slack.exists(tag) ? stamp_slack[tag] : stamp_window_ns)) begin
       fail($sformatf("capture %0d: %0d cycles since PPS %0d puts the stamp at %0.1f ns, header at %0.1f ns",
                      tag, since, index, reference + real'(since) * period_ns, header));
       return;

@@ -25,11 +25,16 @@ module chip_host #(
   localparam int SYMBOL_START = 27;
   localparam int AWAIT_RESET  = 28;
   localparam int AWAIT_TIME   = 29;
+  localparam int CONFIG_DATA  = 30;
+
+  localparam logic [6:0] REG_CTRL   = 7'h01;
+  localparam logic [6:0] REG_IRQ_EN = 7'h04;
 
   logic [23:0] samples [0:SAMPLE_SIZE-1];
   logic [31:0] stream [$];
   int          tags [$];
   int          waits [$];
+  logic [22:0] writes [$];
 
   // Credit synchronizer
   logic credit_meta = 1'b0;
@@ -52,6 +57,20 @@ module chip_host #(
 
   bit     after_header   = 1'b0;
   bit     reset_seen_low = 1'b0;
+
+  // Configuration writes as they leave the host
+  logic [2:0] irq_enable_sent  = 3'b000;
+  realtime    irq_enable_time  = 0.0;
+  int         soft_resets_sent = 0;
+  realtime    soft_reset_time  = -1.0e9;
+
+  // Credit checks are held off until this time around resets
+  realtime    credit_quiet_until   = 1.0e12;
+  int         credit_errors        = 0;
+  int         start_edges          = 1000;
+  bit         start_stale          = 1'b0;
+  bit         start_credit_checked = 1'b1;
+  bit         credit_before        = 1'b0;
 
   initial begin
     smp_clk       = 1'b0;
@@ -115,7 +134,10 @@ module chip_host #(
     logic [23:0] noise;
     noise = noise24();
     stream.push_back({8'h00, 8'h3C, write, address, noise[7:0]});
-    stream.push_back({8'h00, noise[23:16], data});
+    stream.push_back({1'b0, write, 6'b0, noise[23:16], data});
+    if (write) begin
+      writes.push_back({address, data});
+    end
     idle = 1'b0;
   endtask
 
@@ -144,7 +166,9 @@ module chip_host #(
     stream.delete();
     tags.delete();
     waits.delete();
-    reset_seen_low = 1'b0;
+    writes.delete();
+    reset_seen_low  = 1'b0;
+    irq_enable_sent = 3'b000;
   endtask
 
   task automatic wait_idle();
@@ -216,6 +240,15 @@ module chip_host #(
         symbols_sent++;
         after_header = 1'b0;
       end
+      if (entry[CONFIG_DATA]) begin
+        take_write(writes.pop_front());
+      end
+      // A header of an SF outside 7 to 12 is ignored and takes no credit
+      if (entry[SYMBOL_START] || (entry[HEADER_START] && entry[11:8] >= 4'd7 && entry[11:8] <= 4'd12)) begin
+        start_edges = -1;
+        start_stale = entry[STALE];
+        start_credit_checked = ($realtime < credit_quiet_until);
+      end
       if (entry[STALE]) begin
         stale_sent++;
         if (credit_sync || smp_credit) begin
@@ -225,6 +258,53 @@ module chip_host #(
       return entry[23:0];
     end
   endfunction
+
+  function automatic void take_write(input logic [22:0] write);
+    if (write[22:16] == REG_IRQ_EN) begin
+      irq_enable_sent = write[2:0];
+      irq_enable_time = $realtime;
+    end
+    if (write[22:16] == REG_CTRL && write[1:0] != 2'b00) begin
+      soft_resets_sent++;
+      soft_reset_time    = $realtime;
+      credit_quiet_until = $realtime + 3000.0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Credit timing
+  // ---------------------------------------------------------------------------
+
+  // The pin falls in the second sample cycle after a header word 0 or a
+  // symbol start is launched, and at no other time outside a reset. It is
+  // read on each falling edge, half a cycle after it may change.
+  task automatic credit_fail(input string message);
+    credit_errors++;
+    $display("ERROR %0t host: %s", $realtime, message);
+  endtask
+
+  always @(negedge smp_clk) begin
+    bit credit_now;
+    bit quiet;
+    start_edges++;
+    credit_now = smp_credit;
+    quiet      = ($realtime < credit_quiet_until);
+    if (!quiet && !start_credit_checked) begin
+      if (start_edges == 1 && !start_stale && credit_now !== 1'b1) begin
+        credit_fail("smp_credit fell in the first sample cycle after a start word");
+      end
+      if (start_edges == 2 && credit_now !== 1'b0) begin
+        credit_fail("smp_credit still high in the second sample cycle after a start word");
+      end
+      if (start_edges >= 2) begin
+        start_credit_checked = 1'b1;
+      end
+    end
+    if (!quiet && credit_before && !credit_now && start_edges != 2) begin
+      credit_fail($sformatf("smp_credit fell %0d sample cycles after the last start word", start_edges));
+    end
+    credit_before = credit_now;
+  end
 
   // ---------------------------------------------------------------------------
   // DDR launch
