@@ -35,9 +35,10 @@ module chip_tb;
   // Chip pins
   // ---------------------------------------------------------------------------
 
+  // Powered up in test mode with the pin high for the first reset
   logic        core_clk  = 1'b0;
-  logic        rst_n     = 1'b0;
-  logic        test_mode = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic        test_mode = 1'b1;
   logic        scan_en   = 1'b0;
   logic [3:0]  scan_in   = 4'h0;
   logic [3:0]  scan_out;
@@ -346,7 +347,15 @@ module chip_tb;
     rx.enabled     = 1'b0;
     verifier.armed = 1'b0;
     verifier.forget_all();
-    #(hold_ns);
+
+    // The simulator applies an asynchronous reset only at its fall, and the
+    // datapath reset comes from a synchronizer flop that may power up low and
+    // then never falls. The first fall is therefore made in test mode, where
+    // the pin drives every reset directly, and normal mode returns while the
+    // pin is still low.
+    #(0.2);
+    test_mode = 1'b0;
+    #(hold_ns - 0.2);
     rst_n = 1'b1;
     repeat (12) @(posedge core_clk);
     check_outputs_known("after reset");
