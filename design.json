@@ -74,7 +74,8 @@
       "+test=resets",
       "+test=dpreset",
       "+test=config",
-      "+test=allsf"
+      "+test=allsf",
+      "+test=burst"
     ]
   },
   "spec": "doc/spec.rst",

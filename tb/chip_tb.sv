@@ -30,6 +30,7 @@ module chip_tb;
   real   period_ns = 9.708;
   string test_name = "workload";
   int    tb_errors = 0;
+  int    resets_applied = 0;
 
   // ---------------------------------------------------------------------------
   // Chip pins
@@ -151,6 +152,47 @@ module chip_tb;
     end
   endtask
 
+  // busy is high once a header has been taken, unless a reset closed the
+  // capture first
+  initial begin
+    forever begin
+      @(header_strobe);
+      fork
+        check_busy_after_header(resets_applied, host.soft_resets_sent);
+      join_none
+    end
+  end
+
+  task automatic check_busy_after_header(input int resets, input int soft_resets);
+    #(1500.0);
+    if (resets == resets_applied && soft_resets == host.soft_resets_sent && busy !== 1'b1) begin
+      fail("busy low 1.5 us after a header");
+    end
+  endtask
+
+  // irq stays low while every interrupt enable is clear, checked as it
+  // rises and every 500 ns
+  bit irq_reported = 1'b0;
+
+  task automatic check_irq_disabled();
+    if (rst_n && verifier.armed && host.irq_enable_sent == 3'b000 &&
+        $realtime - host.irq_enable_time > 1000.0 && irq !== 1'b0 && !irq_reported) begin
+      irq_reported = 1'b1;
+      fail("irq high with every interrupt disabled");
+    end
+  endtask
+
+  always @(posedge irq) begin
+    check_irq_disabled();
+  end
+
+  initial begin
+    forever begin
+      #(500.0);
+      check_irq_disabled();
+    end
+  end
+
   // First credit fall after a reset request
   task automatic watch_credit_fall();
     fork
@@ -167,7 +209,7 @@ module chip_tb;
   endtask
 
   function automatic int total_errors();
-    return tb_errors + rx.errors + verifier.errors;
+    return tb_errors + rx.errors + verifier.errors + host.credit_errors;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -327,6 +369,12 @@ module chip_tb;
         abort_run("results missing");
       end
     end
+
+    // Nothing is left in flight once every result is in
+    #(1000.0);
+    if (busy !== 1'b0) begin
+      fail("busy high with every result in and the host idle");
+    end
   endtask
 
   task automatic check_outputs_known(input string when);
@@ -338,8 +386,12 @@ module chip_tb;
   // With await set, the host idles until the credit returns and then sends
   // whatever is queued next in the first cycle it may
   task automatic chip_reset(input real hold_ns, input bit await = 1'b0);
+    bit first;
+    first = (resets_applied == 0);
     rst_n = 1'b0;
+    resets_applied++;
     host.flush();
+    host.credit_quiet_until = 1.0e12;
     if (await) begin
       host.await_reset();
     end
@@ -348,19 +400,67 @@ module chip_tb;
     verifier.armed = 1'b0;
     verifier.forget_all();
 
+    // The pin acts asynchronously, so the outputs clear before the next clock
+    // edge. Before the first fall they are still unknown.
+    #(0.2);
+
     // The simulator applies an asynchronous reset only at its fall, and the
     // datapath reset comes from a synchronizer flop that may power up low and
     // then never falls. The first fall is therefore made in test mode, where
     // the pin drives every reset directly, and normal mode returns while the
     // pin is still low.
-    #(0.2);
     test_mode = 1'b0;
+    if (!first) begin
+      check_reset_outputs("as the reset pin fell");
+    end
     #(hold_ns - 0.2);
+    check_reset_outputs("at the end of the reset");
     rst_n = 1'b1;
+    host.credit_quiet_until = $realtime;
     repeat (12) @(posedge core_clk);
     check_outputs_known("after reset");
+    if (busy !== 1'b0) begin
+      fail("busy high after reset with nothing in flight");
+    end
     rx.enabled     = 1'b1;
     verifier.armed = 1'b1;
+  endtask
+
+  // Status pins, credit and the result bus while the reset pin is low
+  task automatic check_reset_outputs(input string when);
+    if (busy !== 1'b0 || irq !== 1'b0 || ovf !== 1'b0) begin
+      fail($sformatf("busy %b, irq %b, ovf %b %s", busy, irq, ovf, when));
+    end
+    if (smp_credit !== 1'b0) begin
+      fail($sformatf("smp_credit high %s", when));
+    end
+    if (res_data !== 8'h00) begin
+      fail($sformatf("result bus carries %02h %s", res_data, when));
+    end
+  endtask
+
+  // Every register read back against the values the test expects
+  task automatic read_registers(input logic [15:0] status, input logic [15:0] irq_enable,
+                                input logic [15:0] irq_status, input logic [15:0] ovf_count,
+                                input logic [15:0] scratch, input logic [15:0] pps_sequence,
+                                input logic [15:0] records_sent);
+    config_read(REG_ID,         CHIP_ID,      16'hFFFF);
+    config_read(REG_CTRL,       16'h0000,     16'hFFFF);
+    config_read(REG_STATUS,     status,       16'hFFFF);
+    config_read(REG_STATUS_CLR, 16'h0000,     16'hFFFF);
+    config_read(REG_IRQ_EN,     irq_enable,   16'hFFFF);
+    config_read(REG_IRQ_STATUS, irq_status,   16'hFFFF);
+    config_read(REG_OVF_COUNT,  ovf_count,    16'hFFFF);
+    config_read(REG_SCRATCH,    scratch,      16'hFFFF);
+    config_read(REG_PPS_SEQ,    pps_sequence, 16'hFFFF);
+    config_read(REG_REC_COUNT,  records_sent, 16'hFFFF);
+    config_read(7'h0A,          16'h0000,     16'hFFFF);
+  endtask
+
+  // Registers as the reset pin leaves them
+  task automatic read_reset_registers();
+    read_registers(16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000);
+    wait_results(20000.0);
   endtask
 
   task automatic abort_run(input string message);
@@ -424,6 +524,105 @@ module chip_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Replays
+  // ---------------------------------------------------------------------------
+
+  // The pins are sampled on every falling core clock edge of a replay, and
+  // each change is kept as the cycle from the reset and the new state. The
+  // second replay must repeat the first exactly, because the reset pin
+  // clears every register.
+  int          replay_pass     = -1;
+  longint      replay_cycle    = 0;
+  logic [11:0] replay_state    = '0;
+  int          replay_index    = 0;
+  int          replay_mismatch = 0;
+  longint      replay_cycles [$];
+  logic [11:0] replay_states [$];
+
+  always @(negedge core_clk) begin
+    logic [11:0] state;
+    if (replay_pass >= 0) begin
+      state = {smp_credit, busy, irq, ovf, res_data};
+      if (replay_cycle == 0 || state !== replay_state) begin
+        if (replay_pass == 0) begin
+          replay_cycles.push_back(replay_cycle);
+          replay_states.push_back(state);
+        end else if (replay_mismatch == 0) begin
+          if (replay_index >= replay_cycles.size() || replay_cycles[replay_index] != replay_cycle ||
+              replay_states[replay_index] !== state) begin
+            replay_mismatch = 1;
+            fail($sformatf("replay differs at cycle %0d: pins %03h, first replay %0s", replay_cycle,
+                           state, replay_index < replay_cycles.size() ?
+                           $sformatf("%03h at cycle %0d", replay_states[replay_index],
+                                     replay_cycles[replay_index]) : "had no more changes"));
+          end
+        end
+        replay_index++;
+        replay_state = state;
+      end
+      replay_cycle++;
+    end
+  end
+
+  // Both clocks repeat their relative phase after this many core cycles
+  longint core_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+  end
+
+  function automatic longint clock_repeat_cycles();
+    longint a;
+    longint b;
+    longint r;
+    a = longint'(period_ns * 1000.0);
+    b = 25000;
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return 25000 / a;
+  endfunction
+
+  // Four short captures from a reset on a falling core clock edge at a whole
+  // number of clock repeats, recorded for most of one repeat
+  task automatic replay(input int pass, input int index);
+    longint span;
+    int     tag;
+
+    wait_results(200000.0);
+    span = clock_repeat_cycles();
+    do begin
+      @(negedge core_clk);
+    end while (core_cycles % span != 0);
+
+    replay_cycle = 0;
+    replay_index = 0;
+    replay_pass  = pass;
+    chip_reset(200.0, 1'b1);
+    for (int c = 0; c < 4; c++) begin
+      send_incomplete(index + c, 1, tag);
+    end
+    config_write(REG_CTRL, 16'h0001);
+    host.await_reset();
+    wait_results(200000.0);
+    config_read(REG_REC_COUNT, 16'h0004, 16'hFFFF);
+    wait_results(200000.0);
+    if (replay_cycle > span - 400) begin
+      abort_run("a replay outlasted the clock repeat");
+    end
+    while (replay_cycle < span - 400) begin
+      @(posedge core_clk);
+    end
+    replay_pass = -1;
+    if (pass > 0 && replay_mismatch == 0 && replay_index != replay_cycles.size()) begin
+      fail($sformatf("replay made %0d pin changes, the first one %0d", replay_index, replay_cycles.size()));
+    end
+    $display("replay %0d: %0d pin changes in %0d cycles", pass, replay_index, replay_cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
 
@@ -433,6 +632,7 @@ module chip_tb;
     int tag;
     load_set(name, first, count);
     chip_reset(200.0);
+    read_reset_registers();
     host.wait_credit();
     start = $realtime;
     for (int c = first; c < first + count; c++) begin
@@ -467,6 +667,7 @@ module chip_tb;
     verifier.strict_order = 1'b0;
     rx.ready_mode         = READY_RANDOM;
     chip_reset(200.0);
+    read_reset_registers();
     host.wait_credit();
     start = $realtime;
 
@@ -563,6 +764,7 @@ module chip_tb;
     verifier.strict_order = 1'b0;
     rx.ready_mode         = READY_RANDOM;
     chip_reset(200.0);
+    read_reset_registers();
     host.wait_credit();
     start = $realtime;
     for (int c = first; c < first + count; c++) begin
@@ -588,6 +790,7 @@ module chip_tb;
     load_set("short", short_set, short_count);
     verifier.strict_order = 1'b0;
     chip_reset(200.0);
+    read_reset_registers();
     host.wait_credit();
     start = $realtime;
 
@@ -646,10 +849,14 @@ module chip_tb;
 
     load_set("short", short_set, short_count);
     chip_reset(200.0);
+    read_reset_registers();
     host.wait_credit();
     start = $realtime;
 
-    // rst_n while a record is on the bus and the next capture streams
+    // rst_n while a record is on the bus and the next capture streams, with
+    // registers away from their reset values
+    config_write(REG_SCRATCH, 16'hC0DE);
+    config_write(REG_IRQ_EN, 16'h0004);
     send_capture(short_set, tag);
     send_capture(short_set + 1, tag);
     send_capture(short_set + 2, tag);
@@ -659,18 +866,39 @@ module chip_tb;
     $display("reset pin at byte %0d of a record, %0d symbols sent", rx.frame_position + 1,
              host.symbols_sent);
     #(3.3);
+    if (busy !== 1'b1) begin
+      fail("busy low with a record on the bus and a capture streaming");
+    end
     chip_reset(137.0, 1'b1);
     send_capture(short_set + 3, tag);
     check_first_header(host.headers_queued, "reset pin");
     wait_results(200000.0);
+    read_registers(16'h0000, 16'h0000, 16'h0001, 16'h0000, 16'h0000, 16'h0000, 16'h0001);
+    wait_results(20000.0);
 
     // CTRL[0] after a whole symbol, credit steady before the request
+    config_write(REG_SCRATCH, 16'h2B4D);
+    config_write(REG_IRQ_EN, 16'h0004);
     send_incomplete(short_set, 3, tag);
     config_write(REG_CTRL, 16'h0001);
     host.await_reset();
     send_capture(short_set + 1, tag);
     check_first_header(host.headers_queued, "sample-domain reset");
     wait_results(200000.0);
+    read_registers(16'h0000, 16'h0004, 16'h0001, 16'h0000, 16'h2B4D, 16'h0000, 16'h0003);
+    wait_results(20000.0);
+
+    // Configuration packets straight after a sample-domain reset, ahead of
+    // any header
+    send_incomplete(short_set + 2, 1, tag);
+    config_write(REG_CTRL, 16'h0001);
+    host.await_reset();
+    config_write(REG_SCRATCH, 16'h96E1);
+    config_read(REG_SCRATCH, 16'h96E1, 16'hFFFF);
+    config_read(REG_ID, CHIP_ID, 16'hFFFF);
+    wait_results(200000.0);
+    read_registers(16'h0000, 16'h0004, 16'h0001, 16'h0000, 16'h96E1, 16'h0000, 16'h0004);
+    wait_results(20000.0);
 
     // CTRL[0] with the next symbol started and words in flight
     send_incomplete(short_set + 2, 2, tag);
@@ -680,12 +908,28 @@ module chip_tb;
     send_capture(short_set + 3, tag);
     wait_results(200000.0);
 
+    // CTRL[0] right after the first symbol of a capture, while the capture
+    // before it is still in the lanes, so two capture tags are live. The
+    // captures may complete in either order.
+    verifier.strict_order = 1'b0;
+    send_incomplete(short_set, 1, tag);
+    send_incomplete(short_set + 1, 0, tag);
+    config_write(REG_CTRL, 16'h0001);
+    host.await_reset();
+    wait_results(200000.0);
+    verifier.strict_order = 1'b1;
+
     // Nothing stale left behind in the store or the FIFO
     send_capture(short_set, tag);
     config_read(REG_STATUS, 16'h0000, 16'h0005);
     config_read(REG_OVF_COUNT, 16'h0000, 16'hFFFF);
     wait_results(200000.0);
     print_cycles(start);
+
+    // The same capture twice from the reset pin, with the clocks in the same
+    // phase, after different histories
+    replay(0, short_set);
+    replay(1, short_set);
   endtask
 
   // CTRL[1] swept over every byte of a held record
@@ -844,6 +1088,15 @@ module chip_tb;
     send_capture(short_set, tag);
     wait_results(200000.0);
     print_cycles(start);
+
+    // Registers, interrupt status and counts are kept by a datapath reset,
+    // and the first packets after it are taken whole
+    config_write(REG_SCRATCH, 16'h7A11);
+    config_write(REG_CTRL, 16'h0002);
+    host.await_reset();
+    config_read(REG_SCRATCH, 16'h7A11, 16'hFFFF);
+    read_registers(16'h0000, 16'h0001, 16'h0001, 16'h0000, 16'h7A11, 16'h0000, 16'(rx.record_count));
+    wait_results(20000.0);
   endtask
 
   // Registers, interrupts, a held result bus and the PPS latch
@@ -855,8 +1108,29 @@ module chip_tb;
 
     load_set("short", short_set, short_count);
     chip_reset(200.0);
+    read_reset_registers();
     host.wait_credit();
     start = $realtime;
+
+    // Every address written with its own value. Only IRQ_EN and SCRATCH
+    // keep what was written, and IRQ_EN only its three enables.
+    config_write(REG_IRQ_EN, 16'hFFFA);
+    config_write(REG_SCRATCH, 16'h1357);
+    for (int address = 0; address < 16; address++) begin
+      if (address != REG_IRQ_EN && address != REG_SCRATCH) begin
+        config_write(7'(address), {4'(address), 12'hA5C});
+      end
+    end
+    config_write(7'h44, 16'h4444);
+    config_write(7'h47, 16'h4747);
+    config_write(7'h7F, 16'h7F7F);
+    read_registers(16'h0000, 16'h0002, 16'h0000, 16'h0000, 16'h1357, 16'h0000, 16'h0000);
+    for (int address = 11; address < 16; address++) begin
+      config_read(7'(address), 16'h0000, 16'hFFFF);
+    end
+    config_read(7'h44, 16'h0000, 16'hFFFF);
+    config_read(7'h47, 16'h0000, 16'hFFFF);
+    wait_results(20000.0);
 
     // Identity, scratch and unused addresses
     config_read(REG_ID, CHIP_ID, 16'hFFFF);
@@ -1080,6 +1354,120 @@ module chip_tb;
     wait_results(200000.0);
   endtask
 
+  // Header-only capture with a made-up channel, SF and coarse time
+  task automatic send_empty_capture(input int number, output int tag);
+    logic [3:0] channel;
+    logic [3:0] sf;
+    channel = 4'(number * 7 + 3);
+    sf      = 4'(7 + number % 6);
+    tag     = new_tag();
+    host.send_header(tag, channel, sf, {8'(number), 32'h5A00_0000 + 32'(number * 257)});
+    verifier.expect_incomplete(tag, channel, sf);
+  endtask
+
+  // Result queue under load: header-only captures back to back, captures cut
+  // short, readbacks between records, and a full queue behind a held bus
+  task automatic run_burst();
+    int      held_tags [100];
+    int      first_sent;
+    int      sent;
+    int      records_before;
+    int      short_set;
+    int      short_count;
+    int      tag;
+    realtime start;
+
+    load_set("short", short_set, short_count);
+    chip_reset(200.0);
+    read_reset_registers();
+    host.wait_credit();
+    start = $realtime;
+
+    // Each header closes the capture before it, so records are written to
+    // the queue while earlier ones are on the bus
+    for (int h = 0; h < 36; h++) begin
+      send_empty_capture(h, tag);
+    end
+    send_capture(short_set, tag);
+    wait_results(200000.0);
+
+    // Captures cut after one to seven symbols, each closed by the next header
+    // while its last symbols are still in the lanes
+    begin
+      int cuts [7];
+      cuts = '{1, 3, 7, 1, 1, 2, 5};
+      for (int i = 0; i < 7; i++) begin
+        send_incomplete(short_set + i % 4, cuts[i] - 1, tag);
+      end
+      send_capture(short_set + 3, tag);
+      wait_results(200000.0);
+    end
+
+    // A ninth symbol is stored and freed without a transform, and leaves the
+    // record unchanged
+    send_capture(short_set + 1, tag);
+    send_symbols(short_set + 1, 7, 7);
+    send_capture(short_set, tag);
+    wait_results(200000.0);
+
+    // Readbacks between records with a random res_ready
+    rx.ready_mode = READY_RANDOM;
+    config_write(REG_SCRATCH, 16'h3C5A);
+    for (int h = 0; h < 24; h++) begin
+      send_empty_capture(100 + h, tag);
+      host.send_config(1'b0, REG_SCRATCH, 16'h0);
+      verifier.expect_readback(REG_SCRATCH, 16'h3C5A, 16'hFFFF);
+      if (h % 3 == 0) begin
+        host.send_config(1'b0, REG_ID, 16'h0);
+        verifier.expect_readback(REG_ID, CHIP_ID, 16'hFFFF);
+      end
+    end
+    send_capture(short_set + 2, tag);
+    wait_results(200000.0);
+
+    // Result queue full behind a low res_ready
+    rx.ready_mode = READY_LOW;
+    first_sent    = host.headers_sent;
+    for (int h = 0; h < 100; h++) begin
+      send_empty_capture(200 + h, tag);
+      held_tags[h] = tag;
+      if (h == 70) begin
+        config_read(REG_STATUS, 16'h4002, 16'hFFFF);
+      end
+    end
+    send_capture(short_set + 1, tag);
+
+    // 64 queued records and 32 open captures take 96 headers. The credit of
+    // the last lets one more header out, which then waits for a tag.
+    sent = -1;
+    while (sent != host.headers_sent - first_sent) begin
+      sent = host.headers_sent - first_sent;
+      #(5000.0);
+    end
+    $display("%0d headers sent behind the held bus", sent);
+    if (sent != 97) begin
+      fail($sformatf("%0d headers sent behind the held bus, expected 97", sent));
+    end
+    if (smp_credit !== 1'b0 || busy !== 1'b1) begin
+      fail($sformatf("smp_credit %b and busy %b with the result queue full", smp_credit, busy));
+    end
+
+    // The waiting header is stamped when it takes the first freed tag, and
+    // the pending readback leaves ahead of every record
+    records_before = verifier.records_checked;
+    rx.ready_mode  = READY_HIGH;
+    verifier.header_time[held_tags[sent - 1]] = $realtime;
+    verifier.stamp_slack[held_tags[sent - 1]] = 3000.0;
+    while (verifier.readbacks_outstanding() != 0) begin
+      @(posedge res_clk);
+    end
+    if (verifier.records_checked != records_before) begin
+      fail("a record went out ahead of the pending readback");
+    end
+    wait_results(200000.0);
+    print_cycles(start);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------------------
@@ -1100,6 +1488,7 @@ module chip_tb;
       "resets":   watchdog_ns = 1.0e6;
       "dpreset":  watchdog_ns = 1.0e6;
       "config":   watchdog_ns = 1.0e6;
+      "burst":    watchdog_ns = 1.0e6;
       default:    watchdog_ns = 1.0e3;
     endcase
     #(1.0);
@@ -1115,6 +1504,7 @@ module chip_tb;
       "resets":   run_resets();
       "dpreset":  run_dpreset();
       "config":   run_config();
+      "burst":    run_burst();
       default:    abort_run($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
