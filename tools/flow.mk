@@ -81,9 +81,13 @@ endef
 #           alone; each tree starts at the pad's core side
 # STA-9764  check_setup's unconstrained ends; the chip's stages hold them to
 #           a list of their own, of ends that sign-off takes as constrained
-# DRT-9910  the detailed route's own rounds leave markers; finish_route mends
-#           them, and the stage then stops unless none is left
-CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764,DRT-9910
+# DRT-9890  the technology LEF's density, current density and preferred
+#           enclosure rules, which no routing step holds; the decks judge
+#           density and enclosure, and current density stays unchecked here
+# ANT-9312  the kit's pad views state no gate area for the output pads'
+#           core-side inputs, which the antenna check then counts as no
+#           gates; the kit's antenna deck judges them in the GDS
+CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764,DRT-9890,ANT-9312
 
 # Messages that the lane's stages behind the clock tree may pass, each with
 # its reason:
