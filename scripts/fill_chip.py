@@ -17,13 +17,18 @@ GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
 KEEP_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (31, 0), (46, 21), (26, 0), (28, 0)]
 
-# The fill cell: an Activ square and a GatPoly bar in rows of their own,
-# spaced by the filler rules (AFil.a to AFil.c, GFil.a to GFil.d) within the
-# cell and across its edges. Sizes in um.
+# The fill cell: an Activ square and a GatPoly bar, sized and spaced by the
+# filler rules within the cell and across its edges (AFil.a and AFil.b,
+# GFil.a to GFil.c). The rules keep each kind of fill off the other's drawn
+# shapes, not off its fill. Sizes in um.
 FILL_WIDTH = 5.0
 FILL_HEIGHT = 6.9
-ACTIV_BOX = (0.0, 0.0, 3.4, 3.4)
-GATPOLY_BOX = (0.0, 4.5, 3.4, 5.4)
+ACTIV_BOX = (0.0, 0.0, 4.0, 4.0)
+GATPOLY_BOX = (0.0, 4.0, 4.2, 6.1)
+
+# Metal fill that the kit's filler has placed, which Activ fill may lie under
+METAL_FILL = "_FILL_CELL"
+
 
 # Every cell outline, and any top-level device shape, keeps fill this far
 # away (AFil.i, the widest of the spacing rules)
@@ -54,6 +59,8 @@ def density(layout, top, spec):
     own.merge()
     total += own.area() * layout.dbu * layout.dbu
     for inst in top.each_inst():
+        if inst.cell.name.endswith(METAL_FILL):
+            continue
         total += layer_area(layout, inst.cell, layer, cache) * inst.size()
     die = top.dbbox()
     return total / (die.width() * die.height())
@@ -85,7 +92,8 @@ def main():
     frame = seal.holes().sized(-int(SEAL_MARGIN / dbu))
     keep = db.Region()
     for inst in top.each_inst():
-        keep.insert(inst.bbox())
+        if not inst.cell.name.endswith(METAL_FILL):
+            keep.insert(inst.bbox())
     for spec in KEEP_LAYERS:
         layer = layout.find_layer(*spec)
         if layer is not None:

@@ -36,8 +36,10 @@ IO_LENGTH   = 180.0
 # lanes above each other on each side with 10 um around every lane, so its
 # height sets the tallest lane the core can take. The west lanes are R0 and
 # the east ones MY, so their pin edges face the crossbar in the middle of the
-# band. A column of 160 um at the west end holds ingress, with its
-# sample-clock registers fenced beside the sample pads, and the same column
+# band. The channels between banks, and their mouths beside the strips,
+# keep placed cells out, since the strips' wires and those that run up the
+# channels cross there. A column of 160 um at the west end holds ingress,
+# with its sample-clock registers fenced beside the sample pads, and the same column
 # at the east end holds timebase and status beside their pads. Reset control
 # stands in the middle of the band, beside the clock tap, so that its reset
 # tree reaches every corner of the core within half a cycle.
@@ -267,8 +269,8 @@ def plan(args):
     for k in range(3):
         left = bank_x[k] + bank_width
         right = bank_x[k + 1]
-        blockages.append((left, north_y, right, north_y + bank_height))
-        blockages.append((left, south_y, right, south_y + bank_height))
+        blockages.append((left, north_y - PIN_STRIP, right, north_y + bank_height))
+        blockages.append((left, south_y, right, south_y + bank_height + PIN_STRIP))
 
     place(result, (core_width - res_width) / 2, core_height - res_height, "R0")
     place(estimate, (core_width - est_width) / 2, 0.0, "MX")

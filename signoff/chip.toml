@@ -22,23 +22,6 @@ gds   = "build/chip/final.gds"
 extra_rules = false
 
 # ----------------------------------------------------------------------------
-# Corners
-# ----------------------------------------------------------------------------
-
-# The pads' Liberty at each locked corner
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -62,6 +45,93 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The pad ring: the kit's pad cells and fillers from the run-time copy of
+# their view that the layout was made with, and the layout platform's bond
+# pad, which is metal alone
+[[macro]]
+name  = "sg13g2_IOPadIn"
+lef   = "build/chip/views/sg13g2_io.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib   = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["flow/chip/pad_models.v"]
+
+[[macro]]
+name  = "sg13g2_IOPadOut16mA"
+lef   = "build/chip/views/sg13g2_io.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib   = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["flow/chip/pad_models.v"]
+
+[[macro]]
+name  = "sg13g2_IOPadVdd"
+lef   = "build/chip/views/sg13g2_io.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib   = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["flow/chip/pad_models.v"]
+
+[[macro]]
+name  = "sg13g2_IOPadVss"
+lef   = "build/chip/views/sg13g2_io.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib   = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["flow/chip/pad_models.v"]
+
+[[macro]]
+name  = "sg13g2_IOPadIOVdd"
+lef   = "build/chip/views/sg13g2_io.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib   = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["flow/chip/pad_models.v"]
+
+[[macro]]
+name  = "sg13g2_IOPadIOVss"
+lef   = "build/chip/views/sg13g2_io.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib   = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["flow/chip/pad_models.v"]
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "build/chip/views/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef  = "build/chip/views/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef  = "build/chip/views/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef  = "build/chip/views/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef  = "build/chip/views/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef  = "build/chip/views/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef  = "build/chip/views/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name  = "bondpad_70x70"
+lef   = "build/chip/views/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = { slow = "build/chip/views/bondpad_70x70_slow.lib", typical = "build/chip/views/bondpad_70x70_typ.lib", fast = "build/chip/views/bondpad_70x70_fast.lib" }
+model = ["flow/chip/bondpad_70x70.v"]
 
 # The lane is hardened once by its own flow and placed four times
 [[macro]]

@@ -14,9 +14,9 @@ CHIP_RTL      := $(shell $(DESIGN) $(CHIP_DESIGN) files)
 CHIP_SDC      := constraints/chip_func.sdc constraints/chip_ports.sdc constraints/chip_shift.sdc \
                  constraints/chip_synth.sdc constraints/chip_layout.sdc
 
-.PHONY: chip chip-outline chip-picture early-chip early-chip-layout
+.PHONY: chip chip-outline chip-picture early-chip early-chip-layout signoff-chip
 
-chip: $(CHIP)/place.done
+chip: $(CHIP)/final.gds
 
 # ----------------------------------------------------------------------------
 # Views
@@ -169,15 +169,14 @@ $(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done $(CHIP)/cts.done $(CH
 $(CHIP)/report_%.done: private PNR_SCRIPT = report
 $(CHIP)/report_%_slow.done: private PNR_LIBS = $(CHIP_LIBS) $(CHIP_BOND_LIB)
 $(CHIP)/report_%_fast.done: private PNR_LIBS = $(CHIP_FAST_LIBS)
-$(CHIP)/report_%.done: private export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 $(CHIP)/report_%.done: private PNR_STAGE = report_$*
 $(CHIP)/report_cts_slow.done $(CHIP)/report_cts_fast.done: $(CHIP)/report_%.done: $(CHIP)/cts.done \
     flow/chip/report.tcl
 	$(pnr_run)
 	@touch $@
 
-$(CHIP)/report_route_slow.done $(CHIP)/report_route_fast.done: $(CHIP)/report_%.done: \
-    $(CHIP)/route.done flow/chip/report.tcl
+$(CHIP)/report_final_slow.done $(CHIP)/report_final_fast.done: $(CHIP)/report_%.done: \
+    $(CHIP)/finish.done flow/chip/report.tcl
 	$(pnr_run)
 	@touch $@
 
@@ -227,12 +226,18 @@ $(CHIP)/final.gds: $(CHIP)/gds/metal_fill.gds scripts/fill_chip.py
 # Pictures
 # ----------------------------------------------------------------------------
 
-# OpenROAD draws the saved DEF; the picture of the floorplan is committed
-chip-picture: $(CHIP)/floorplan.done
-	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHIP_MACRO_LEFS)" \
-	    BUILD_DIR=$(CHIP) STAGE=floorplan IMAGE=$(CHIP)/floorplan.png QT_QPA_PLATFORM=offscreen \
+# OpenROAD draws the saved DEF; the pictures of the floorplan and of the
+# routed chip are committed
+CHIP_PICTURE = env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHIP_MACRO_LEFS)" \
+               BUILD_DIR=$(CHIP) QT_QPA_PLATFORM=offscreen
+
+chip-picture: $(CHIP)/floorplan.done $(CHIP)/finish.done flow/chip/picture.tcl
+	$(CHIP_PICTURE) STAGE=floorplan IMAGE=$(CHIP)/floorplan.png RESOLUTION=2.5 \
 	    openroad -no_init -exit flow/chip/picture.tcl > $(CHIP)/logs/picture.log 2>&1
+	$(CHIP_PICTURE) STAGE=final IMAGE=$(CHIP)/final.png RESOLUTION=3.5 CELLS=1 \
+	    openroad -no_init -exit flow/chip/picture.tcl >> $(CHIP)/logs/picture.log 2>&1
 	cp $(CHIP)/floorplan.png doc/floorplan_chip.png
+	cp $(CHIP)/final.png doc/chip.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -248,5 +253,13 @@ early-chip-layout: $(CHIP)/place.done
 
 bench-chip:
 	$(SIGNOFF) signoff/chip.toml --only lock,design,bench --out $(BUILD)/signoff/chip.bench
+
+# The whole sign-off from a clean checkout: the routed lane and its views
+# first, then the chip to its GDS, each in a make call of its own, so that
+# the chip's stages find the lane's files when they are read
+signoff-chip:
+	$(MAKE) lane-final
+	$(MAKE) $(CHIP)/final.gds
+	$(SIGNOFF) signoff/chip.toml --out $(BUILD)/signoff/chip
 
 ci-chip: bench-chip early-chip

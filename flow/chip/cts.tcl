@@ -77,11 +77,11 @@ foreach point $points {
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $previous
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     set previous $net
-    lappend trunk_nets $name
+    lappend trunk_nets ${name}_out
     lappend trunk_cells $name
     incr index
 }
@@ -227,7 +227,7 @@ dict for {sram lag} $lags {
     for {set index 0} {$index < $count} {incr index} {
         set name [string map {. _} $sram]_clock_lag_$index
         insert_buffer -buffer_cell $sram_lag_buffer -load_pins [get_pins $sram/$sram_clock_pin] \
-            -buffer_name $name -net_name $name
+            -buffer_name $name -net_name ${name}_net
         incr delayed
     }
 }

@@ -4,12 +4,19 @@
 # ============================================================================
 
 # Run in OpenROAD with a display (offscreen serves); reads the kit views as
-# the stages do, then STAGE's DEF, and writes IMAGE
+# the stages do, then STAGE's DEF, and writes IMAGE. With CELLS=1 the
+# standard cells are drawn too, and the signal wires are left out, which at
+# this scale would cover every cell.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEFS)] { read_lef $lef }
 read_def $::env(BUILD_DIR)/$::env(STAGE).def
 
-gui::set_display_controls "Instances/StdCells" visible false
+set cells [expr {[info exists ::env(CELLS)] && $::env(CELLS)}]
+gui::set_display_controls "Instances/StdCells" visible $cells
 gui::set_display_controls "Instances/Pads" visible true
-save_image -resolution 2.5 $::env(IMAGE)
+if {$cells} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+}
+save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
 exit

@@ -13,11 +13,10 @@ read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-if {$stage in {route finish}} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
-    estimate_parasitics -placement
-}
+# The extractor takes the port nets, which run from pad to bond pad as
+# special nets, for open and keeps no parasitics, so every stage is read on
+# placement estimates; sign-off extracts the final layout itself
+estimate_parasitics -placement
 
 set report $build_dir/reports/${stage}_$corner.rpt
 set channel [open $report w]

@@ -100,6 +100,9 @@ set_thread_count $::env(THREADS)
 run_hook after_detailed_route $reports/route_drc_left.rpt
 connect_supplies
 
+# The routed database is kept ahead of the checks, which can stop the stage
+save_stage route
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -107,5 +110,3 @@ connect_supplies
 check_placement -verbose
 chip_timed $reports/route_open_ends.rpt
 run_hook stage_checks placement routed route_violations
-
-save_stage route

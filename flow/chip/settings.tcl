@@ -45,6 +45,7 @@ set io_length        180.0
 set io_width         80.0
 set bond_pad         bondpad_70x70
 set bond_offset      {5.0 -70.0}
+set pad_wire_layer   TopMetal2
 set io_corner        sg13g2_Corner
 set io_fillers       {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
                       sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
@@ -109,7 +110,7 @@ set north_bank        u_core.u_bank0.u_mem
 set result_clock_pin  u_core.u_egress.u_res_clk_gate.u_cell/GCLK
 
 set trunk_buffer      sg13g2_buf_16
-set trunk_step        250.0
+set trunk_step        400.0
 set trunk_inset       10.0
 set trunk_rule        clock_trunk
 set clock_wire_layers {Metal4 Metal5}

@@ -14,12 +14,13 @@
 # one half of its flops' box and down the other, row band by row band.
 #
 # Wherever the chain passes from one tree to another, and into a TO pin of a
-# hardened block, a LOCKUP latch (D, GATE_N, RESET_B, Q) stands between. It
-# is open while its clock is low: the clock of the group before, so that the
-# next group still reads what that group launched on its last edge, or, from
-# a falling-edge group into a rising-edge one, the clock of the group after,
-# so that the latch passes the data in the same cycle. Every chain therefore
-# shifts in exactly as many cycles as it holds flops. A port is joined
+# hardened block, a LOCKUP latch (D, GATE_N, RESET_B, Q) stands between,
+# clocked from the group before and open while that clock is low. Behind a
+# rising-edge group it takes that group's clock, so that the next group
+# still reads what the group launched on its last edge. Behind a
+# falling-edge group it takes the clock ahead of the group's inverter, so
+# that it passes the data in the same cycle. Every chain therefore shifts in
+# exactly as many cycles as it holds flops. A port is joined
 # through a new BUFFER cell at its pin, and whatever drove an output port
 # before is taken off it. Returns the number of flops in the chain.
 
@@ -202,15 +203,25 @@ proc scan_rank {key order} {
 
 proc scan_clock_net {flop} { [$flop findITerm CLK] getNet }
 
-# The net on the clock pin of a hardened block, by its timing view
-proc scan_block_clock {iterm} {
-    set inst [$iterm getInst]
-    foreach pin [$inst getITerms] {
-        if {[$pin getNet] eq "NULL"} continue
-        set name [$inst getName]/[[$pin getMTerm] getName]
-        if {[get_property [get_pins $name] is_clock]} { return [$pin getNet] }
+# The clock of a falling-edge flop ahead of the inverter that turns it
+proc scan_true_clock {flop} {
+    set net [scan_clock_net $flop]
+    while 1 {
+        set driver [scan_driver $net]
+        if {![llength $driver]} break
+        set inst [lindex $driver 0]
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_inv_* - sg13g2_clkinv_* { return [[$inst findITerm A] getNet] }
+            sg13g2_buf_* - sg13g2_clkbuf_* { set net [[$inst findITerm A] getNet] }
+            default break
+        }
     }
-    error "scan_stitch: [$inst getName] has no clock pin"
+    error "scan_stitch: no inverter on the clock of [$flop getName]"
+}
+
+# The clock of the lockup latch behind FLOP's group
+proc scan_lockup_clock {flop falling} {
+    expr {$falling ? [scan_true_clock $flop] : [scan_clock_net $flop]}
 }
 
 proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
@@ -258,13 +269,9 @@ proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
         set ordered [scan_order $members($key) $from_x]
         if {$last_key ne ""} {
             lassign $last_key last_falling last_root
-            if {$last_falling && !$falling} {
-                if {$root ne $last_root} {
-                    set first [lindex $ordered 0]
-                    set previous [scan_lockup $lockup $first [scan_clock_net $first] $previous]
-                }
-            } else {
-                set previous [scan_lockup $lockup $last_flop [scan_clock_net $last_flop] $previous]
+            if {$root ne $last_root || $last_falling == $falling} {
+                set clock [scan_lockup_clock $last_flop $last_falling]
+                set previous [scan_lockup $lockup $last_flop $clock $previous]
             }
         }
         puts [format "scan_stitch: %4d flops on the %s edge of %s" [llength $members($key)] \
@@ -289,8 +296,7 @@ proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
     # Chain output
     if {$to_kind eq "pin"} {
         if {$lockup ne "" && [[$to_term getInst] isBlock]} {
-            set clock [expr {[lindex $last_key 0] ? [scan_block_clock $to_term] \
-                : [scan_clock_net $last_flop]}]
+            set clock [scan_lockup_clock $last_flop [lindex $last_key 0]]
             set previous [scan_lockup $lockup $last_flop $clock $previous]
         }
         $to_term disconnect
