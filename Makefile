@@ -226,6 +226,14 @@ floorplan-tests:
 
 ci: bench lane equiv-lane early-lane floorplan-check-lane floorplan-tests ci-chip
 
+# Every level from a clean checkout to its GDS with its whole sign-off, then
+# the project's own checks. Each part runs even when an earlier one fails.
+OWN_CHECKS := check-scan-lane check-scan-chip check-xprop check-utilization check-own-tests \
+              timing-checks
+
 signoff:
-	@echo "signoff: the layout flow ends at placement; routing and GDS stages come first" >&2
-	@exit 1
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
