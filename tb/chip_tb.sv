@@ -386,8 +386,6 @@ module chip_tb;
   // With await set, the host idles until the credit returns and then sends
   // whatever is queued next in the first cycle it may
   task automatic chip_reset(input real hold_ns, input bit await = 1'b0);
-    bit first;
-    first = (resets_applied == 0);
     rst_n = 1'b0;
     resets_applied++;
     host.flush();
@@ -400,19 +398,17 @@ module chip_tb;
     verifier.armed = 1'b0;
     verifier.forget_all();
 
-    // The pin acts asynchronously, so the outputs clear before the next clock
-    // edge. Before the first fall they are still unknown.
-    #(0.2);
-
     // The simulator applies an asynchronous reset only at its fall, and the
     // datapath reset comes from a synchronizer flop that may power up low and
     // then never falls. The first fall is therefore made in test mode, where
     // the pin drives every reset directly, and normal mode returns while the
     // pin is still low.
+    #(0.2);
     test_mode = 1'b0;
-    if (!first) begin
-      check_reset_outputs("as the reset pin fell");
-    end
+
+    // The pin acts asynchronously, so the outputs clear before the next
+    // clock edge
+    check_reset_outputs("as the reset pin fell");
     #(hold_ns - 0.2);
     check_reset_outputs("at the end of the reset");
     rst_n = 1'b1;
