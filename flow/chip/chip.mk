@@ -245,7 +245,10 @@ chip-picture: $(CHIP)/floorplan.done $(CHIP)/finish.done flow/chip/picture.tcl
 
 # The constraints against the limits in every mode, on the synthesized
 # netlist until the lane's abstract lets the chip be placed in CI
-early-chip: $(CHIP)/synth.done
+# The pad ring's views that signoff/chip.toml names
+CHIP_SIGNOFF_VIEWS := $(CHIP_IO_LEFS) $(foreach corner,slow typ fast,$(CHIP)/views/bondpad_70x70_$(corner).lib)
+
+early-chip: $(CHIP)/synth.done $(CHIP_SIGNOFF_VIEWS)
 	$(SIGNOFF) signoff/chip.toml --early $(CHIP)/synth/synth.v --out $(BUILD)/signoff/chip.early
 
 early-chip-layout: $(CHIP)/place.done
