@@ -14,8 +14,11 @@ The plan was reviewed against the requirements before design work, and again
 later from the requirements and the plan alone. Each finding below gives the
 case that fails, its severity, the fix now in the Swell-Demod specification,
 and the test or run that covers it. Bench runs are named by their ``+test``
-value. A finding stays open until its covering run has passed; the status
-column gives the state at the commit named in the README.
+value. A finding stays open until its covering run has passed. The status
+column gives the state at RTL commit 2522730: the lane and chip benches pass
+every run named here, and the lane passes its whole sign-off, while the
+chip's own scan, timing and floorplan checks on a routed layout are still to
+pass (R6, R8, R9, R10).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,7 @@ column gives the state at the commit named in the README.
      - ``index`` (samples carry their own index, record checked against the
        model), ``workload``, crossbar assertion that every ingress slot with
        a complete row writes all eight banks
-     - open
+     - closed
    * - R2
      - A credit level that keeps one region in hand loses about 1,950
        samples when an SF12 header follows SF7 captures, and leaves one SF12
@@ -49,7 +52,7 @@ column gives the state at the commit named in the README.
        the current SF (section 2.3).
      - ``mixed`` (SF9, SF12, SF7, SF12 back to back), ``sf12`` (both regions
        in use), ``stale`` (symbol on a stale credit)
-     - open
+     - closed
    * - R3
      - Block scaling one pass late saturates an SF7 tone at bin 31.3
        (43,478 in pass 5), and a flag not final at the next pass's first
@@ -61,7 +64,7 @@ column gives the state at the commit named in the README.
      - lane bench: full-scale tones at every SF, tones at bins 2^(SF-1)-1
        and 2^(SF-2)-1 over an amplitude sweep, bit-exact; lane assertion
        that no output saturates
-     - open
+     - closed
    * - R4
      - A lane of 4,600 cells with 17,000 elsewhere makes three lanes the
        count nearest 33,000, and three lanes throttle at SF8 and SF9.
@@ -70,7 +73,7 @@ column gives the state at the commit named in the README.
        synthesis reports each unit's cells and the nearest lane count.
      - first-synthesis cell table in runs/, ``workload``
        (``sf9_throttle_cycles`` = 0)
-     - open
+     - closed; size miss listed
    * - R5
      - A sample-domain reset alone with the FIFO pointers at 21 and 19
        leaves 11 stale words for the core, and the next capture completes
@@ -81,7 +84,7 @@ column gives the state at the commit named in the README.
        sample side only after the core acknowledges (section 10).
      - ``resets`` runs: each reset alone in mid-traffic, a header in the
        first sample cycle after the reset, next record exact
-     - open
+     - closed
    * - R6
      - In shift mode the divided clock rises only when chain data says so,
        so the result-bus registers shift on one edge in four.
@@ -100,7 +103,7 @@ column gives the state at the commit named in the README.
        (sections 8 and 10).
      - ``resets``: datapath reset at every byte position of a record, then
        a record in the next frame
-     - open
+     - closed
    * - R8
      - Result-bus budgets counted from the internal divided clock miss
        setup by 2.3 ns (3.1 ns available, 5.4 ns needed).
@@ -137,7 +140,7 @@ column gives the state at the commit named in the README.
      - bench host with a two-flop synchronizer sampling only at the allowed
        points, ``mixed`` with busy regions, bench assertion that credit is
        low two sample cycles after every header and symbol start
-     - open
+     - closed
    * - S2
      - At SF7, an up-chirp peak of 123 and a down-chirp peak of 15 fit both
        t = 10, f = 5 and t = 74, f = -59, and halving the raw difference
@@ -146,9 +149,10 @@ column gives the state at the commit named in the README.
      - The carrier offset is limited to a quarter of the bandwidth, the sum
        of the peaks is wrapped to half a symbol and halved to give f, and
        t = down - f modulo 2^SF (section 7.3).
-     - model self-test (t = 10, f = 5 and t = 74, f = -29 at SF7), bench
-       captures whose up-chirp peaks wrap through bin 0
-     - open
+     - model self-test (t = 10, f = 5 and t = 74, f = -29 at SF7), and the
+       same two captures in the ``stale`` run, whose up-chirp peaks wrap
+       through bin 0, records exact
+     - closed
    * - S3
      - Reading "I on the rising edge" as the capture edge stores the
        previous Q as I, so up-chirps look like down-chirps, while a bench
@@ -158,4 +162,4 @@ column gives the state at the commit named in the README.
        rising edge (section 2.1).
      - bench host launching I on the rising and Q on the falling edge, each
        changing 1 to 6 ns after its edge; every record checked
-     - open
+     - closed
