@@ -21,7 +21,7 @@ SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: all lane bench ci signoff FORCE
 .PHONY: lane-final lane-picture signoff-lane
-.PHONY: bench-lane equiv-lane early-lane floorplan-check-lane floorplan-tests bench-chip ci-chip
+.PHONY: mutants-chip bench-lane equiv-lane early-lane floorplan-check-lane floorplan-tests bench-chip ci-chip
 FORCE:
 
 all: lane
@@ -218,7 +218,11 @@ endif
 # Project targets
 # ============================================================================
 
-bench: bench-lane bench-chip
+bench: bench-lane bench-chip mutants-chip
+
+# The chip bench's coverage and mutants, beside its bench run in chip.mk
+mutants-chip:
+	$(SIGNOFF) signoff/chip.toml --only coverage,mutants --out $(BUILD)/signoff/chip.mutants
 
 # The floorplan check must pass on the lane and fail on each bad case
 floorplan-tests:
