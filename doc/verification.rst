@@ -45,6 +45,7 @@ The chip runs are listed below.
 ============ ==================================================================
 Run          Covers
 ============ ==================================================================
+burst        header bursts, cut captures, a ninth symbol, a full result queue
 workload     16 SF9 captures at full bus rate, ``sf9_throttle_cycles``
 sf10         SF10 at full rate with the store full, credit throttles
 index        samples carrying their own index (R1)
@@ -84,3 +85,29 @@ lane, ``angle_word`` without reset            It is loaded on every butterfly, a
 ============================================ ==================================================
 
 Neither is proved equivalent; both rest on 47 directed and random runs each.
+
+At the chip level the sign-off command's mutant check, with the chip bench at
+commit 8891658, catches 27 of 30 mutants over all modules and 18 of 20 in
+control logic on its default draw, and 26 of 30 and 18 of 20 with seed 2
+(bars 26 and 14). Coverage is 99.24% of lines and 98.41% of branches. The
+survivors are listed below.
+
+============================================== ==================================================
+Survivor                                       Reasoning
+============================================== ==================================================
+``u_est_ram``, ``u_res_ram`` read during write  The read data is used only in the cycle after a
+                                               read; random data forced at every other cycle
+                                               changed no run.
+``u_egress.fetch_issue`` stuck at 1            Extra queue reads whose data nobody takes.
+``u_port7.sram_enable`` stuck at 1             Extra reads of bank 7 when idle.
+``u_refine.u_job.cordic_start`` inverted       The CORDIC restarts often, but its last start still
+                                               follows the peak read, so every estimate matches.
+lane 1 ``rd_en`` stuck at 1                    The lane ignores returned data in cycles without a
+                                               read (specification, section 5.3).
+``cfg_head_seen`` flush value                  No packet sequence after a flush shows it.
+``frame_active``, refinement ``count[3]``      No pin differs in any run; not explained. Weakness.
+lane 3 ``peak_max[6]`` stuck at 1              Adds 64 to small magnitudes; needs a case with a
+                                               second bin within 64 of the peak. Weakness.
+``scan_out[2]`` inverted                       Function mode does not fix ``scan_out``; the scan
+                                               shift check covers the chains after layout.
+============================================== ==================================================
