@@ -674,10 +674,12 @@ total                           2,169,509
 core at 53%                     4,093,413
 =============================== ==============
 
-The core is 2026.08 um square, the next common multiple of the row height and
-the site width. Around it lie a 60 um gap for the core ring, the 180 um I/O
+The RTL is frozen at commit 2522730, and with it this outline; a later RTL
+change needs a reason from a report, a review finding or a failing test. The
+core is 2026.08 um square (4.105 mm2), the next common multiple of the row
+height and the site width. Around it lie a 60 um gap for the core ring, the 180 um I/O
 cells, 70 um bond pads and a 70 um seal-ring keep-out, so the die is 2787 um
-square.
+square (7.767 mm2).
 
 13.2 Macros
 -----------

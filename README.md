@@ -12,6 +12,10 @@ design is described in `doc/spec.rst` (specification), `doc/interface.rst`
 
 <img src="doc/floorplan_chip.png" alt="Chip floorplan" width="420">
 
+The RTL is frozen at commit 2522730, which fixes the outline at a
+2026.08 um square core in a 2787 um square die (53% starting utilization).
+Later RTL changes need a reason from a report, a review or a failing test.
+
 The chip is **not signed off**. The lane level passes the whole sign-off; the
 chip level is open, as the table and `signoff/pending` say.
 
