@@ -10,7 +10,11 @@ latches. The core runs at 103 MHz with ten SRAMs inside a 64-pad ring. The
 design is described in `doc/spec.rst` (specification), `doc/interface.rst`
 (ports, registers, contention rules) and `doc/integration.rst`.
 
-<img src="doc/floorplan_chip.png" alt="Chip floorplan" width="420">
+<img src="doc/chip.png" alt="Routed chip" width="420">
+
+The routed chip: eight banks in two rows around the four lanes, the estimate
+store and result queue at the south and north edges, and the 64-pad ring
+(`doc/floorplan_chip.png` shows the floorplan alone, `doc/lane.png` the lane).
 
 The RTL is frozen at commit 2522730, which fixes the outline at a
 2026.08 um square core in a 2787 um square die (53% starting utilization).
