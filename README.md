@@ -29,29 +29,36 @@ Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | open | lane: run 12 (commit 0c1e46f) |
-| Core clock, setup slack at slow | >= 0 ns | +2.085 ns | +0.479 ns after the tree, not routed | lane run 12; chip CTS report |
-| Hold slack at fast | >= 0 ns | +0.087 ns | open | lane run 12 |
-| Clock insertion delay from the pad | <= 3.5 ns | 0.791 ns inside the lane | 3.415 ns to the lane pins | lane run 12; chip CTS report |
-| Clock skew, flops and SRAM pins | <= 0.6 ns | 0.058 ns | 0.402 ns | as above |
-| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | open | lane run 12 |
-| DRC, LVS | 0 markers | 0, clean | open | lane run 12 |
+| Sign-off verdict | SIGNOFF PASS | PASS | open: the whole run stops at parasitic extraction (ODB-0420) | lane run 12 (commit 0c1e46f) |
+| Core clock setup slack, slow | >= 0 ns | +2.085 ns | -0.104 ns, flow reading after routing | lane run 12; chip flow at f4ae97d |
+| Hold slack, slow and fast | >= 0 ns | +0.363 / +0.087 ns | -0.050 / -0.044 ns, flow reading | as above |
+| Result clock setup, slow (`res_clk`) | >= 0 ns | | +0.430 ns, flow reading | chip flow at f4ae97d |
+| Clock insertion delay from the pad | <= 3.5 ns | 0.791 ns inside the lane | 3.540 ns, flow reading | as above |
+| Clock skew, flops and SRAM pins | <= 0.6 ns | 0.058 ns | 0.480 ns, flow reading | as above |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | not measured | lane run 12 |
+| DRC, LVS | 0 markers | 0, clean | 0 router markers; decks not finished | lane run 12; chip flow |
 | SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | chip bench at commit 2522730 |
 | Bank read latency | 6 cycles, every bank | | asserted in every bench run | chip bench |
 | Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um) | `make check-utilization` at commit 66e95c0 |
 | Cells (synthesis) | 33,000 planned | 7,086 each | 13,010 without lanes, 41,354 in all | `runs/first_synthesis_cells.rst` |
 
+Flow readings are the layout tool's own timing on the routed database; the
+lane's flow reading was 1.4 ns more pessimistic than its sign-off figure.
+
 ## Closed and open
 
 Closed: the full-size RTL (four lanes, ten SRAMs, 64 pads), the bit-exact
-reference model, both testbenches with coverage above 97% and mutants within
-their bars at the lane level, the lane's whole sign-off, the SF9 throughput
-goal, the chip floorplan and placement.
+reference model, both testbenches with coverage above 98% and mutants within
+their bars at both levels, the lane's whole sign-off, the SF9 throughput
+goal, the chip floorplan, placement, clock tree, routing (0 router markers)
+and its GDS with seal ring and fill.
 
-Open: the chip's routing, GDS and whole sign-off run, the chip's own
-checks that need a routed layout (flat timing, clock tree, bank slack,
-current density, drop split), and the cell count above the plan. Each stands
-in `signoff/pending` with its figure.
+Open: the chip's whole sign-off run (its parasitic extraction stops on the
+routed database), the last 0.1 ns of setup and 0.05 ns of hold and 0.04 ns of
+insertion delay at the chip, the chip's own checks that need sign-off
+parasitics (flat timing, clock tree, bank slack, current density, drop split,
+scan shift on the routed netlist), and the cell count above the plan. Each
+stands in `signoff/pending` with its figure.
 
 ## Repository
 
