@@ -32,4 +32,5 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area
 10  lane  db661b1          place         +0.582 0      +0.335  0        --  134,197  lane_10_outline.rst
 11  lane  working tree     sign-off fail +2.085 0      +0.087  0        0   138,925  lane_11_routed.rst
 12  lane  0c1e46f          sign-off      +2.085 0      +0.087  0        0   138,925  lane_11_routed.rst
+13  chip  working tree     sign-off fail -0.104 --     -0.050  --       54  546,374  chip_13_signoff.rst
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================
