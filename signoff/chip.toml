@@ -256,6 +256,13 @@ reason = "chip reset, asserted asynchronously and released through a synchronize
 # Scan
 # ----------------------------------------------------------------------------
 
+# The layout puts a lockup latch wherever a chain passes from one clock tree
+# to another or into a lane (Swell-Demod specification, section 14)
+[[allow]]
+what   = "latch"
+names  = ["*_lockup"]
+reason = "scan lockup latches between clock trees, open while the clock before them is low"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

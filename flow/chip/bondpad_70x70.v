@@ -3,6 +3,6 @@
 // Model of the bond pad, which is metal alone
 // ============================================================================
 module bondpad_70x70 (
-  inout wire pad
+  input wire pad
 );
 endmodule

@@ -16,7 +16,7 @@ CHIP_SDC      := constraints/chip_func.sdc constraints/chip_ports.sdc constraint
 
 .PHONY: chip chip-outline chip-picture early-chip early-chip-layout signoff-chip
 
-chip: $(CHIP)/final.gds
+chip: $(CHIP)/final.gds $(CHIP)/views/bondpad_70x70_typ.lib
 
 # ----------------------------------------------------------------------------
 # Views
@@ -55,7 +55,10 @@ CHIP_SETTINGS := flow/common/setup.tcl flow/chip/settings.tcl $(CHIP_SDC) $(PNR_
                  $(KIT_VIEWS) $(CHIP_VIEWS) $(CHIP_BOND_LIB)
 
 # The pad views end without END LIBRARY and the bond pad's pin has no
-# direction, on which the router stops; run-time copies add both. The kit's
+# direction, on which the router stops; run-time copies add both. The bond
+# pad's pin is an input, a load on its port's net: as an inout it would
+# stand as a second driver of unknown value there, which stops the test
+# pins' case analysis at their pads. The kit's
 # pad view has the pad sites and the fillers' true obstructions, and its
 # corner cell shows the supply rails at its two edges only: the copy draws
 # the rails' turns, as its layout has them, so the pad ring's sides join.
@@ -65,7 +68,7 @@ $(CHIP)/views/sg13g2_io.lef: $(KIT_IO)/lef/sg13g2_io.lef scripts/pad_views.py
 
 $(CHIP)/views/bondpad_70x70.lef: $(PLATFORM)/lef/bondpad_70x70.lef
 	@mkdir -p $(dir $@)
-	@{ sed 's/^\( *\)PIN pad$$/&\n\1  DIRECTION INOUT ;/' $<; echo "END LIBRARY"; } > $@
+	@{ sed 's/^\( *\)PIN pad$$/&\n\1  DIRECTION INPUT ;/' $<; echo "END LIBRARY"; } > $@
 
 # The bond pad has no Liberty, so the layout's timer would take its 64
 # instances for unknown cells; a view with its one pin and no arcs stands in
@@ -81,7 +84,7 @@ $(CHIP)/views/bondpad_70x70_%.lib:
 	    '  slew_lower_threshold_pct_fall : 20 ;' '  slew_upper_threshold_pct_rise : 80 ;' \
 	    '  slew_upper_threshold_pct_fall : 80 ;' '  slew_derate_from_library : 1 ;' \
 	    '  cell (bondpad_70x70) {' '    area : 4900 ;' \
-	    '    dont_use : true ;' '    pin (pad) {' '      direction : inout ;' \
+	    '    dont_use : true ;' '    pin (pad) {' '      direction : input ;' \
 	    '      capacitance : 0 ;' '    }' '  }' '}' > $@
 
 # ----------------------------------------------------------------------------
@@ -202,8 +205,12 @@ $(CHIP)/gds/sealring.gds: flow/chip/settings.tcl
 	$(KLAYOUT_KIT) -r $(KIT)/libs.tech/klayout/tech/scripts/sealring.py \
 	    -rd width=$(CHIP_DIE) -rd height=$(CHIP_DIE) -rd output=$@ > $(CHIP)/logs/sealring.log 2>&1
 
-$(CHIP)/gds/merged.gds: $(CHIP)/finish.done $(CHIP)/gds/sealring.gds scripts/stream_chip.py \
-    $(CHIP_CELL_GDS)
+# The lane's GDS is the lane flow's product: the stamp reads it, and this
+# flow never remakes it
+$(CHIP)/gds/merged.in: FORCE
+	@$(STAMP) $@ -- $(CHIP_CELL_GDS) scripts/stream_chip.py
+
+$(CHIP)/gds/merged.gds: $(CHIP)/finish.done $(CHIP)/gds/sealring.gds $(CHIP)/gds/merged.in
 	python3 scripts/stream_chip.py --def $(CHIP)/final.def $(addprefix --lef ,$(CHIP_GDS_LEFS)) \
 	    --map $(PLATFORM)/sg13g2.map $(addprefix --gds ,$(CHIP_CELL_GDS)) \
 	    $(if $(CHIP_LANE_GDS),,--abstract $(LANE_CELL)) --seal $(CHIP)/gds/sealring.gds \
@@ -234,7 +241,7 @@ CHIP_PICTURE = env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHIP_
 chip-picture: $(CHIP)/floorplan.done $(CHIP)/finish.done flow/chip/picture.tcl
 	$(CHIP_PICTURE) STAGE=floorplan IMAGE=$(CHIP)/floorplan.png RESOLUTION=2.5 \
 	    openroad -no_init -exit flow/chip/picture.tcl > $(CHIP)/logs/picture.log 2>&1
-	$(CHIP_PICTURE) STAGE=final IMAGE=$(CHIP)/final.png RESOLUTION=3.5 CELLS=1 \
+	$(CHIP_PICTURE) STAGE=final IMAGE=$(CHIP)/final.png RESOLUTION=4.5 \
 	    openroad -no_init -exit flow/chip/picture.tcl >> $(CHIP)/logs/picture.log 2>&1
 	cp $(CHIP)/floorplan.png doc/floorplan_chip.png
 	cp $(CHIP)/final.png doc/chip.png
@@ -262,7 +269,7 @@ bench-chip:
 # the chip's stages find the lane's files when they are read
 signoff-chip:
 	$(MAKE) lane-final
-	$(MAKE) $(CHIP)/final.gds
+	$(MAKE) chip
 	$(SIGNOFF) signoff/chip.toml --out $(BUILD)/signoff/chip
 
 ci-chip: bench-chip early-chip

@@ -152,6 +152,24 @@ place_bondpad -bond $bond_pad -offset $bond_offset $placed
 place_io_terminals */pad
 remove_io_rows
 
+# Each port becomes one pin over its bond pad on the top signal layer: the
+# terminals stand on TopMetal2, above the signal layers, and on the pad's
+# pin as well as on the bond pad, which the router's checker refuses
+set port_layer_id [[ord::get_db_tech] findLayer $port_layer]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set bond ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $bond_pad} { set bond $iterm }
+    }
+    if {$bond eq ""} { error "floorplan: port [$bterm getName] has no bond pad" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set box [[$bond getInst] getBBox]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $port_layer_id [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------

@@ -69,8 +69,8 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # The I/O supplies run only in the pad ring, where the pads join them by
-# abutment. Each supply also gets a closed ring laid inside its own rail band
-# on TopMetal1, where every pad, filler and corner cell carries that supply
+# abutment. Each supply also gets a closed ring laid on its own rail band on
+# TopMetal1, where every pad, filler and corner cell carries that supply
 # across its width, so that the net is one piece of wire as well. TopMetal2
 # is no place for it: the supply pads hold plates of other nets there.
 proc pad_ring_wire {net_name band} {

@@ -45,7 +45,7 @@ set io_length        180.0
 set io_width         80.0
 set bond_pad         bondpad_70x70
 set bond_offset      {5.0 -70.0}
-set pad_wire_layer   TopMetal2
+set port_layer       Metal5
 set io_corner        sg13g2_Corner
 set io_fillers       {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
                       sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
@@ -82,10 +82,11 @@ set strap_offset     20.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
-# I/O supply rings inside the pads' TopMetal1 rail bands, from their outer edge
+# I/O supply rings on the pads' TopMetal1 rail bands, from their outer edge;
+# the edges meet the pads' own, since a step between them is a notch
 set io_ring_layer    TopMetal1
-set io_vdd_band      {67.0 90.5}
-set io_vss_band      {35.5 59.0}
+set io_vdd_band      {66.0 91.5}
+set io_vss_band      {34.5 60.0}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -115,7 +116,7 @@ set trunk_inset       10.0
 set trunk_rule        clock_trunk
 set clock_wire_layers {Metal4 Metal5}
 set cts_cluster_size  8
-set cts_max_skew      0.30
+set cts_max_skew      0.0
 
 # SRAM clocks lag their launching flops by at least this much
 set sram_min_lag      0.05

@@ -39,8 +39,11 @@ proc scan_terminal {name} {
     return [list pin $iterm [$iterm getNet] [$iterm getBBox]]
 }
 
+# A plain name from a flop's or pin's: brackets, escapes and slashes give way
+proc scan_name {text} { regsub -all {[][\\/]} $text _ }
+
 proc scan_net {name} {
-    odb::dbNet_create [ord::get_db_block] [string map {[ _ ] _ / _} $name]
+    odb::dbNet_create [ord::get_db_block] [scan_name $name]
 }
 
 proc scan_place {inst x y} {
@@ -50,7 +53,7 @@ proc scan_place {inst x y} {
 
 # A buffer from net INPUT to net OUTPUT, at the centre of BOX
 proc scan_buffer {master input output name box} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $master [string map {[ _ ] _ / _} $name]]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master [scan_name $name]]
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
     scan_place $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -139,7 +142,7 @@ proc scan_order {flops from_x} {
 # its output.
 proc scan_lockup {master flop clock input} {
     set block [ord::get_db_block]
-    set name [string map {[ _ ] _ / _} "[$flop getName]_lockup"]
+    set name [scan_name "[$flop getName]_lockup"]
     set latch [odb::dbInst_create $block $master $name]
     [$latch findITerm D] connect $input
     [$latch findITerm GATE_N] connect $clock
