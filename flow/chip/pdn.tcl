@@ -69,10 +69,12 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # The I/O supplies run only in the pad ring, where the pads join them by
-# abutment. Each supply also gets a closed ring laid on its own rail band on
-# TopMetal1, where every pad, filler and corner cell carries that supply
-# across its width, so that the net is one piece of wire as well. TopMetal2
-# is no place for it: the supply pads hold plates of other nets there.
+# abutment. Each supply also gets a strip along each side, laid on its own
+# rail band on TopMetal1, where every pad and filler carries that supply
+# across its width, so that the net is one piece of wire as well. The strips
+# end just inside the corner cells, whose views carry the rails' turns: over
+# the turns themselves the cells' chamfers would leave notches. TopMetal2 is
+# no place for them, since the supply pads hold plates of other nets there.
 proc pad_ring_wire {net_name band} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -82,12 +84,12 @@ proc pad_ring_wire {net_name band} {
     set wire  [odb::dbSWire_create $net ROUTED]
     set die   [expr {[[$block getDieArea] xMax]}]
     lassign [lmap edge $band {expr {round(($::io_offset + $edge) * $dbu)}}] near far
-    odb::dbSBox_create $wire $layer $near $near [expr {$die - $near}] $far STRIPE
-    odb::dbSBox_create $wire $layer $near [expr {$die - $far}] [expr {$die - $near}] \
-        [expr {$die - $near}] STRIPE
-    odb::dbSBox_create $wire $layer $near $near $far [expr {$die - $near}] STRIPE
-    odb::dbSBox_create $wire $layer [expr {$die - $far}] $near [expr {$die - $near}] \
-        [expr {$die - $near}] STRIPE
+    set start [expr {round(($::io_offset + $::io_length - $::io_ring_overlap) * $dbu)}]
+    set end   [expr {$die - $start}]
+    odb::dbSBox_create $wire $layer $start $near $end $far STRIPE
+    odb::dbSBox_create $wire $layer $start [expr {$die - $far}] $end [expr {$die - $near}] STRIPE
+    odb::dbSBox_create $wire $layer $near $start $far $end STRIPE
+    odb::dbSBox_create $wire $layer [expr {$die - $far}] $start [expr {$die - $near}] $end STRIPE
 }
 pad_ring_wire IOVDD $io_vdd_band
 pad_ring_wire IOVSS $io_vss_band

@@ -87,6 +87,7 @@ set sram_strap_pitch 20.0
 set io_ring_layer    TopMetal1
 set io_vdd_band      {66.0 91.5}
 set io_vss_band      {34.5 60.0}
+set io_ring_overlap  2.0
 
 # ----------------------------------------------------------------------------
 # Placement
