@@ -16,7 +16,7 @@ CHIP_SDC      := constraints/chip_func.sdc constraints/chip_ports.sdc constraint
 
 .PHONY: chip chip-outline chip-picture early-chip early-chip-layout signoff-chip
 
-chip: $(CHIP)/final.gds $(CHIP)/views/bondpad_70x70_typ.lib
+chip: $(CHIP)/final.gds $(CHIP_SIGNOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Views
@@ -258,10 +258,10 @@ CHIP_SIGNOFF_VIEWS := $(CHIP_IO_LEFS) $(foreach corner,slow typ fast,$(CHIP)/vie
 early-chip: $(CHIP)/synth.done $(CHIP_SIGNOFF_VIEWS)
 	$(SIGNOFF) signoff/chip.toml --early $(CHIP)/synth/synth.v --out $(BUILD)/signoff/chip.early
 
-early-chip-layout: $(CHIP)/place.done
+early-chip-layout: $(CHIP)/place.done $(CHIP_SIGNOFF_VIEWS)
 	$(SIGNOFF) signoff/chip.toml --early $(CHIP)/place.def --out $(BUILD)/signoff/chip.early
 
-bench-chip:
+bench-chip: $(CHIP_SIGNOFF_VIEWS)
 	$(SIGNOFF) signoff/chip.toml --only lock,design,bench --out $(BUILD)/signoff/chip.bench
 
 # The whole sign-off from a clean checkout: the routed lane and its views
