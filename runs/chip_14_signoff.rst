@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. chip_14_signoff.rst
-.. Run 14: second whole sign-off of the routed chip
+.. Runs 14 and 15: second and third whole sign-off of the routed chip
 .. ===========================================================================
 
-=============================================
-Run 14: Second Whole Sign-Off of the Routed Chip
-=============================================
+=====================================================
+Runs 14 and 15: Second and Third Sign-Off of the Chip
+=====================================================
 
 1. Result
 =========
@@ -95,6 +95,34 @@ miss hold in shift by up to 0.153 ns. The metal coverage rules fail in the
 800 um windows over the lanes and banks, whose own layouts carry little
 Metal2 to Metal5 and which the kit's filler leaves alone. TopMetal1 notches
 where the I/O supply rings met the corner cells' chamfered rails (16
-markers) are removed in the next build, whose rings end inside the corner
-cells. The lane's whole sign-off has not yet judged the GDS that the chip
-merges, so ``levels`` and the lane's LVS stay open.
+markers) were removed in run 15. The lane's whole sign-off has not yet judged
+the GDS that the chip merges, so ``levels`` and the lane's LVS stay open.
+
+5. Run 15
+=========
+
+Run 15 (flow commit 799ed51) ends the I/O supply strips 2 um inside the
+corner cells, whose views carry the rails' turns. The layout is otherwise
+that of run 14, stage by stage, and so are its timing, power and drop. The
+deck reports 36 markers, all of them in the metal coverage rules::
+
+    FAIL  drc   pending/rule/TM1.b: nothing fails under the pending row chip:drc:rule/TM1.b
+    FAIL  drc   rule/M5Fil.h: 12 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ...'
+    SIGNOFF FAIL chip (not signed off): 21 passed; failed: drc; open: equiv, rtl, crossings,
+                lvs, slack, clocks, electrical, levels, record
+
+With the stale TopMetal1 row removed, every failure of the run stands in the
+open items. Sign-off's worst slack by clock group in function mode is below.
+
+============ ============= ============= ============= =============
+Group        Setup, slow   Hold, slow    Setup, fast   Hold, fast
+============ ============= ============= ============= =============
+core_clk     -0.092        -0.014        0.000         -0.021
+smp_clk      +4.246        +0.357        +5.361        +0.113
+res_clk_div  0.000         +0.485        0.000         +0.156
+res_clk      +1.482        +17.700       +2.419        +17.267
+recovery     -0.117        +1.085        +2.813        +0.413
+crossings    +2.619        --            +6.355        --
+============ ============= ============= ============= =============
+
+A slack of 0.000 is a lockup latch that borrows the time it needs.

@@ -34,4 +34,5 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area
 12  lane  0c1e46f          sign-off      +2.085 0      +0.087  0        0   138,925  lane_11_routed.rst
 13  chip  working tree     sign-off fail -0.104 --     -0.050  --       54  546,374  chip_13_signoff.rst
 14  chip  84ba62f          sign-off fail -0.117 -0.216 -0.153  --       52  516,262  chip_14_signoff.rst
+15  chip  799ed51          sign-off fail -0.117 -0.216 -0.153  --       36  516,262  chip_14_signoff.rst
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================
