@@ -29,21 +29,22 @@ Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | open: the whole run stops at parasitic extraction (ODB-0420) | lane run 12 (commit 0c1e46f) |
-| Core clock setup slack, slow | >= 0 ns | +2.085 ns | -0.104 ns, flow reading after routing | lane run 12; chip flow at f4ae97d |
-| Hold slack, slow and fast | >= 0 ns | +0.363 / +0.087 ns | -0.050 / -0.044 ns, flow reading | as above |
-| Result clock setup, slow (`res_clk`) | >= 0 ns | | +0.430 ns, flow reading | chip flow at f4ae97d |
-| Clock insertion delay from the pad | <= 3.5 ns | 0.791 ns inside the lane | 3.540 ns, flow reading | as above |
-| Clock skew, flops and SRAM pins | <= 0.6 ns | 0.058 ns | 0.480 ns, flow reading | as above |
-| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | not measured | lane run 12 |
-| DRC, LVS | 0 markers | 0, clean | 0 router markers; decks not finished | lane run 12; chip flow |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL, every failing item in `signoff/pending` | lane run 12; chip run 15 |
+| Core clock setup slack, slow | >= 0 ns | +2.085 ns | -0.092 ns (bank7 return path) | lane run 12; chip run 15 |
+| Hold slack, slow and fast (func) | >= 0 ns | +0.363 / +0.087 ns | -0.014 / -0.021 ns | as above |
+| Recovery slack, slow | >= 0 ns | | -0.117 ns (datapath reset) | chip run 15 |
+| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.48 ns | chip run 15 |
+| Clock insertion delay from the pad | <= 3.5 ns | 0.791 ns inside the lane | 2.95 ns mean arrival (sign-off); 3.26 ns flow | chip run 15 |
+| Clock skew, flops and SRAM pins | <= 0.6 ns | 0.058 ns | 0.59 ns, flow reading | chip run 15 |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.41% | lane run 12; chip run 15 |
+| DRC, LVS | 0 markers | 0, clean | 36 fill-coverage markers; LVS waits for the lane's rerun | chip run 15 |
 | SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | chip bench at commit 2522730 |
 | Bank read latency | 6 cycles, every bank | | asserted in every bench run | chip bench |
 | Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um) | `make check-utilization` at commit 66e95c0 |
 | Cells (synthesis) | 33,000 planned | 7,086 each | 13,010 without lanes, 41,354 in all | `runs/first_synthesis_cells.rst` |
 
-Flow readings are the layout tool's own timing on the routed database; the
-lane's flow reading was 1.4 ns more pessimistic than its sign-off figure.
+Chip runs 13 to 15 are recorded in `runs/chip_13_signoff.rst` and
+`runs/chip_14_signoff.rst`.
 
 ## Closed and open
 
@@ -53,12 +54,12 @@ their bars at both levels, the lane's whole sign-off, the SF9 throughput
 goal, the chip floorplan, placement, clock tree, routing (0 router markers)
 and its GDS with seal ring and fill.
 
-Open: the chip's whole sign-off run (its parasitic extraction stops on the
-routed database), the last 0.1 ns of setup and 0.05 ns of hold and 0.04 ns of
-insertion delay at the chip, the chip's own checks that need sign-off
-parasitics (flat timing, clock tree, bank slack, current density, drop split,
-scan shift on the routed netlist), and the cell count above the plan. Each
-stands in `signoff/pending` with its figure.
+Open: the chip's whole sign-off (run 15 fails on 0.1 ns of setup, recovery
+and hold, one clock slew, one lane output net, fill coverage, the rst_n test
+bypass crossing, the lanes' stitched scan inputs in equivalence, and the lane
+GDS that still needs its own rerun), the chip's own checks on run 15's
+parasitics, and the cell count above the plan. Each stands in
+`signoff/pending` with its figure.
 
 ## Repository
 
