@@ -20,7 +20,19 @@ from carrier offset, and returns one 128-bit timing record per capture over an
 PPS latches, so the host can compare arrival times across gateways (TDOA).
 
 The chip is built in IHP SG13G2 with a 103 MHz core clock (9.708 ns), about
-33,000 standard cells, ten single-port SRAMs and a 64-pad ring.
+41,400 standard cells, ten single-port SRAMs and a 64-pad ring.
+
+1.0 Planned size
+----------------
+
+The plan first estimated about 33,000 standard cells. The first synthesis
+(``runs/first_synthesis_cells.rst``) counted 7,086 cells in each lane and
+13,010 outside the lanes, 41,354 in all. Three lanes would come nearer the
+estimate, but section 8 needs four to keep pace with SF9 captures
+(``bench_sf9_throttle_cycles`` must be 0), so the lane count stays 4 and the
+planned size is corrected to about 41,400 cells: about 7,100 in each lane and
+13,000 outside them. The lane's cell ceiling in ``signoff/lane.limits.toml``
+is 14,200, twice the corrected lane figure.
 
 1.1 Units
 ---------

@@ -104,3 +104,10 @@ against  = "pin"
 [[goal]]
 figure = "bench_sf9_throttle_cycles"
 max    = 0
+
+# Outline fixed at RTL freeze: a 2787 um square die around a 2026.08 um
+# square core, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 7767000
+max    = 7768000

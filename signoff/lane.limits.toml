@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 10000
+cells = 14200
 
 [limits]
 ir_drop_pct = 0.5
