@@ -3,63 +3,403 @@
 .. Board and chip integration notes
 .. ===========================================================================
 
-==============================
+=============================
 Swell-Demod Integration Notes
-==============================
+=============================
 
-1. Power-up and Reset
+Swell-Demod sits in a ring of 64 pads on a 2787 um square die. It takes a
+103 MHz core clock and the receiver's 40 MHz sample clock, and returns its
+results against a clock that it forwards at a quarter of the core rate. Port
+names, budgets and registers are those of the Swell-Demod Interface
+Description. Each figure names the run that gave it (``runs/runs.rst``).
+Closure is still in progress, so the figures of chip run 15 and lane run 12
+will change with the final run.
+
+1. Pad Ring and Supplies
+========================
+
+1.1 Ring
+--------
+
+The core is 2026.08 um square. From the die edge
+inwards lie a 70 um seal-ring keep-out, the 70 um bond pads and the 180 um
+I/O cells, and a 60 um gap holds the core ring (Swell-Demod specification,
+section 13.1). Each side carries its own pads, with I/O fillers in every gap
+and ``sg13g2_Corner`` cells at the corners.
+
+1.2 Pad order
+-------------
+
+The pads of each side are placed in the order below. Centres are measured
+along the side from the die's southwest corner, from the final layout of
+chip run 15, and the pitch is uniform on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 58 22
+
+   * - Side
+     - Order
+     - Pads
+     - Centres (um)
+   * - West
+     - south to north
+     - ``core_clk``, vdd_w0, vss_w0, ``smp_data[0]`` to ``[5]``,
+       ``smp_clk``, ``smp_data[6]`` to ``[11]``, ``smp_credit``, iovdd_w0,
+       iovss_w0
+     - 377 to 2411, pitch 113.0
+   * - North
+     - west to east
+     - vdd_n0, vss_n0, ``res_ready``, ``res_data[7]`` to ``[4]``, iovdd_n0,
+       iovss_n0, ``res_clk``, ``res_data[3]`` to ``[0]``, vdd_n1, vss_n1
+     - 387 to 2400, pitch 134.2
+   * - South
+     - west to east
+     - vdd_s0, vss_s0, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[0]`` to ``[3]``, iovdd_s0, iovss_s0, ``scan_out[0]`` to
+       ``[3]``, vdd_s1, vss_s1
+     - 383 to 2404, pitch 126.3
+   * - East
+     - south to north
+     - vdd_e0, vss_e0, ``pps``, vdd_e1, vss_e1, ``irq``, ``ovf``, ``busy``,
+       iovdd_e0, iovss_e0, vdd_e2, vss_e2
+     - 409 to 2378, pitch 179.0
+
+``core_clk`` takes the west slot nearest the southwest corner, where the
+clock trunk starts. ``smp_clk`` sits in the middle of its data pads, and
+``res_clk`` between the two halves of the result byte.
+
+1.3 Supplies
+------------
+
+The ring holds 8 core supply pairs and 4 I/O supply pairs. The table below
+gives them by side.
+
+====== ========== =========== ===========================================
+Side   Core pairs I/O pairs   Placed
+====== ========== =========== ===========================================
+West   1          1           core pair beside ``core_clk``, I/O pair at the north end
+North  2          1           core pairs at both ends, I/O pair in the middle
+South  2          1           core pairs at both ends, I/O pair in the middle
+East   3          1           core pairs at both ends and beside ``pps``, I/O pair after ``busy``
+====== ========== =========== ===========================================
+
+``VDD`` and ``VSS`` feed the core, the SRAM arrays and the lanes. ``IOVDD``
+and ``IOVSS`` feed the pad ring alone and run in their own TopMetal1 rings
+over the pads. The chip is signed off with ``VDD`` at 1.08 V (slow), 1.2 V
+(typical) and 1.32 V (fast), and ``IOVDD`` at 3.0 V, 3.3 V and 3.6 V. Chip
+run 15 reads 64.7 mW at the typical corner with the activity of the bench's
+workload run, and a static drop of 0.41% (4.9 mV) on ``VDD`` and 0.30%
+(3.6 mV) on ``VSS`` against the chip's share of 2.5%. Both are estimates,
+since the lanes' power comes from their Liberty views alone. Lane run 12
+reads 0.019% inside the lane against its 0.5%.
+
+2. Clocks
+=========
+
+Three clocks reach the core's registers. The table below gives their pads, periods and
+trees, with the flow's insertion delay and skew at the slow corner from chip
+run 15. Insertion delay counts from the pad. For ``core_clk`` the limits are
+3.5 ns of insertion and 0.6 ns of skew over every flop and SRAM clock pin,
+flat across the lanes (specification, section 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 12 30 15 15
+
+   * - Clock
+     - Pad (centre)
+     - Period
+     - Tree
+     - Insertion, slow
+     - Skew, slow
+   * - ``core_clk``
+     - west, 377 um
+     - 9.708 ns, 40 ns in shift
+     - Buffered trunk on a non-default rule from the southwest corner to
+       the middle of the band, then a balanced tree to flops, SRAM clock
+       pins and lane clock pins
+     - 3.259 ns
+     - 0.591 ns over 3000 pins
+   * - ``smp_clk``
+     - west, 1394 um
+     - 25 ns
+     - Own tree inside the sample fence
+     - 2.423 ns
+     - 0.597 ns over 502 pins
+   * - ``res_clk_div``
+     - none (divider in egress)
+     - 38.832 ns
+     - Small tree behind the clock-gate wrapper after the divider
+     - 4.375 ns
+     - 0.028 ns over 9 pins
+   * - ``res_clk``
+     - north, 1595 um
+     - 38.832 ns
+     - ``res_clk_div`` forwarded through one output pad
+     - --
+     - --
+
+At the fast corner the same run reads 1.431 ns and 0.267 ns for
+``core_clk``, 1.023 ns and 0.245 ns for ``smp_clk``, and 1.907 ns and
+0.030 ns for ``res_clk_div``. The sign-off of chip run 15 reads a mean
+``core_clk`` arrival of 2.95 ns at slow, 1.86 ns at typical and 1.24 ns at
+fast. The lane's own tree, 0.791 ns in lane run 12, is part of the chip's
+insertion delay.
+
+``smp_clk`` is asynchronous to ``core_clk``. It crosses only through the
+dual-clock FIFO, the credit grant and drop toggles and the sample-domain
+reset handshake, each through a two-flop synchronizer. ``res_clk`` is
+``core_clk`` divided by four in a register, with a 50% duty cycle. The result
+bus is timed against ``res_clk`` at its pad, so the board sees its bytes
+against the clock it receives.
+
+3. Reset
+========
+
+3.1 Chip reset
+--------------
+
+``rst_n`` resets every register asynchronously and needs no clock while it is
+low. It is released through a two-flop synchronizer in each domain, so the
+core and the sample domain each leave reset on the second rising edge of
+their own clock after ``rst_n`` rises. The sample domain, and with it
+``smp_credit``, stays in reset until ``smp_clk`` runs. ``test_mode`` and
+``scan_en`` must be low. The SRAM
+contents are not cleared.
+
+After the release the core grants the first credit without a region, and
+``smp_credit`` rises once the grant has crossed to the sample domain. The
+host sends its first header only after it sees ``smp_credit`` high.
+``res_clk`` starts toggling with the core's release, and ``res_data`` carries
+idle bytes until the first frame.
+
+3.2 Soft resets
+---------------
+
+A configuration write to CTRL resets part of the chip while the rest runs on.
+What each reset clears and keeps is given in the specification, section 10,
+and what the ports show in the Interface Description, section 4.
+
+* CTRL[0] resets the sample domain. The core raises a request that the
+  sample domain takes through two flops as its reset. The core side of the
+  FIFO, the row holding registers and the allocator's open capture and
+  reserved region are flushed meanwhile, and the sample domain leaves reset
+  only after the core has seen the request acknowledged.
+* CTRL[1] resets the datapath. ``dp_rst_n`` is held low for 8 core cycles
+  over ingress's core side, the crossbar, the allocator, the lanes and
+  refinement, and the sample-domain handshake of CTRL[0] runs beside it.
+  Egress, the result queue, the registers and the time base run on.
+
+After writing CTRL, the host sends only sync words until it has seen
+``smp_credit`` low and then high again. Words sent in between are dropped.
+
+4. Test Mode and Scan
 =====================
 
-Hold ``rst_n`` low for at least 4 cycles of the slower of ``core_clk`` and
-``smp_clk`` with both clocks running, and keep ``test_mode`` and ``scan_en``
-low. After ``rst_n`` rises, ``smp_credit`` rises within about 10 sample cycles,
-which tells the host that the chip takes a header. ``res_clk`` starts with the
-core clock and the result bus carries idle bytes (0x00) until the first frame.
+4.1 Tester conditions
+---------------------
 
-2. Host Obligations
-===================
+While ``test_mode`` is high, the sample-domain registers and the registers on
+the divided clock are clocked by ``core_clk`` through their clock-mux
+wrappers, and ``rst_n`` bypasses the reset synchronizers. While ``scan_en``
+is high, every scan flop takes its scan input and every clock gate is open.
+The tester holds the pins as follows.
 
-The sample-bus host must follow these rules, which the chip does not enforce
-beyond counting violations in OVF_COUNT:
+================= ==================================================================
+Pin               Held by the tester
+================= ==================================================================
+``test_mode``     High for the whole test.
+``scan_en``       High while the chains shift, low for a capture cycle.
+``rst_n``         High. In test mode a low ``rst_n`` resets every register at once.
+``core_clk``      Shift clock, 40 ns (25 MHz) at most.
+``scan_in[3:0]``  Driven 2 ns to 10 ns after each rising edge of ``core_clk``.
+``smp_clk``       Unused in test mode, held at either level.
+``pps``           Held low.
+``scan_out[3:0]`` Strobed from 10 ns before each rising edge of ``core_clk``.
+``res_clk``       Masked, since the divider register is itself in a chain.
+================= ==================================================================
 
-* Start a header or a symbol only while ``smp_credit``, taken through a
-  synchronizer of at most two ``smp_clk`` stages, is high.
-* Send the 16-word header before the first symbol of a capture, and decide on
-  that symbol only from the credit seen after the header's last word.
-* Keep the carrier offset of a capture within a quarter of the bandwidth
-  (``|f| < 2^SF / 4`` bins), or the arrival time is reported half a symbol off.
-* Send at most four configuration reads in the time the result bus takes to
-  send four readback frames (20 ``res_clk`` cycles), or later reads are
-  dropped and STATUS.rb_drop is set.
-* Send the sync word 0x800800 whenever nothing else is due.
+The remaining inputs and outputs follow the shift budgets of the Interface
+Description, section 1.3.
 
-The receiver on the result bus samples ``res_data`` on the rising edge of
-``res_clk`` and may lower ``res_ready`` at any time; a frame already started
-completes.
+4.2 Chains
+----------
 
-3. Test Access
-==============
+Every register is a scan flop (``sg13g2_sdfrbp_1``), and there are four
+chains. Chain ``k`` runs as follows:
 
-With ``test_mode`` high, every register is clocked by ``core_clk`` and reset
-directly by ``rst_n``. Four scan chains run from ``scan_in[k]`` to
-``scan_out[k]``, each through demodulation lane ``k`` and a quarter of the
-top-level registers, and shift at 25 MHz while ``scan_en`` is high.
+1. from the ``scan_in[k]`` pad straight to the ``scan_in`` pin of lane ``k``,
+2. through the lane's own chain to its ``scan_out`` pin,
+3. through a lockup latch (``sg13g2_dllrq_1``),
+4. through the top-level flops of the quadrant beside lane ``k``
+   (northwest, southwest, northeast and southeast for ``k`` = 0 to 3),
+   grouped by clock tree, with a lockup latch wherever the chain passes from
+   one tree to another,
+5. to the ``scan_out[k]`` pad.
 
-4. Hand-off Views
+Among the top-level flops, falling-edge groups come first, in the order of
+the result tree, the core tree and the sample tree, and rising-edge groups
+follow in the reverse order, so that no falling-edge flop takes its scan
+data straight from a rising-edge flop. Each latch holds the last bit of the
+group before it for half a cycle, so a chain shifts in exactly as many
+cycles as it holds flops.
+
+The chain lengths are given below, from the lane's placement in lane run 12
+and the chip's placement in chip run 15.
+
+===== ============ =============== ============== ======
+Chain Lane         Lane flops      Chip flops     Length
+===== ============ =============== ============== ======
+0     ``u_lane0``  1058            875            1933
+1     ``u_lane1``  1058            875            1933
+2     ``u_lane2``  1058            876            1934
+3     ``u_lane3``  1058            875            1933
+===== ============ =============== ============== ======
+
+Chip run 15 holds 10 lockup latches, counted with its earlier order, which
+placed the top-level flops ahead of each lane.
+
+5. Board Timing
+===============
+
+5.1 Sign-off conditions
+-----------------------
+
+The port budgets of the Interface Description, section 1.3, are those of
+``constraints/chip_func.sdc``, ``constraints/chip_shift.sdc`` and
+``constraints/chip_ports.sdc``. They were signed off with extracted
+parasitics at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C) corners, with 5% derates on cells and wires and a clock
+uncertainty of 0.3 ns for setup and 0.05 ns for hold. Every output drives
+10 pF. The board must keep to the rules below, which follow from those
+budgets.
+
+5.2 Sample bus
+--------------
+
+The host launches I on the rising and Q on the falling edge of ``smp_clk``.
+Its clock-to-output delay plus the trace delay of each data line, less that
+of ``smp_clk``, must lie between 1.0 ns and 6.0 ns at the chip's pins, on
+both edges. The chip captures I on the falling edge after its launch and Q
+on the next rising edge, so it sees 6.5 ns of setup and 1.0 ns of hold at
+its pins. ``smp_credit`` is launched on the rising edge of ``smp_clk`` and
+settles within 12.5 ns. The host must take it through a synchronizer of two
+``smp_clk`` stages, since the credit protocol counts on that delay
+(specification, section 2.3).
+
+5.3 Result bus
+--------------
+
+``res_clk`` and ``res_data`` leave through the same pad cell, so their pad
+delays into 10 pF cancel. Bytes are launched on the falling edge of
+``res_clk`` and the receiver samples them on the rising edge. The
+receiver's setup time plus the trace delay of ``res_data`` less that of
+``res_clk`` must stay within 16.0 ns, and its hold time plus the trace delay
+of ``res_clk`` less that of ``res_data`` within 2.0 ns. The receiver drives
+``res_ready`` from the rising edge of ``res_clk``, and its clock-to-output
+delay plus both trace delays must lie between 0 ns and 18.0 ns.
+
+5.4 Slack at the ports
+----------------------
+
+The sign-off of chip run 15 reads the slack below at the bus ports. Where a
+port has no path of its own among the worst ones reported, the worst slack
+of its clock group is given, which bounds the port's own from below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Path
+     - Slow
+     - Fast
+     - Note
+   * - ``smp_data`` setup
+     - +4.246 ns
+     - at least +5.361 ns
+     - At slow, ``smp_data[3]`` into the I register. At fast, the
+       ``smp_clk`` group.
+   * - ``smp_data`` hold
+     - at least +0.357 ns
+     - at least +0.113 ns
+     - ``smp_clk`` group, worst on an internal scan path
+   * - ``smp_credit`` hold
+     - +6.319 ns
+     - +2.389 ns
+     - Worst output hold of the chip
+   * - ``res_data`` setup
+     - +1.482 ns
+     - +2.419 ns
+     - ``res_data[4]`` at slow, ``res_data[1]`` at fast
+   * - ``res_data`` hold
+     - +17.700 ns
+     - +17.267 ns
+     - ``res_data[7]``
+   * - ``res_ready`` hold
+     - at least +0.485 ns
+     - at least +0.156 ns
+     - ``res_clk_div`` group, worst on a lockup latch
+
+5.5 Status pins
+---------------
+
+``irq``, ``ovf`` and ``busy`` are levels that the host reads without a clock
+of its own. Each is driven by one register in ``status``, and
+``constraints/chip_func.sdc`` gives each two core cycles, with a multicycle
+of 2 for setup and 1 for hold, to settle at the pin after the edge that
+launched it. The output pad alone takes 5.5 ns into 10 pF. The chain ends
+``scan_out[3:0]`` carry the same exception in function. The host must take
+each status pin through a synchronizer of its own. Since ``busy`` can change
+in consecutive core cycles, a level that lasts less than two core cycles may
+not appear at the pin. The sign-off of chip run 15 reads a skew of 0.274 ns
+over the four port registers on ``core_clk`` at slow, against 0.5 ns.
+
+6. Hand-off Views
 =================
 
-``make handoff`` writes the views below into ``build/handoff/``. None of them
-is committed; each is rebuilt from the committed sources.
+This section lists the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
+SDC) and the make target that builds them, once the hand-off is built from
+the final run.
 
-==================== ===================================================
-View                 Contents
-==================== ===================================================
-swell_demod.gds      merged layout with lanes, pad ring, seal ring and fill
-swell_demod.v        final netlist
-swell_demod_*.spef   parasitics at the slow, typical and fast corners
-swell_demod_*.sdc    constraints for the ``func`` and ``shift`` modes
-swell_lane.lef       abstract of the hardened lane
-swell_lane_*.lib     lane timing views, one per corner
-placement.csv        pad and bank placement record
-bank_slack.csv       worst request and return slack per bank
-==================== ===================================================
+7. Per-bank Slack
+=================
+
+This section holds the table of worst request and return slack of each bank
+at the slow and fast corners, from the final run.
+
+8. What Was Not Checked
+=======================
+
+The points below were not checked, or fail, at chip run 15. Each open item
+also stands in ``signoff/pending``.
+
+* The project's own checks of flat timing, the clock tree (SRAM clock lag
+  included), bank slack, current density and the drop split have not run on
+  chip run 15's parasitics.
+* The scan shift simulation last passed on a placed netlist that predates
+  chip run 13, with the earlier chain order. It has not run on chip run 15's
+  netlist or on the order of section 4.2, and no report yet shows every scan
+  flop clocked by ``core_clk`` in shift.
+* Shift-mode hold misses by up to 0.153 ns at slow on 8 to 10 paths from
+  ``res_ready`` and ``byte_launch`` into the result tree, since the flow
+  repairs hold in function only.
+* No capture-mode timing (``test_mode`` high, ``scan_en`` low), no test
+  patterns and no fault coverage exist. The SRAMs' BIST pins are tied
+  inactive, so the memories have no test of their own.
+* The status-pin multicycles have a written reason but no proof or bench
+  assertion.
+* ``res_ready`` setup, ``smp_credit`` setup and the status pins have no slack
+  of their own in the run's reports.
+* Function timing misses at slow by 0.092 ns of setup on bank 7's return
+  path, by 0.117 ns of recovery on the datapath reset, and by 0.014 ns to
+  0.021 ns of hold on one scan path over the three corners.
+* The pad ring was not analysed for simultaneous switching of the 16 mA
+  outputs, ESD, latch-up or the order in which ``VDD`` and ``IOVDD`` come up.
+  The drop analysis leaves out the pads' own current and does not cover
+  ``IOVDD`` and ``IOVSS``.
+  The output pads' Liberty capacitance limits lie below the 10 pF board
+  load, which their delay tables still cover.
+* Metal fill coverage fails in 36 windows over the lanes and banks, and the
+  lane's GDS that the chip merges has not been judged by a lane sign-off of
+  its own, so the lane's LVS is open.
