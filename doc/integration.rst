@@ -192,7 +192,8 @@ and what the ports show in the Interface Description, section 4.
   Egress, the result queue, the registers and the time base run on.
 
 After writing CTRL, the host sends only sync words until it has seen
-``smp_credit`` low and then high again. Words sent in between are dropped.
+``smp_credit`` low and then high again, since any word sent in between can
+be dropped.
 
 4. Test Mode and Scan
 =====================

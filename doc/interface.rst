@@ -573,7 +573,9 @@ error cannot arise while the host keeps to the specification, section 2.3.
    * - Case
      - Outcome
    * - Sample words from the CTRL write until ``smp_credit`` rises again
-     - Dropped, configuration packets included.
+     - Any of them can be dropped, configuration packets included, so the
+       host sends only sync words until it has seen ``smp_credit`` low and
+       then high.
    * - Soft reset while a header or symbol start waits for the allocator
      - The event is flushed with the FIFO.
    * - CTRL[0] with a symbol half stored
