@@ -121,12 +121,23 @@ $(LANE)/finish.in: $(LANE)/route.done FORCE
 	    $(LIB_FAST) $(LANE_RCX) $(LANE_SETTINGS)
 
 # The kit's cell layouts replace the LEF abstracts of the final DEF
-$(LANE)/final.gds: $(LANE)/finish.done flow/lane/stream.py $(KIT_CELL_GDS) $(KIT_GDS_MAP)
+$(LANE)/routed.gds: $(LANE)/finish.done flow/lane/stream.py $(KIT_CELL_GDS) $(KIT_GDS_MAP)
 	klayout -zz -r flow/lane/stream.py -rd def_file=$(LANE)/final.def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF)" -rd cells_gds=$(KIT_CELL_GDS) \
 	    -rd map=$(KIT_GDS_MAP) -rd out=$@ > $(LANE)/logs/stream.log 2>&1 \
 	    || { tail -n 20 $(LANE)/logs/stream.log; exit 1; }
 	@grep -h "^stream:" $(LANE)/logs/stream.log
+
+# The chip's filler leaves macros alone, so the lane brings its own Metal2 to
+# Metal5 fill; the chip's 800 um windows need 25% of each layer
+LANE_FILL_LAYERS   := Metal2 Metal3 Metal4 Metal5
+LANE_FILL_COVERAGE := 0.22
+
+$(LANE)/final.gds: $(LANE)/routed.gds scripts/metal_fill.py
+	python3 scripts/metal_fill.py $< --out $@ --layers $(LANE_FILL_LAYERS) \
+	    --min-coverage $(LANE_FILL_COVERAGE) > $(LANE)/logs/fill.log 2>&1 \
+	    || { tail -n 20 $(LANE)/logs/fill.log; exit 1; }
+	@cat $(LANE)/logs/fill.log
 
 # ----------------------------------------------------------------------------
 # Views for the chip

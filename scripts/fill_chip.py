@@ -9,6 +9,8 @@ import sys
 
 import klayout.db as db
 
+from metal_fill import fill_metal
+
 # Layers, as layer and datatype
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22)
@@ -28,6 +30,11 @@ GATPOLY_BOX = (0.0, 4.0, 4.2, 6.1)
 
 # Metal fill that the kit's filler has placed, which Activ fill may lie under
 METAL_FILL = "_FILL_CELL"
+
+# The SRAMs draw nothing above Metal4 and the kit's filler leaves them
+# alone, so Metal5 over them is filled here, between the macro grid's straps
+SRAM_PREFIX = "RM_IHPSG13_"
+SRAM_FILL_LAYERS = ["Metal5"]
 
 
 # Every cell outline, and any top-level device shape, keeps fill this far
@@ -114,6 +121,15 @@ def main():
     die = top.dbbox()
     die_area = die.width() * die.height()
     print(f"fill: {count} fill cells over {area.area() * dbu * dbu / 1e6:.3f} mm2")
+
+    srams = db.Region()
+    for inst in top.each_inst():
+        if inst.cell.name.startswith(SRAM_PREFIX):
+            srams.insert(inst.bbox())
+    srams.merge()
+    for name in SRAM_FILL_LAYERS:
+        squares = sum(fill_metal(layout, top, name, db.Region(polygon)) for polygon in srams.each())
+        print(f"fill: {squares} {name} fill shapes over {srams.count()} SRAMs")
     print(f"fill: Activ {100 * before['Activ']:.1f}% -> "
           f"{100 * (before['Activ'] + fill_area / die_area):.1f}%, GatPoly "
           f"{100 * before['GatPoly']:.1f}% -> {100 * (before['GatPoly'] + poly_area / die_area):.1f}%")

@@ -224,10 +224,14 @@ $(CHIP)/gds/metal_fill.gds: $(CHIP)/gds/merged.gds
 	    -rd output_file=metal_fill.gds -rd no_activ merged.gds > ../logs/metal_fill.log 2>&1 \
 	    || { tail -n 20 ../logs/metal_fill.log; exit 1; }
 
-$(CHIP)/final.gds: $(CHIP)/gds/metal_fill.gds scripts/fill_chip.py
+$(CHIP)/final.gds: $(CHIP)/gds/metal_fill.gds scripts/fill_chip.py scripts/metal_fill.py \
+    scripts/metal_coverage.py
 	python3 scripts/fill_chip.py $< --out $@ > $(CHIP)/logs/fill.log 2>&1 \
 	    || { tail -n 20 $(CHIP)/logs/fill.log; exit 1; }
 	@grep "^fill:" $(CHIP)/logs/fill.log
+	@python3 scripts/metal_coverage.py $@ --threads $(THREADS) > $(CHIP)/logs/coverage.log 2>&1 \
+	    || { cat $(CHIP)/logs/coverage.log; rm -f $@; exit 1; }
+	@grep -v "^coverage:  " $(CHIP)/logs/coverage.log
 
 # ----------------------------------------------------------------------------
 # Pictures
