@@ -224,6 +224,7 @@ endif
 # the hierarchy, clock tree, bank slack, current density and drop split
 -include scripts/checks.mk
 -include scripts/timing_checks.mk
+include scripts/floorplan.mk
 
 # ============================================================================
 # Project targets
@@ -235,11 +236,11 @@ bench: bench-lane bench-chip mutants-chip
 mutants-chip:
 	$(SIGNOFF) signoff/chip.toml --only coverage,mutants --out $(BUILD)/signoff/chip.mutants
 
-# The floorplan check must pass on the lane and fail on each bad case
+# The floorplan check must pass on the lane and the chip and fail on each bad case
 floorplan-tests:
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 
-ci: bench lane equiv-lane early-lane floorplan-check-lane floorplan-tests ci-chip
+ci: bench lane equiv-lane early-lane floorplan-check-lane floorplan-tests floorplan-check-chip ci-chip
 
 # Every level from a clean checkout to its GDS with its whole sign-off, then
 # the project's own checks. Each part runs even when an earlier one fails.
