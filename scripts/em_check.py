@@ -48,7 +48,10 @@ class Technology:
         self.kind = {}               # layer -> ROUTING or CUT
         self.limit_ma = {}           # layer -> mA per um of width, or per cut
         self.via_cuts = {}           # via -> (cut layer, [cut boxes in um])
+        self.via_plates = {}         # via -> [(routing layer, box in um)]
         self.sizes = {}              # macro -> (width, height) in um
+        self.classes = {}            # macro -> CLASS
+        self.pins = {}               # macro -> pin -> [(layer, box in um, or None for a polygon)]
 
     def read(self, path):
         words = tokens(Path(path).read_text(errors="replace"))
@@ -100,16 +103,22 @@ class Technology:
         index += 1
         layer = None
         cuts = []
+        plates = []
         cut_layer = None
         while not (words[index] == "END" and words[index + 1] == name):
             if words[index] == "LAYER":
                 layer = words[index + 1]
-            elif words[index] == "RECT" and self.kind.get(layer) == "CUT":
-                cut_layer = layer
-                cuts.append(tuple(float(value) for value in words[index + 1:index + 5]))
+            elif words[index] == "RECT":
+                box = tuple(float(value) for value in words[index + 1:index + 5])
+                if self.kind.get(layer) == "CUT":
+                    cut_layer = layer
+                    cuts.append(box)
+                elif self.kind.get(layer) == "ROUTING":
+                    plates.append((layer, box))
             index += 1
         if cut_layer:
             self.via_cuts[name] = (cut_layer, cuts)
+            self.via_plates[name] = plates
         return index + 2
 
     def read_macro(self, words, index):
@@ -118,7 +127,32 @@ class Technology:
         while not (words[index] == "END" and words[index + 1] == name):
             if words[index] == "SIZE":
                 self.sizes[name] = (float(words[index + 1]), float(words[index + 3]))
+            elif words[index] == "CLASS":
+                self.classes[name] = words[index + 1]
+            elif words[index] == "PIN":
+                index = self.read_pin(name, words, index + 1)
+                continue
+            elif words[index] == "OBS":
+                while words[index] != "END":
+                    index += 1
             index += 1
+        return index + 2
+
+    def read_pin(self, macro, words, index):
+        name = words[index]
+        index += 1
+        layer = None
+        shapes = []
+        while not (words[index] == "END" and words[index + 1] == name):
+            if words[index] == "LAYER":
+                layer = words[index + 1]
+            elif words[index] == "RECT":
+                start = index + 3 if words[index + 1] == "MASK" else index + 1
+                shapes.append((layer, tuple(float(value) for value in words[start:start + 4])))
+            elif words[index] == "POLYGON":
+                shapes.append((layer, None))
+            index += 1
+        self.pins.setdefault(macro, {})[name] = shapes
         return index + 2
 
     def cut_between(self, lower, upper):
@@ -151,6 +185,20 @@ class Grid:
             if box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack:
                 yield box, payload
 
+    def overlapping(self, area, slack):
+        x0, y0, x1, y1 = (int(value // BUCKET_UM) for value in
+                          (area[0] - slack, area[1] - slack, area[2] + slack, area[3] + slack))
+        seen = set()
+        for x in range(x0, x1 + 1):
+            for y in range(y0, y1 + 1):
+                for box, payload in self.buckets.get((x, y), ()):
+                    if id(payload) in seen:
+                        continue
+                    if box[0] - slack <= area[2] and area[0] <= box[2] + slack and \
+                            box[1] - slack <= area[3] and area[1] <= box[3] + slack:
+                        seen.add(id(payload))
+                        yield box, payload
+
 
 def turn(box, orient, width, height):
     """A box of a master turned by a DEF orientation, in the placed outline."""
@@ -170,10 +218,13 @@ class Layout:
         self.technology = technology
         self.scale = 1000.0
         self.vias = {}                       # DEF via -> (cut layer, cut count, box about origin)
+        self.plates = {}                     # DEF via -> [(routing layer, box about origin)]
         self.wires = defaultdict(Grid)       # (net, layer) -> grid of boxes
         self.placed_vias = defaultdict(Grid) # (net, cut layer) -> grid of (cut count, centre)
         self.outlines = Grid()               # instance outlines
         self.supply_nets = set()
+        self.pads = []                       # (instance, master, x, y, orientation) of pad ring cells
+        self.connections = {}                # (instance or *, pin) -> supply net
 
     def read(self, path, nets):
         section = None
@@ -200,6 +251,21 @@ class Layout:
                 if ";" in line.split("#", 1)[0] and self.complete(pending):
                     self.statement(section, tokens("".join(pending)), nets)
                     pending = []
+        self.place_pad_pins(nets)
+
+    def place_pad_pins(self, nets):
+        """Supply pin shapes of the pad ring, where the grid meets the pads."""
+        for name, master, x, y, orient in self.pads:
+            width, height = self.technology.sizes[master]
+            for pin, shapes in self.technology.pins.get(master, {}).items():
+                net = self.connections.get((name, pin), self.connections.get(("*", pin)))
+                if net not in nets:
+                    continue
+                for layer, box in shapes:
+                    if box is None:
+                        raise CannotJudge(f"{master} pin {pin} has a polygon, which this check does not read")
+                    x0, y0, x1, y1 = turn(box, orient, width, height)
+                    self.wires[net, layer].add((x + x0, y + y0, x + x1, y + y1), "pad")
 
     @staticmethod
     def complete(lines):
@@ -236,6 +302,8 @@ class Layout:
                 index = end
             else:
                 index += 1
+        if "OFFSET" in options or "PATTERN" in options:
+            raise CannotJudge(f"via {name} has an OFFSET or PATTERN, which this check does not read")
         if "VIARULE" in options:
             cut_layer = options["LAYERS"][0][1]
             width, height = (self.um(value) for value in options["CUTSIZE"][0])
@@ -246,27 +314,42 @@ class Layout:
             span_y = rows * height + (rows - 1) * space_y
             box = (origin_x - span_x / 2, origin_y - span_y / 2, origin_x + span_x / 2, origin_y + span_y / 2)
             self.vias[name] = (cut_layer, rows * columns, box)
+
+            # Metal plates of the array: the cut span and each layer's enclosure
+            bottom, _, top = options["LAYERS"][0][:3]
+            enclosure = [self.um(value) for value in options["ENCLOSURE"][0]]
+            self.plates[name] = [
+                (bottom, (box[0] - enclosure[0], box[1] - enclosure[1], box[2] + enclosure[0], box[3] + enclosure[1])),
+                (top, (box[0] - enclosure[2], box[1] - enclosure[3], box[2] + enclosure[2], box[3] + enclosure[3])),
+            ]
         else:
             cuts = []
+            plates = []
             cut_layer = None
             for rect in options.get("RECT", []):
+                numbers = [self.um(value) for value in rect if value not in ("(", ")")][1:]
                 if self.technology.kind.get(rect[0]) == "CUT":
                     cut_layer = rect[0]
-                    numbers = [self.um(value) for value in rect if value not in ("(", ")")][1:]
                     cuts.append(tuple(numbers[:4]))
+                elif self.technology.kind.get(rect[0]) == "ROUTING":
+                    plates.append((rect[0], tuple(numbers[:4])))
             if not cuts:
                 raise CannotJudge(f"via {name} has no cut that this check can read")
             self.vias[name] = (cut_layer, len(cuts), bounding(cuts))
+            self.plates[name] = plates
 
     def via_at(self, name, x, y):
         if name in self.vias:
             cut_layer, count, box = self.vias[name]
+            plates = self.plates[name]
         elif name in self.technology.via_cuts:
             cut_layer, cuts = self.technology.via_cuts[name]
             count, box = len(cuts), bounding(cuts)
+            plates = self.technology.via_plates[name]
         else:
             raise CannotJudge(f"via {name} is defined in no LEF or DEF that was read")
-        return cut_layer, count, (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+        plates = [(layer, (x0 + x, y0 + y, x1 + x, y1 + y)) for layer, (x0, y0, x1, y1) in plates]
+        return cut_layer, count, (box[0] + x, box[1] + y, box[2] + x, box[3] + y), plates
 
     def read_component(self, words):
         name, master = words[1], words[2]
@@ -277,6 +360,8 @@ class Layout:
                 if master not in self.technology.sizes:
                     raise CannotJudge(f"{name}: no LEF that was read holds {master}")
                 width, height = self.technology.sizes[master]
+                if self.technology.classes.get(master) in ("PAD", "COVER"):
+                    self.pads.append((name, master, x, y, orient))
                 if orient in ("W", "E", "FW", "FE"):
                     width, height = height, width
                 self.outlines.add((x, y, x + width, y + height), name)
@@ -303,6 +388,9 @@ class Layout:
     def read_special(self, words):
         net = words[1]
         index = 2
+        while index + 3 < len(words) and words[index] == "(":
+            self.connections[words[index + 1], words[index + 2]] = net
+            index += 4
         while index < len(words):
             word = words[index]
             if word in ("ROUTED", "FIXED", "COVER", "SHIELD", "NEW") and words[index - 1] in ("+", "NEW") or word == "NEW":
@@ -348,8 +436,10 @@ class Layout:
             for column in range(repeat_x):
                 for row in range(repeat_y):
                     x, y = point[0] + column * step_x, point[1] + row * step_y
-                    cut_layer, count, box = self.via_at(word, x, y)
+                    cut_layer, count, box, plates = self.via_at(word, x, y)
                     self.placed_vias[net, cut_layer].add(box, (count, x, y))
+                    for layer, plate in plates:
+                        self.wires[net, layer].add(plate, "via")
             index += 8 if repeat_x * repeat_y > 1 or (index + 1 < len(words) and words[index + 1] == "DO") else 1
         return index
 
@@ -384,23 +474,34 @@ def judge(layout, technology, net, path, tally, slack):
             x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
             current = abs(float(amperes)) * 1e3
             if lower == upper:
-                found = [box for box, _ in layout.wires[net, lower].holding((x0 + x1) / 2, (y0 + y1) / 2, slack)
+                across = (lambda box: box[3] - box[1]) if abs(x1 - x0) >= abs(y1 - y0) else (lambda box: box[2] - box[0])
+                wires = layout.wires[net, lower]
+                found = [box for box, _ in wires.holding((x0 + x1) / 2, (y0 + y1) / 2, slack)
                          if inside(box, x0, y0, slack) and inside(box, x1, y1, slack)]
                 if found:
-                    across = (lambda box: box[3] - box[1]) if abs(x1 - x0) >= abs(y1 - y0) else (lambda box: box[2] - box[0])
-                    width = max(across(box) for box in found)
+                    record(tally, technology, net, lower, current, max(across(box) for box in found), "um", (x0, y0))
+                    continue
+
+                # A segment from one shape into the next, such as a pad's pin
+                # into the ring, takes the narrower of the two
+                ends = [[box for box, _ in wires.holding(x, y, slack)] for x, y in ((x0, y0), (x1, y1))]
+                if all(ends):
+                    width = min(max(across(box) for box in end) for end in ends)
                     record(tally, technology, net, lower, current, width, "um", (x0, y0))
                     continue
             else:
+                # The drop analysis splits a via array into several parallel
+                # segments, whose nodes may lie off the cuts: each segment goes
+                # to the nearest array that its span touches, and an array is
+                # judged on the sum of its segments
                 cut_layer = technology.cut_between(lower, upper)
-                found = []
-                for x, y in ((x1, y1), (x0, y0)):
-                    found = [payload for _, payload in layout.placed_vias[net, cut_layer].holding(x, y, slack)]
-                    if found:
-                        break
+                span = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+                middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+                found = [payload for _, payload in layout.placed_vias[net, cut_layer].overlapping(span, slack)]
                 if found:
-                    count, _, _ = min(found, key=lambda via: (via[1] - x1) ** 2 + (via[2] - y1) ** 2)
-                    record(tally, technology, net, cut_layer, current, count, "cuts", (x1, y1))
+                    via = min(found, key=lambda via: (via[1] - middle[0]) ** 2 + (via[2] - middle[1]) ** 2)
+                    tally["vias"].setdefault((net, cut_layer, via), 0.0)
+                    tally["vias"][net, cut_layer, via] += current
                     continue
             held = all(any(True for _ in layout.outlines.holding(x, y, slack)) for x, y in ((x0, y0), (x1, y1)))
             if not held:
@@ -448,9 +549,11 @@ def main():
         if missing := sorted(set(nets) - layout.supply_nets):
             raise CannotJudge(f"{', '.join(missing)} is no special net of {arguments.layout}")
         slack = 1.0 / layout.scale
-        tally = {"layers": {}, "pins": [0, 0.0]}
+        tally = {"layers": {}, "pins": [0, 0.0], "vias": {}}
         for net, path in nets.items():
             judge(layout, technology, net, path, tally, slack)
+        for (net, cut_layer, (count, x, y)), current in tally["vias"].items():
+            record(tally, technology, net, cut_layer, current, count, "cuts", (x, y))
         if not tally["layers"]:
             raise CannotJudge("no segment lies on a supply wire or via")
     except (CannotJudge, OSError, ValueError, IndexError, KeyError) as error:
