@@ -49,30 +49,33 @@ proc read_parasitics {spef args} {
     sta::set_path_divider /
 }
 
-read_parasitics $::env(CHIP_SPEF)
-foreach lane $lanes {
-    read_parasitics $::env(LANE_SPEF) -path [get_full_name $lane]
+# A check of clocks alone reads no parasitics
+if {$::env(CHIP_SPEF) ne ""} {
+    read_parasitics $::env(CHIP_SPEF)
+    foreach lane $lanes {
+        read_parasitics $::env(LANE_SPEF) -path [get_full_name $lane]
+    }
+
+    # Every driver with a load must carry parasitics. Top-level ports drive
+    # only their bond pads, which lie outside the extraction.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+
+    set unannotated {}
+    foreach line [split $listing \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+        lappend unannotated $name
+    }
+    if {[llength $unannotated]} {
+        error "[llength $unannotated] loaded drivers have no parasitics, first [lrange $unannotated 0 4]"
+    }
 }
 
-# Every driver with a load must carry parasitics. Top-level ports drive only
-# their bond pads, which lie outside the extraction.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set listing [sta::redirect_string_end]
-
-set unannotated {}
-foreach line [split $listing \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [$pin net]
-    if {$net eq "NULL"} continue
-    if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
-    lappend unannotated $name
-}
-if {[llength $unannotated]} {
-    error "[llength $unannotated] loaded drivers have no parasitics, first [lrange $unannotated 0 4]"
-}
-
-puts "linked $::env(CHECK_TOP) with [llength $lanes] copies of $::env(CHECK_BLOCK), $mode at $corner"
+puts "linked $::env(CHECK_TOP) with [llength $lanes] copies of $::env(CHECK_BLOCK), $mode at $corner[expr {$::env(CHIP_SPEF) eq "" ? ", no parasitics" : ""}]"

@@ -4,7 +4,8 @@
 // ============================================================================
 
 // The second lane and the bank's request register hang behind three delay
-// cells, so the tree is skewed and the SRAM clock leads its launching flop
+// cells, so the tree is skewed and the SRAM clock leads its launching flop.
+// The bank's data register feeds one lane return register.
 module chip_case (clk, d, q);
   input  clk;
   input  d;
@@ -18,6 +19,7 @@ module chip_case (clk, d, q);
   wire        lane_q1;
   wire        request;
   wire [31:0] dout;
+  wire        data;
 
   sg13g2_tiehi         tie    (.L_HI(high));
   sg13g2_dlygate4sd3_1 delay1 (.A(clk), .X(clk_delay1));
@@ -32,5 +34,6 @@ module chip_case (clk, d, q);
   RM_IHPSG13_1P_256x32_c2_bm_bist \u_core.u_bank0.u_mem  (.A_CLK(clk), .A_MEN(request), .A_WEN(request),
       .A_REN(request), .A_DOUT(dout));
 
-  sg13g2_dfrbp_1 \u_core.u_port0.data  (.CLK(clk), .D(dout[0]), .RESET_B(high), .Q(q));
+  sg13g2_dfrbp_1 \u_core.u_port0.data  (.CLK(clk), .D(dout[0]), .RESET_B(high), .Q(data));
+  sg13g2_dfrbp_1 \u_core.u_xbar.word  (.CLK(clk), .D(data), .RESET_B(high), .Q(q));
 endmodule
