@@ -5,10 +5,20 @@
 
 include tools/checks.mk
 
-CHECKS       := $(BUILD)/checks
+CHECKS       ?= $(BUILD)/checks
 CHECKS_CASES := tests/cases/checks
 CHECKS_LANE  := $(BUILD)/lane
 CHECKS_CHIP  := $(BUILD)/chip
+
+# The scan and unknown checks take the netlists that the whole sign-off of
+# each level judged, and the utilization check the flow's synthesis and
+# floorplan. No target here depends on a flow stage or a sign-off run: each
+# fails when its inputs are missing.
+CHECKS_CHIP_RUN     ?= $(BUILD)/signoff/chip
+CHECKS_LANE_RUN     ?= $(BUILD)/signoff/lane
+CHECKS_CHIP_NETLIST := $(CHECKS_CHIP_RUN)/layout/final.v
+CHECKS_LANE_NETLIST := $(CHECKS_LANE_RUN)/layout/final.v
+CHECKS_RUN_INPUTS   = python3 scripts/run_inputs.py --check $@
 
 .PHONY: check-scan-lane check-scan-chip check-xprop check-utilization check-own-tests
 .PHONY: check-scan-lane-cases check-scan-chip-cases check-xprop-cases check-utilization-cases
@@ -43,23 +53,31 @@ endef
 
 # Chains are traced in the netlist and shifted from reset with scan_en and
 # test_mode high at the 40 ns shift period. The chip runs with each lane as
-# its own placed netlist. Bond pads are metal alone and get empty models.
+# the lane's own final netlist. Bond pads are metal alone and get empty
+# models.
 CHECKS_SCAN = python3 scripts/scan_shift.py --bench tb/scan_shift_tb.sv --period-ns 40 \
               $(addprefix --models ,$(CHECKS_MODELS)) $(addprefix --sim-only ,$(CHECKS_INNER)) \
               --stub bondpad_70x70 --simulator '$(CHECKS_SIM)'
 
 CHECKS_SCAN_LANE = $(CHECKS_SCAN) --top swell_lane
-CHECKS_SCAN_CHIP = $(CHECKS_SCAN) --top swell_demod --block $(CHECKS_LANE)/place.v
+CHECKS_SCAN_CHIP = $(CHECKS_SCAN) --top swell_demod --block $(CHECKS_LANE_NETLIST)
 
-check-scan-lane: $(CHECKS_LANE)/place.done check-scan-lane-cases
-	@$(CHECKS_SCAN_LANE) --netlist $(CHECKS_LANE)/place.v --out $(CHECKS)/scan_lane
+# Each check reports the time it took
+checks_timed = start=$$SECONDS; status=0; $(1) || status=$$?; echo "$@: $$(( SECONDS - start )) s"; exit $$status
 
-check-scan-chip: $(CHECKS_CHIP)/place.done $(CHECKS_LANE)/place.done check-scan-chip-cases
-	@$(CHECKS_SCAN_CHIP) --netlist $(CHECKS_CHIP)/place.v --out $(CHECKS)/scan_chip
+check-scan-lane: check-scan-lane-cases
+	@$(CHECKS_RUN_INPUTS) --run $(CHECKS_LANE_RUN) $(CHECKS_LANE_NETLIST)
+	@$(call checks_timed,$(CHECKS_SCAN_LANE) --netlist $(CHECKS_LANE_NETLIST) --out $(CHECKS)/scan_lane)
 
-check-scan-lane-cases: $(CHECKS_LANE)/place.done
+check-scan-chip: check-scan-chip-cases
+	@$(CHECKS_RUN_INPUTS) --run $(CHECKS_CHIP_RUN) --run $(CHECKS_LANE_RUN) $(CHECKS_CHIP_NETLIST) \
+	    $(CHECKS_LANE_NETLIST)
+	@$(call checks_timed,$(CHECKS_SCAN_CHIP) --netlist $(CHECKS_CHIP_NETLIST) --out $(CHECKS)/scan_chip)
+
+check-scan-lane-cases:
+	@$(CHECKS_RUN_INPUTS) --run $(CHECKS_LANE_RUN) $(CHECKS_LANE_NETLIST)
 	@for mode in cut swap enable; do \
-	    python3 $(CHECKS_CASES)/scan_damage.py $$mode $(CHECKS_LANE)/place.v \
+	    python3 $(CHECKS_CASES)/scan_damage.py $$mode $(CHECKS_LANE_NETLIST) \
 	        $(CHECKS)/cases/lane_$$mode.v > /dev/null; \
 	done
 	$(call expect_fault,scan_lane_cut,chain cut,$(CHECKS_SCAN_LANE) \
@@ -69,8 +87,10 @@ check-scan-lane-cases: $(CHECKS_LANE)/place.done
 	$(call expect_fault,scan_lane_enable,bits wrong,$(CHECKS_SCAN_LANE) \
 	    --netlist $(CHECKS)/cases/lane_enable.v --out $(CHECKS)/cases/scan_lane_enable)
 
-check-scan-chip-cases: $(CHECKS_CHIP)/place.done $(CHECKS_LANE)/place.done
-	@python3 $(CHECKS_CASES)/scan_damage.py cut $(CHECKS_CHIP)/place.v $(CHECKS)/cases/chip_cut.v > /dev/null
+check-scan-chip-cases:
+	@$(CHECKS_RUN_INPUTS) --run $(CHECKS_CHIP_RUN) --run $(CHECKS_LANE_RUN) $(CHECKS_CHIP_NETLIST) \
+	    $(CHECKS_LANE_NETLIST)
+	@python3 $(CHECKS_CASES)/scan_damage.py cut $(CHECKS_CHIP_NETLIST) $(CHECKS)/cases/chip_cut.v > /dev/null
 	$(call expect_fault,scan_chip_cut,chain cut,$(CHECKS_SCAN_CHIP) \
 	    --netlist $(CHECKS)/cases/chip_cut.v --out $(CHECKS)/cases/scan_chip_cut)
 
@@ -78,15 +98,22 @@ check-scan-chip-cases: $(CHECKS_CHIP)/place.done $(CHECKS_LANE)/place.done
 # Unknowns after reset
 # ----------------------------------------------------------------------------
 
+# The chip's final netlist, with its lanes', from reset in four states
 CHECKS_XPROP = python3 scripts/xcheck.py --bench tb/xcheck_tb.sv --simulator '$(CHECKS_SIM)' \
-               $(addprefix --models ,$(CHECKS_INNER) $(CHECKS_MODELS))
+               $(addprefix --models ,$(CHECKS_INNER) $(CHECKS_MODELS) flow/chip/bondpad_70x70.v)
 
 check-xprop: check-xprop-cases
-	@$(CHECKS_XPROP) --out $(CHECKS)/xprop --rtl $(shell python3 flow/scripts/design_files.py design.json files)
+	@$(CHECKS_RUN_INPUTS) --run $(CHECKS_CHIP_RUN) --run $(CHECKS_LANE_RUN) $(CHECKS_CHIP_NETLIST) \
+	    $(CHECKS_LANE_NETLIST)
+	@$(call checks_timed,$(CHECKS_XPROP) --out $(CHECKS)/xprop --design $(CHECKS_LANE_NETLIST) $(CHECKS_CHIP_NETLIST))
 
+# The register behind irq loses its reset and holds its value
 check-xprop-cases:
+	@$(CHECKS_RUN_INPUTS) --run $(CHECKS_CHIP_RUN) --run $(CHECKS_LANE_RUN) $(CHECKS_CHIP_NETLIST) \
+	    $(CHECKS_LANE_NETLIST)
+	@python3 $(CHECKS_CASES)/xprop_damage.py irq $(CHECKS_CHIP_NETLIST) $(CHECKS)/cases/chip_unreset.v > /dev/null
 	$(call expect_fault,xprop_unreset,irq unknown,$(CHECKS_XPROP) \
-	    --out $(CHECKS)/cases/xprop_unreset --rtl $(CHECKS_CASES)/xprop_unreset.sv)
+	    --out $(CHECKS)/cases/xprop_unreset --design $(CHECKS_LANE_NETLIST) $(CHECKS)/cases/chip_unreset.v)
 
 # ----------------------------------------------------------------------------
 # Starting utilization
@@ -101,11 +128,14 @@ CHECKS_UTILIZATION = python3 scripts/utilization.py --top swell_demod --block sw
                      --outside 'sg13g2_IOPad*' --macro 'RM_IHPSG13_*' --row-height 3.78 \
                      --target 53 --tolerance 1
 
-check-utilization: $(CHECKS_CHIP)/synth.done $(CHECKS_LANE)/synth.done $(CHECKS_CHIP)/floorplan.done \
-    check-utilization-cases
-	@$(CHECKS_UTILIZATION) --def $(CHECKS_CHIP)/floorplan.def
+CHECKS_UTILIZATION_INPUTS := $(CHECKS_CHIP)/synth/synth.v $(CHECKS_LANE)/synth/synth.v $(CHECKS_CHIP)/floorplan.def
 
-check-utilization-cases: $(CHECKS_CHIP)/synth.done $(CHECKS_LANE)/synth.done $(CHECKS_CHIP)/floorplan.done
+check-utilization: check-utilization-cases
+	@$(CHECKS_RUN_INPUTS) $(CHECKS_UTILIZATION_INPUTS)
+	@$(call checks_timed,$(CHECKS_UTILIZATION) --def $(CHECKS_CHIP)/floorplan.def)
+
+check-utilization-cases:
+	@$(CHECKS_RUN_INPUTS) $(CHECKS_UTILIZATION_INPUTS)
 	@python3 $(CHECKS_CASES)/enlarge_outline.py $(CHECKS_CHIP)/floorplan.def \
 	    $(CHECKS)/cases/outline_large.def > /dev/null
 	$(call expect_fault,utilization_large,FAIL,$(CHECKS_UTILIZATION) \

@@ -25,7 +25,7 @@ def fail(message, code=BROKEN):
 
 def main():
     parser = argparse.ArgumentParser(description="Unknown control outputs after reset")
-    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--design", nargs="+", required=True, help="netlists or RTL of the chip")
     parser.add_argument("--models", action="append", default=[], help="cell or macro models")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--simulator", required=True,
@@ -33,7 +33,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    files = args.models + args.rtl + [args.bench]
+    files = args.models + args.design + [args.bench]
     for path in files:
         if not Path(path).is_file():
             fail(f"no file {path}")
