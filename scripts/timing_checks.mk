@@ -136,19 +136,21 @@ clock-tree: bad.clock-tree bad.clock-lead bad.clock-lag
 	    echo "$@: $$(( SECONDS - start )) s"; exit $$status
 
 # The slack table is written even when a bank misses. Setup counts at the
-# slow corner, hold at both.
+# slow corner, hold at both. BANK_RST=doc/FILE puts the RST table where a
+# document can include it.
+BANK_RST   ?= $(TCHECKS)/bank_slack.rst
 BANK_TABLE = python3 scripts/bank_table.py --banks $(1) --slow $(2)/bank_slack.slow_1p08V_125C.csv \
-    --fast $(2)/bank_slack.fast_1p32V_m40C.csv --run "$(3)" --csv $(2)/bank_slack.csv --rst $(2)/bank_slack.rst
+    --fast $(2)/bank_slack.fast_1p32V_m40C.csv --run "$(3)" --csv $(2)/bank_slack.csv --rst $(4)
 
 TCHECK_RUN_NAME = the sign-off run in $(TCHECK_CHIP_RUN) \
     ($(shell python3 scripts/run_inputs.py --describe $(TCHECK_CHIP_RUN) 2>/dev/null || echo "no report"))
 
 bank-slack: bad.bank-slack
 	@$(call tcheck_inputs,$(TCHECK_RUN_FILES))
-	@rm -f $(TCHECKS)/bank_slack*
+	@rm -f $(TCHECKS)/bank_slack* $(BANK_RST)
 	@start=$$SECONDS; $(call run_sessions,bank_slack,func,$(TCHECK_CORNERS)) \
-	    $(call BANK_TABLE,$(BANK_COUNT),$(TCHECKS),$(TCHECK_RUN_NAME)) || status=1; \
-	    echo "bank slack table: $(TCHECKS)/bank_slack.csv and $(TCHECKS)/bank_slack.rst"; \
+	    $(call BANK_TABLE,$(BANK_COUNT),$(TCHECKS),$(TCHECK_RUN_NAME),$(BANK_RST)) || status=1; \
+	    echo "bank slack table: $(TCHECKS)/bank_slack.csv and $(BANK_RST)"; \
 	    echo "$@: $$(( SECONDS - start )) s"; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -242,7 +244,7 @@ bad.bank-slack:
 	@mkdir -p $(TCHECKS)/bad
 	$(call expect_fail,$(call flat_session,bank_slack,func,slow_1p08V_125C) && \
 	    $(call flat_session,bank_slack,func,fast_1p32V_m40C) && \
-	    $(call BANK_TABLE,1,$(TCHECKS)/bad,the bad case $(TCHECK_SMALL)),^bank_slack: FAIL func)
+	    $(call BANK_TABLE,1,$(TCHECKS)/bad,the bad case $(TCHECK_SMALL),$(TCHECKS)/bad/bank_slack.rst),^bank_slack: FAIL func)
 
 bad.shift-clocks:
 	$(call expect_fail,$(call flat_session,shift_clocks,shift,slow_1p08V_125C),^shift_clocks: FAIL shift$(comma) 3 of 8 .* 0 flops without scan)
