@@ -507,8 +507,10 @@ def judge(layout, technology, net, path, tally, slack):
             if not held:
                 raise CannotJudge(f"{net}: segment {lower} ({x0}, {y0}) to {upper} ({x1}, {y1}) lies on no supply "
                                   "wire, via or instance")
-            tally["pins"][0] += 1
-            tally["pins"][1] = max(tally["pins"][1], current)
+            name = lower if lower == upper else technology.cut_between(lower, upper)
+            entry = tally["pins"].setdefault(name, [0, 0.0])
+            entry[0] += 1
+            entry[1] = max(entry[1], current)
 
 
 def inside(box, x, y, slack):
@@ -549,7 +551,7 @@ def main():
         if missing := sorted(set(nets) - layout.supply_nets):
             raise CannotJudge(f"{', '.join(missing)} is no special net of {arguments.layout}")
         slack = 1.0 / layout.scale
-        tally = {"layers": {}, "pins": [0, 0.0], "vias": {}}
+        tally = {"layers": {}, "pins": {}, "vias": {}}
         for net, path in nets.items():
             judge(layout, technology, net, path, tally, slack)
         for (net, cut_layer, (count, x, y)), current in tally["vias"].items():
@@ -566,8 +568,10 @@ def main():
         ratio, current, limit, size, unit, net, (x, y) = entry["worst"]
         print(f"  {layer:<10} {entry['segments']:>9} {entry['over']:>6} {ratio:>7.3f} {current:>9.4f} {limit:>9.4f} "
               f"{size:>7.3g} {unit:<4}  {net} ({x:g}, {y:g})")
-    count, largest = tally["pins"]
-    print(f"  {count} segments lie on cell, macro or pad pins and are left to those views (largest {largest:.4f} mA)")
+    count = sum(entry[0] for entry in tally["pins"].values())
+    print(f"  {count} segments lie inside cell, macro or pad outlines off the grid and are left to those views:")
+    for layer, (segments, largest) in sorted(tally["pins"].items(), key=lambda item: technology.stack.index(item[0])):
+        print(f"  {layer:<10} {segments:>9}  largest {largest:.4f} mA")
 
     over = sum(entry["over"] for _, entry in layers)
     segments = sum(entry["segments"] for _, entry in layers)
