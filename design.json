@@ -31,6 +31,7 @@
     "rtl/swell_demod.sv",
     "rtl/swell_lane.sv",
     "rtl/sync_2ff.sv",
+    "rtl/test_mux.sv",
     "rtl/timebase.sv"
   ],
   "inc": [],
@@ -69,7 +70,8 @@
       "+test=workload",
       "+test=sf10",
       "+test=index",
-      "+test=mixed",
+      "+test=mixed +part=1",
+      "+test=mixed +part=2",
       "+test=stale",
       "+test=resets",
       "+test=dpreset",

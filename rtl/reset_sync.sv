@@ -24,7 +24,14 @@ module reset_sync (
     end
   end
 
-  // Scan needs the reset pin to reach every register directly
-  assign rst_out_n = test_mode ? rst_n : stage2;
+  // Scan needs the reset pin to reach every register directly. The bypass
+  // is a kit mux cell, so that case analysis on test_mode holds its select
+  // and rst_n reaches only the synchronizer in function mode.
+  test_mux u_bypass (
+    .func_in     (stage2),
+    .test_in     (rst_n),
+    .select_test (test_mode),
+    .mux_out     (rst_out_n)
+  );
 
 endmodule
