@@ -49,13 +49,60 @@ burst        header bursts, cut captures, a ninth symbol, a full result queue
 workload     16 SF9 captures at full bus rate, ``sf9_throttle_cycles``
 sf10         SF10 at full rate with the store full, credit throttles
 index        samples carrying their own index (R1)
-mixed        SF9, SF12, SF7, SF12 back to back, both SF12 regions in use (R2)
+mixed part 1 SF9, SF12, SF7 whole, then the second SF12 capture streaming while
+             the first is in the lanes (R2), dropped by a datapath reset in
+             mid-transform, and SF7 in the first cycle after the reset
+mixed part 2 SF7, then the second SF12 capture whole
 stale        symbol started on a stale credit (R2)
 resets       ``rst_n`` and the sample-domain reset in mid-traffic (R5)
 dpreset      datapath reset at every byte position of a record (R7)
 config       registers, readback order, interrupts, ``res_ready`` held low, PPS
 allsf        one capture at each SF from 7 to 11
 ============ ==================================================================
+
+2.1 Bench time
+--------------
+
+The chip bench is built once by the simulator (about 5 s to translate and
+26 s to compile on four cores, or 60 s on one) and then runs each plusargs
+entry on its own core. A run costs about 30 us of processor time per core
+cycle, almost all of it in the design: dropping the host's undefined phase
+between hold and launch saved only 6%. The ``mixed`` run was the longest by
+far, because both of its SF12 captures pass through only two store regions,
+so their 16 symbols take eight rounds of two transforms. It is split into two
+parts of about four rounds each, and part 1 ends its second SF12 capture with
+a datapath reset instead of a further half round of transforms. Every capture
+of the set is still checked whole in one part or the other.
+
+The figures below were taken on the same machine, one run at a time, with the
+bench binaries of the sign-off command's bench check before the split (run
+``build/h_tests/chip.bench0``) and after it (``build/h_tests/chip.bench1``).
+
+=============== ============ ========== ============ ==========
+Run             Cycles       Seconds    Cycles       Seconds
+                before       before     after        after
+=============== ============ ========== ============ ==========
+workload        175,083      6.5        175,083      5.0
+sf10            78,027       2.5        78,027       3.3
+index           4,011        0.1        4,011        0.1
+mixed           540,171      14.9
+mixed part 1                            286,579      8.4
+mixed part 2                            270,891      8.0
+stale           75,067       2.1        75,067       2.3
+resets          28,285       1.6        28,285       1.3
+dpreset         27,112       1.0        27,112       1.0
+config          35,355       1.4        35,355       1.4
+allsf           117,291      4.2        117,291      3.5
+burst           41,011       1.8        41,011       1.6
+all runs        1,121,413    36.0       1,138,712    35.9
+=============== ============ ========== ============ ==========
+
+The longest run falls from 540,171 to 286,579 cycles, so the bench check's
+wall time falls from the build plus about 16 s to the build plus about 9 s.
+The sum over the runs, which the mutant and gate-level checks repeat, rises
+by 1.5% in cycles. The seconds vary by about 20% with the machine's load,
+and the sign-off command reported 41 s for the runs both before and after on
+a loaded machine.
 
 3. Assertions in the RTL
 ========================

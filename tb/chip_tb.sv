@@ -689,39 +689,94 @@ module chip_tb;
     print_cycles(start);
   endtask
 
-  // SF9, SF12, SF7, SF12. The second SF12 capture must stream while the
-  // first is still in the lanes, so both SF12 regions are in use at once.
+  // SF9, SF12, SF7, SF12 back to back. The second SF12 capture must stream
+  // while the first is still in the lanes, so both SF12 regions are in use at
+  // once. The store holds two SF12 regions, so the two SF12 captures take
+  // eight rounds of two transforms, and the set is split over two runs. Part
+  // 1 sends the first three captures whole and the fourth up to its first
+  // symbol, which a datapath reset then drops from the lanes once the first
+  // SF12 record is out. The SF7 capture follows in the first cycle after the
+  // reset. Part 2 sends the SF7 capture and the second SF12 capture whole.
+  // Part 0 sends all four whole in one run.
   task automatic run_mixed();
     int      first;
     int      count;
+    int      part;
+    int      tag;
     realtime start;
     int      records_before;
     int      sf12_symbols;
     int      sf12_tag;
 
+    part = 0;
+    void'($value$plusargs("part=%d", part));
+    if (part < 0 || part > 2) begin
+      abort_run($sformatf("mixed run has no part %0d", part));
+    end
+    load_set("mixed", first, count);
     verifier.strict_order = 1'b0;
     rx.ready_mode         = READY_RANDOM;
-    sf12_tag              = next_tag + 2;
-    run_full_rate("mixed", first, count, start);
+    chip_reset(200.0);
+    read_reset_registers();
+    host.wait_credit();
+    start = $realtime;
+
+    sf12_tag = next_tag + 2;
+    if (part == 2) begin
+      send_capture(first + 2, tag);
+      send_capture(first + 3, tag);
+    end else begin
+      for (int c = first; c < first + 3; c++) begin
+        send_capture(c, tag);
+      end
+      if (part == 1) begin
+        send_header_of(first + 3, new_tag());
+        send_symbols(first + 3, 0, 0);
+      end else begin
+        send_capture(first + 3, tag);
+      end
+    end
+
+    // Symbols sent when the first SF12 record comes out: more than the first
+    // three captures hold once the second SF12 capture has started
     sf12_symbols = -1;
-    while (verifier.outstanding() != 0 && total_errors() == 0) begin
+    while (part != 2 && sf12_symbols < 0 && verifier.outstanding() != 0 && total_errors() == 0) begin
       records_before = verifier.records_checked;
       while (verifier.records_checked == records_before && $realtime - start < 0.9 * watchdog_ns) begin
         #(100.0);
       end
-      if (verifier.last_record_tag == sf12_tag && sf12_symbols < 0) begin
+      if (verifier.last_record_tag == sf12_tag) begin
         sf12_symbols = host.symbols_sent;
       end
       if ($realtime - start >= 0.9 * watchdog_ns) begin
         break;
       end
     end
-    $display("symbols streamed before the first SF12 record: %0d", sf12_symbols);
-    if (sf12_symbols <= 24) begin
-      fail("the second SF12 capture did not stream while the first was in the lanes");
+    if (part != 2) begin
+      $display("symbols streamed before the first SF12 record: %0d", sf12_symbols);
+      if (sf12_symbols <= 24) begin
+        fail("the second SF12 capture did not stream while the first was in the lanes");
+      end
+    end
+
+    // The open capture keeps busy high, so the reset waits only for the
+    // other records
+    if (part == 1) begin
+      while (verifier.outstanding() != 0 && $realtime - start < 0.9 * watchdog_ns) begin
+        #(100.0);
+      end
+      if (busy !== 1'b1) begin
+        fail("busy low with the second SF12 capture open");
+      end
+      config_write(REG_CTRL, 16'h0002);
+      host.await_reset();
+      send_capture(first + 2, tag);
+      check_first_header(host.headers_queued, "datapath reset");
     end
     wait_results(1500000.0);
-    $display("FIGURE mixed_throttle_cycles %0d", host.throttle_cycles);
+    if (part != 2) begin
+      $display("FIGURE mixed_throttle_cycles %0d", host.throttle_cycles);
+    end
     print_cycles(start);
   endtask
 
@@ -749,7 +804,7 @@ module chip_tb;
   endtask
 
   // One capture at each SF from 7 to 11. The SF12 capture is left out,
-  // since the mixed run carries two and time is short.
+  // since the mixed runs carry two and time is short.
   task automatic run_allsf();
     int      first;
     int      count;
@@ -1477,7 +1532,7 @@ module chip_tb;
       "workload": watchdog_ns = 3.0e6;
       "sf10":     watchdog_ns = 2.5e6;
       "index":    watchdog_ns = 0.3e6;
-      "mixed":    watchdog_ns = 8.0e6;
+      "mixed":    watchdog_ns = $test$plusargs("part=") ? 4.0e6 : 8.0e6;
       "sf12":     watchdog_ns = 8.0e6;
       "allsf":    watchdog_ns = 3.0e6;
       "stale":    watchdog_ns = 1.5e6;
