@@ -87,7 +87,19 @@ endef
 # ANT-9312  the kit's pad views state no gate area for the output pads'
 #           core-side inputs, which the antenna check then counts as no
 #           gates; the kit's antenna deck judges them in the GDS
-CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764,DRT-9890,ANT-9312
+# STA-1556  function and shift mode each have a slow and a fast scene; the
+#           stages name the scene wherever they judge one
+# STA-3793  shift mode ties the lanes' reset and scan enable pins, which the
+#           lane's timing view cannot follow inside; the lane's own sign-off
+#           times its shift mode
+CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764,DRT-9890,ANT-9312,STA-1556,STA-3793
+
+# Messages that the chip's routed repair may pass beside those:
+# RCX-0570  the port nets run from pad to bond pad as special wires, which
+#           the extractor takes for open; their few microns of metal outside
+#           the pad cells add nothing that repair could change, and sign-off
+#           extracts them itself
+CHIP_ECO_ALLOW := RCX-0570
 
 # Messages that the lane's stages behind the clock tree may pass, each with
 # its reason:
