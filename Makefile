@@ -150,10 +150,11 @@ $(LANE)/abstract.in: $(LANE)/finish.done FORCE
 
 $(LANE)/view_slow.in $(LANE)/view_typ.in $(LANE)/view_fast.in: $(LANE)/finish.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) $(PNR_LIBS) -- $(LANE)/final.odb flow/lane/view.tcl $(LANE_RCX) \
-	    $(LANE_SETTINGS)
+	    flow/scripts/cut_resistance.tcl $(KIT_TECH_LEF) $(LANE_SETTINGS)
 
 $(LANE)/view_%.done: PNR_SCRIPT = view
 $(LANE)/view_%.done: export RCX_RULES := $(LANE_RCX)
+$(LANE)/view_%.done: export KIT_TECH_LEF := $(KIT_TECH_LEF)
 $(LANE)/view_slow.in $(LANE)/view_slow.done: PNR_LIBS = $(LIB_SLOW)
 $(LANE)/view_typ.in $(LANE)/view_typ.done: PNR_LIBS = $(LIB_TYP)
 $(LANE)/view_fast.in $(LANE)/view_fast.done: PNR_LIBS = $(LIB_FAST)
@@ -225,6 +226,7 @@ endif
 -include scripts/checks.mk
 -include scripts/timing_checks.mk
 include scripts/floorplan.mk
+include scripts/handoff.mk
 
 # ============================================================================
 # Project targets

@@ -16,6 +16,8 @@ PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 # kit's LEF and Liberty, whose via rules and track pitches differ from the
 # PDK's own technology LEF
 TECH_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef
+# The kit's own technology LEF, whose cut layers carry their resistance
+KIT_TECH_LEF := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF  := $(PLATFORM)/lef/sg13g2_stdcell.lef
 LIB_SLOW  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_TYP   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib

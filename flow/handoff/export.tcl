@@ -36,23 +36,8 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 # ----------------------------------------------------------------------------
 
 # Via resistance per cut
-set channel [open $kit_tech_lef]
-set layer ""
-set cuts {}
-foreach line [split [read $channel] \n] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} { set layer $name; set cut 0 }
-    if {$layer eq ""} continue
-    if {[regexp {^\s+TYPE\s+CUT\s*;} $line]} { set cut 1 }
-    if {$cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} { dict set cuts $layer $ohms }
-    if {[regexp "^END\\s+$layer\\s*\$" $line]} { set layer "" }
-}
-close $channel
-if {![dict size $cuts]} { error "$stage: no cut layer resistance in $kit_tech_lef" }
-dict for {name ohms} $cuts {
-    set tech_layer [[ord::get_db_tech] findLayer $name]
-    if {$tech_layer eq "NULL"} { error "$stage: the database has no layer $name" }
-    $tech_layer setResistance $ohms
-}
+source flow/scripts/cut_resistance.tcl
+set cuts [set_cut_resistance $kit_tech_lef]
 puts "$stage: cut resistance per via [join [lmap {name ohms} $cuts { string cat $name " " $ohms }] {, }] ohm"
 
 # Nominal extraction

@@ -15,5 +15,7 @@ load_stage final
 
 set corner [string range $::env(FLOW_STAGE) [string length view_] end]
 run_hook before_views
+source flow/scripts/cut_resistance.tcl
+set_cut_resistance $::env(KIT_TECH_LEF)
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name ${top}_$corner $build_dir/${top}_$corner.lib
