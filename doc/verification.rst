@@ -104,6 +104,59 @@ by 1.5% in cycles. The seconds vary by about 20% with the machine's load,
 and the sign-off command reported 41 s for the runs both before and after on
 a loaded machine.
 
+2.2 Status pins
+---------------
+
+The function constraints (``constraints/chip_func.sdc``) give the paths to
+``irq``, ``ovf``, ``busy`` and ``scan_out`` a multicycle of 2 for setup, so a
+value that the driving register holds for one cycle only may not appear at the
+pin. Each status pin is one register in ``status`` behind its pad. The
+sign-off command's design check rejects a bind or hierarchical reference into
+the design (``bench/inside``), so the chip bench samples the pins themselves,
+in the middle of every core cycle of every run, from eight cycles after each
+release of ``rst_n``. The rules are listed below.
+
+======== ===============================================================
+Pin      Rule
+======== ===============================================================
+irq      holds every value for at least two core cycles
+ovf      holds every value for at least two core cycles
+busy     never high for one core cycle alone
+======== ===============================================================
+
+``busy`` cannot keep the stricter rule. In the ``dpreset`` run it drops for
+one cycle at 106,943 ns, when the last record leaves the queue one cycle
+before a header opens a capture (``queue_count`` falls to 0 and
+``alloc_busy`` rises a cycle later). The pin may not show such a gap, which
+only lengthens ``busy`` as the host sees it. ``busy`` is also high for one
+cycle, four cycles after each release of ``rst_n``, because the lanes' reset
+ends one cycle after that of ``status`` and ``lane_busy`` is the inverse of
+all four ``cmd_ready``. That pulse contradicts the definition of ``busy`` in
+the specification, section 9, and the check starts after it.
+
+Each rule was seen to fail once with ``+hold_fault=NAME``, which makes the
+check see that pin toggle for four cycles. The runs below used the bench
+binary of the bench check ``build/h_tests/chip.bench3``.
+
+====================================== ======================================================
+Run                                    First error
+====================================== ======================================================
++test=index +hold_fault=irq            2247.4 ns: irq changed in two consecutive core cycles
++test=index +hold_fault=ovf            2247.4 ns: ovf changed in two consecutive core cycles
++test=index +hold_fault=busy           2247.4 ns: busy high for one core cycle alone
+====================================== ======================================================
+
+No such check backs the exception on ``scan_out``. In the RTL each lane
+passes ``scan_in`` straight to ``scan_out``, so the RTL runs see a constant.
+In the layout the pin carries the last flop of the lane's chain, which is
+``pk_mag[1]`` in the current lane netlist (``build/lane/final.v``), and that
+register changes in consecutive cycles throughout every last pass. The lane
+bench shows it with ``+chain_end_check``: ``+lane=0 +list=list.txt
++chain_end_check`` fails at cycle 886 of ``sf7_up``. The exception is
+therefore safe only because nothing samples ``scan_out`` in function mode,
+which the tester and board rules of the integration notes, section 4.1,
+provide and no bench can check.
+
 3. Assertions in the RTL
 ========================
 

@@ -193,6 +193,66 @@ module chip_tb;
     end
   end
 
+  // The function constraints give irq, ovf and busy two core cycles to
+  // settle at the pin, so a value that its register holds for one cycle only
+  // may not appear there. Each pin is one status register behind its pad, so
+  // the pins are sampled in the middle of every core cycle. irq and ovf must
+  // hold every value for two cycles. busy may drop for one cycle, when the
+  // last record leaves the queue in the cycle before a header opens a
+  // capture, since the host then sees it stay high, but it must never be
+  // high for one cycle alone. The lanes leave reset after status and hold
+  // busy high for one cycle then, so the check starts eight cycles after the
+  // reset pin rises. +hold_fault=NAME makes the check see that pin toggle for
+  // four cycles, which must fail the run.
+  localparam int HOLD_SETTLE_CYCLES = 8;
+
+  string      hold_fault   = "";
+  logic [2:0] hold_mask    = 3'b000;
+  int         hold_cycles  = 0;
+  logic [2:0] hold_last    = 3'b000;
+  logic [2:0] hold_changed = 3'b000;
+  bit         busy_rose    = 1'b0;
+
+  initial begin
+    void'($value$plusargs("hold_fault=%s", hold_fault));
+    case (hold_fault)
+      "":      hold_mask = 3'b000;
+      "irq":   hold_mask = 3'b100;
+      "ovf":   hold_mask = 3'b010;
+      "busy":  hold_mask = 3'b001;
+      default: abort_run($sformatf("hold_fault=%s names no status pin", hold_fault));
+    endcase
+  end
+
+  always @(negedge core_clk or negedge rst_n) begin
+    logic [2:0] now;
+    if (!rst_n) begin
+      hold_cycles  = 0;
+      hold_changed = 3'b000;
+      busy_rose    = 1'b0;
+    end else if (resets_applied > 0) begin
+      now = {irq, ovf, busy};
+      if (hold_cycles > HOLD_SETTLE_CYCLES + 200 && hold_cycles <= HOLD_SETTLE_CYCLES + 204) begin
+        now = now ^ (hold_mask & {3{hold_cycles[0]}});
+      end
+      if (hold_cycles > HOLD_SETTLE_CYCLES) begin
+        if (now[2] !== hold_last[2] && hold_changed[2]) begin
+          fail($sformatf("irq changed in two consecutive core cycles, to %b", now[2]));
+        end
+        if (now[1] !== hold_last[1] && hold_changed[1]) begin
+          fail($sformatf("ovf changed in two consecutive core cycles, to %b", now[1]));
+        end
+        if (!now[0] && hold_last[0] && busy_rose) begin
+          fail("busy high for one core cycle alone");
+        end
+        hold_changed = now ^ hold_last;
+        busy_rose    = now[0] && !hold_last[0];
+      end
+      hold_last = now;
+      hold_cycles++;
+    end
+  end
+
   // First credit fall after a reset request
   task automatic watch_credit_fall();
     fork

@@ -986,6 +986,29 @@ module lane_tb;
   end
 
   // ==========================================================================
+  // Chain end
+  // ==========================================================================
+
+  // The layout ends the lane's scan chain at pk_mag[1], which drives the
+  // chip's scan_out pin in function under a two-cycle exception. It changes
+  // in consecutive cycles of every last pass, so this check fails any run
+  // that transforms a symbol; it runs only with +chain_end_check, to show
+  // that the exception rests on scan_out being unused in function.
+  bit   chain_end_check   = 1'b0;
+  logic chain_end_last    = 1'b0;
+  bit   chain_end_changed = 1'b0;
+
+  always @(negedge clk) begin
+    if (chain_end_check && running) begin
+      if (pk_mag[1] !== chain_end_last && chain_end_changed) begin
+        fail(done_job, "pk_mag[1], the chain end, changed in two consecutive cycles");
+      end
+      chain_end_changed = (pk_mag[1] !== chain_end_last);
+      chain_end_last    = pk_mag[1];
+    end
+  end
+
+  // ==========================================================================
   // Options, clock, reset and watchdog
   // ==========================================================================
 
@@ -994,6 +1017,7 @@ module lane_tb;
     void'($value$plusargs("input_ns=%f", input_ns));
     void'($value$plusargs("resets=%d", resets));
     shuffle = $test$plusargs("shuffle");
+    chain_end_check = $test$plusargs("chain_end_check");
     void'($value$plusargs("lane=%d", lane));
     void'($value$plusargs("sf=%d", sf_filter));
     void'($value$plusargs("skip=%d", skip));
