@@ -48,7 +48,8 @@ Run          Covers
 burst        header bursts, cut captures, a ninth symbol, a full result queue
 workload     16 SF9 captures at full bus rate, ``sf9_throttle_cycles``
 sf10         SF10 at full rate with the store full, credit throttles
-index        samples carrying their own index (R1)
+index        samples carrying their own index (R1), then two-path SF9 symbols
+             from idle lanes, so lane 3 takes symbols 3 and 7
 mixed part 1 SF9, SF12, SF7 whole, then the second SF12 capture streaming while
              the first is in the lanes (R2), dropped by a datapath reset in
              mid-transform, and SF7 in the first cycle after the reset

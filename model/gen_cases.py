@@ -76,6 +76,10 @@ def lane_cases():
 
     noise = np.random.RandomState(7002).randint(-2048, 2048, size=(512, 2))
     cases["sf9_noise"] = (9, 0, [(int(i), int(q)) for i, q in noise])
+
+    symbols = two_path_capture(9)["symbols"]
+    cases["sf9_twopath_up"] = (9, 0, symbols[3])
+    cases["sf9_twopath_down"] = (9, 1, symbols[7])
     return cases
 
 
@@ -152,6 +156,72 @@ def index_capture(channel, coarse):
     return result
 
 
+# ---------------------------------------------------------------------------
+# Two paths of nearly equal power
+# ---------------------------------------------------------------------------
+
+# A second path 30 samples later peaks 30 bins from the first. Its amplitude
+# is set for each symbol so that the two peak magnitudes differ by less than
+# 64, with bit 6 set in the first path's larger component and clear in the
+# second's. A lane whose magnitude had that bit stuck high would then report
+# the second path as the peak.
+TWO_PATH_DELAY = (100.0, 130.0)
+TWO_PATH_CFO = 12.0
+TWO_PATH_AMPLITUDE = 800.0
+
+
+def peak_with_bit6_high(result, sf):
+    best_bin, best_mag = None, None
+    for offset, (re, im) in enumerate(result["words"]):
+        larger = max(abs(re), abs(im)) | 64
+        smaller = min(abs(re), abs(im))
+        magnitude = larger + (smaller >> 2) + (smaller >> 3)
+        bin_number = model.rev(offset, sf)
+        if best_mag is None or magnitude > best_mag or (magnitude == best_mag and bin_number < best_bin):
+            best_bin, best_mag = bin_number, magnitude
+    return best_bin
+
+
+def two_path_samples(sf, down, strong, weak, seed, phase):
+    one = model.chirp(sf, down, TWO_PATH_DELAY[0], TWO_PATH_CFO, strong, 2.0, seed, phase)
+    two = model.chirp(sf, down, TWO_PATH_DELAY[1], TWO_PATH_CFO, weak, 0, 0, phase + 0.37)
+    return [(max(-2048, min(2047, i1 + i2)), max(-2048, min(2047, q1 + q2)))
+            for (i1, q1), (i2, q2) in zip(one, two)]
+
+
+# The second path's magnitude grows in proportion to its amplitude, so one
+# transform at equal amplitudes gives the amplitude that puts it 32 below the
+# first, and a few steps around that find one with bit 6 clear
+def two_path_symbol(sf, down, seed, phase):
+    size = 1 << sf
+    first = int(TWO_PATH_DELAY[0] * (1 if down else -1) + TWO_PATH_CFO) % size
+    second = int(TWO_PATH_DELAY[1] * (1 if down else -1) + TWO_PATH_CFO) % size
+    for step in range(100):
+        strong = TWO_PATH_AMPLITUDE * (1.0 + 0.002 * step)
+        result = model.lane_transform(two_path_samples(sf, down, strong, strong, seed, phase), sf, down)
+        magnitudes = dict(result["pk"])
+        centre = strong * (magnitudes[first] - 32) / magnitudes[second]
+        for fine in range(-10, 11):
+            weak = centre * (1.0 + 0.0002 * fine)
+            samples = two_path_samples(sf, down, strong, weak, seed, phase)
+            result = model.lane_transform(samples, sf, down)
+            if (not result["sat"] and result["peak"][0] == first
+                    and peak_with_bit6_high(result, sf) == second):
+                return samples
+    raise RuntimeError("no two-path symbol for seed %d" % seed)
+
+
+def two_path_capture(sf):
+    rng = np.random.RandomState(8007)
+    coarse = int(rng.randint(0, 1 << 40, dtype=np.int64))
+    symbols = [two_path_symbol(sf, index >= 6, int(rng.randint(1 << 30)), rng.uniform(0, 1))
+               for index in range(8)]
+    result = model.capture_record(10, sf, coarse, symbols)
+    result.update(channel=10, sf=sf, coarse_time=coarse, delay=TWO_PATH_DELAY[0],
+                  cfo=TWO_PATH_CFO, symbols=symbols, size=1 << sf)
+    return result
+
+
 def check_estimate(result):
     if result["delay"] is None:
         return
@@ -219,6 +289,8 @@ def write_chip_cases():
 
     rng = np.random.RandomState(8006)
     write_set("allsf", [random_capture(rng, sf + 1, sf) for sf in range(7, 13)])
+
+    write_set("twopath", [two_path_capture(9)])
 
 
 def main():

@@ -740,11 +740,21 @@ module chip_tb;
     print_cycles(start);
   endtask
 
+  // The index capture, then a capture whose every symbol holds a second path
+  // less than 64 below the peak in magnitude. It is sent from idle lanes at
+  // the full bus rate, so the SF9 symbols go to the lanes in turn and lane 3
+  // takes symbols 3 and 7.
   task automatic run_index();
     int      first;
     int      count;
+    int      two_path;
+    int      two_path_count;
+    int      tag;
     realtime start;
     run_full_rate("index", first, count, start);
+    wait_results(200000.0);
+    load_set("twopath", two_path, two_path_count);
+    send_capture(two_path, tag);
     wait_results(200000.0);
     print_cycles(start);
   endtask
@@ -1591,7 +1601,7 @@ module chip_tb;
     case (test_name)
       "workload": watchdog_ns = 3.0e6;
       "sf10":     watchdog_ns = 2.5e6;
-      "index":    watchdog_ns = 0.3e6;
+      "index":    watchdog_ns = 0.5e6;
       "mixed":    watchdog_ns = $test$plusargs("part=") ? 4.0e6 : 8.0e6;
       "sf12":     watchdog_ns = 8.0e6;
       "allsf":    watchdog_ns = 3.0e6;
