@@ -55,7 +55,8 @@ mixed part 1 SF9, SF12, SF7 whole, then the second SF12 capture streaming while
              mid-transform, and SF7 in the first cycle after the reset
 mixed part 2 SF7, then the second SF12 capture whole
 stale        symbol started on a stale credit (R2)
-resets       ``rst_n`` and the sample-domain reset in mid-traffic (R5)
+resets       ``rst_n`` and the sample-domain reset in mid-traffic, each followed
+             by a header or packet in the first cycle allowed (R5)
 dpreset      datapath reset at every byte position of a record (R7)
 config       registers, readback order, interrupts, ``res_ready`` held low, PPS
 allsf        one capture at each SF from 7 to 11
@@ -105,7 +106,35 @@ by 1.5% in cycles. The seconds vary by about 20% with the machine's load,
 and the sign-off command reported 41 s for the runs both before and after on
 a loaded machine.
 
-2.2 Status pins
+2.2 Resets
+----------
+
+Each of the three resets is applied alone, in mid-traffic, and followed by an
+access in the first sample cycle that the Interface Description, section 4,
+allows after it: once the host, having seen ``smp_credit`` low, sees it high
+again. The bench host sends the queued word in that cycle and the run checks
+that it left within 76 ns of the credit's rise (two synchronizer cycles and
+the launch edge), and that it is handled as the specification says: a header
+opens a capture whose record is exact, and a configuration packet writes or
+reads its register. The runs that do so are listed below.
+
+=================== =================================== ============================================ ==================
+Reset               Alone, in mid-traffic               First access after it                        Run
+=================== =================================== ============================================ ==================
+``rst_n``           byte 7 of a record on the bus and   header, record exact                         resets
+                    a capture streaming
+``rst_n``           symbol 3 of a capture streaming     configuration write and read, then every     resets
+                                                        register read back
+CTRL[0] sample      after a whole symbol; with the      header, record exact; configuration write    resets
+                    next symbol started and words in    and reads before any header
+                    flight; with two captures open
+CTRL[1] datapath    at every byte position of a held    header at each of 28 steps, record exact;    dpreset
+                    record                              configuration read of kept registers
+CTRL[1] datapath    SF12 symbol in a lane and its       header of an SF7 capture, record exact       mixed part 1
+                    capture open
+=================== =================================== ============================================ ==================
+
+2.3 Status pins
 ---------------
 
 The function constraints (``constraints/chip_func.sdc``) give the paths to

@@ -26,6 +26,7 @@ module chip_host #(
   localparam int AWAIT_RESET  = 28;
   localparam int AWAIT_TIME   = 29;
   localparam int CONFIG_DATA  = 30;
+  localparam int CONFIG_HEAD  = 31;
 
   localparam logic [6:0] REG_CTRL   = 7'h01;
   localparam logic [6:0] REG_IRQ_EN = 7'h04;
@@ -50,6 +51,8 @@ module chip_host #(
   longint store_throttle_cycles = 0;
   int     headers_sent          = 0;
   int     headers_queued        = 0;
+  int     packets_sent          = 0;
+  realtime packet_time          = 0.0;
   int     symbols_sent          = 0;
   int     stale_sent            = 0;
   int     stale_on_high         = 0;
@@ -133,7 +136,7 @@ module chip_host #(
   task automatic send_config(input bit write, input logic [6:0] address, input logic [15:0] data);
     logic [23:0] noise;
     noise = noise24();
-    stream.push_back({8'h00, 8'h3C, write, address, noise[7:0]});
+    stream.push_back({1'b1, 7'h00, 8'h3C, write, address, noise[7:0]});
     stream.push_back({1'b0, write, 6'b0, noise[23:16], data});
     if (write) begin
       writes.push_back({address, data});
@@ -239,6 +242,10 @@ module chip_host #(
       if (entry[SYMBOL_START]) begin
         symbols_sent++;
         after_header = 1'b0;
+      end
+      if (entry[CONFIG_HEAD]) begin
+        packets_sent++;
+        packet_time = $realtime;
       end
       if (entry[CONFIG_DATA]) begin
         take_write(writes.pop_front());

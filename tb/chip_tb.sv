@@ -152,6 +152,19 @@ module chip_tb;
     end
   endtask
 
+  // The same for the first configuration packet after a reset
+  task automatic check_first_packet(input int packet_number, input string what);
+    real after_rise;
+    while (host.packets_sent < packet_number) begin
+      @(posedge smp_clk);
+    end
+    after_rise = host.packet_time - credit_rise_time;
+    $display("packet %0.1f ns after the credit returned from the %s", after_rise, what);
+    if (after_rise > 76.0) begin
+      fail($sformatf("packet after the %s came %0.1f ns after the credit", what, after_rise));
+    end
+  endtask
+
   // busy is high once a header has been taken, unless a reset closed the
   // capture first
   initial begin
@@ -1045,6 +1058,28 @@ module chip_tb;
     config_read(REG_STATUS, 16'h0000, 16'h0005);
     config_read(REG_OVF_COUNT, 16'h0000, 16'hFFFF);
     wait_results(200000.0);
+
+    // rst_n while a capture streams, then configuration packets in the first
+    // cycle the host may send them
+    begin
+      int symbols_before;
+      int packets_before;
+      config_write(REG_SCRATCH, 16'h3E71);
+      send_capture(short_set + 1, tag);
+      symbols_before = host.symbols_sent;
+      while (host.symbols_sent < symbols_before + 3) begin
+        @(posedge smp_clk);
+      end
+      $display("reset pin with symbol %0d of a capture streaming", host.symbols_sent - symbols_before);
+      chip_reset(151.0, 1'b1);
+      packets_before = host.packets_sent;
+      config_write(REG_SCRATCH, 16'h6D2B);
+      config_read(REG_SCRATCH, 16'h6D2B, 16'hFFFF);
+      check_first_packet(packets_before + 1, "reset pin");
+      read_registers(16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h6D2B, 16'h0000, 16'h0000);
+      send_capture(short_set + 2, tag);
+      wait_results(200000.0);
+    end
     print_cycles(start);
 
     // The same capture twice from the reset pin, with the clocks in the same
