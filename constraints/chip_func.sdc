@@ -124,8 +124,8 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 # In function the chains hold data flops' outputs at scan_out, which takes
-# the status pins' budget over two cycles. scan_in reaches only the idle scan inputs, and
-# scan_en only once the layout flow frees it to time and buffer its tree.
+# the status pins' budget over two cycles. scan_in reaches only the lanes'
+# idle scan inputs, and scan_en is held.
 set_input_delay  -clock core_clk -max 0.0 [get_ports {scan_in* scan_en}]
 set_input_delay  -clock core_clk -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay -clock core_clk -max 0.0 [get_ports scan_out*]

@@ -61,21 +61,27 @@ proc chip_clock_arrivals {clock_name} {
     list $arrival $srams
 }
 
-# Each SRAM's clock arrival less the mean arrival at the flops that launch
-# into its request pins, as a dict of SRAM and lag
+# Each SRAM's clock arrival less the arrivals at its port registers, the
+# flops that launch into its request pins and those that take its data, as a
+# dict of SRAM and {least most} lag
 proc chip_sram_lags {arrival srams} {
     set lags {}
     foreach pin $srams {
         set sram [get_full_name [get_cells -of_objects $pin]]
         set inputs [get_pins [lmap pattern $::sram_request_pins { string cat $sram / $pattern }]]
-        set launch {}
+        set ports {}
         foreach start [get_fanin -to $inputs -flat -startpoints_only] {
             set start [get_full_name $start]
-            if {[dict exists $arrival $start]} { lappend launch [dict get $arrival $start] }
+            if {[dict exists $arrival $start]} { lappend ports [dict get $arrival $start] }
         }
-        if {![llength $launch]} continue
-        set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-        dict set lags $sram [expr {[dict get $arrival [get_full_name $pin]] - $mean}]
+        foreach end [get_fanout -from [get_pins $sram/A_DOUT*] -flat -endpoints_only] {
+            set clock [get_full_name [get_cells -of_objects $end]]/CLK
+            if {[dict exists $arrival $clock]} { lappend ports [dict get $arrival $clock] }
+        }
+        if {![llength $ports]} continue
+        set ports [lsort -real $ports]
+        set time [dict get $arrival [get_full_name $pin]]
+        dict set lags $sram [list [expr {$time - [lindex $ports end]}] [expr {$time - [lindex $ports 0]}]]
     }
     return $lags
 }
@@ -92,7 +98,7 @@ proc chip_clock_figures {stage clock_name} {
         $stage $clock_name $latest $earliest $mean [expr {$latest - $earliest}] [llength $times]]
     set lags [chip_sram_lags $arrival $srams]
     dict for {sram lag} $lags {
-        puts [format "%s: %s lags its flops by %.3f ns" $stage $sram $lag]
+        puts [format "%s: %s lags its port registers by %.3f to %.3f ns" $stage $sram {*}$lag]
     }
     if {$clock_name ne "core_clk"} { return [list $latest [expr {$latest - $earliest}] $lags] }
     foreach pin [get_pins -quiet */$::lane_clock_pin] {

@@ -108,7 +108,7 @@ set_dont_touch [get_nets $trunk_nets]
 # below the sample and result clock muxes
 set_wire_rc -clock -layers $clock_wire_layers
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-    -apply_ndr none
+    -apply_ndr none -buf_list $cts_buffers -root_buf $trunk_buffer -max_sink_slew $clock_max_slew
 report_cts -out_file $reports/cts_tree.rpt
 
 # ----------------------------------------------------------------------------
@@ -205,6 +205,75 @@ foreach inverter $inverters {
 lassign [chip_clock_figures cts core_clk] insertion skew lags
 
 # ----------------------------------------------------------------------------
+# Balance and slew
+# ----------------------------------------------------------------------------
+
+# The builder balances gated and falling-edge branches coarsely and leaves
+# some leaves slow; the tree is evened out to the sign-off limits with margin
+run_hook balance_clocks $clock_max_slew $clock_max_skew
+estimate_parasitics -placement
+lassign [chip_clock_figures cts core_clk] insertion skew lags
+
+# ----------------------------------------------------------------------------
+# SRAM clocks beside their port registers
+# ----------------------------------------------------------------------------
+
+# An SRAM's clock comes from wherever the builder put its pin, often levels
+# deeper than its port registers, and the return path pays for every
+# picosecond that it lags them. Each SRAM clock pin takes a buffer of its
+# own, beside the pin, fed from the net that feeds the leaf buffer of most
+# of its data registers, so that it arrives with them.
+proc leaf_parent {sram} {
+    set counts {}
+    foreach pin [get_pins $sram/A_DOUT*] {
+        foreach end [get_fanout -from $pin -flat -endpoints_only] {
+            set cell [get_cells -of_objects $end]
+            set clock [$::block findITerm [get_full_name $cell]/CLK]
+            if {$clock eq "NULL"} continue
+            dict incr counts [[$clock getNet] getName]
+        }
+    }
+    if {![dict size $counts]} { error "cts: no data register behind $sram" }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    set driver [net_driver [$::block findNet $leaf]]
+    if {$driver eq ""} { error "cts: the clock net $leaf of $sram's registers has no driver" }
+
+    # The parent takes one load more, within the library's fanout limit; a
+    # full parent gives way to the leaf itself, or to the level above
+    set parent [[$driver findITerm A] getNet]
+    foreach candidate [list $parent [$::block findNet $leaf]] {
+        if {[llength [$candidate getITerms]] <= $::cts_cluster_size} { return [list $driver $candidate] }
+    }
+    set upper [net_driver $parent]
+    if {$upper ne ""} {
+        set net [[$upper findITerm A] getNet]
+        if {[llength [$net getITerms]] <= $::cts_cluster_size} { return [list $driver $net] }
+    }
+    error "cts: no clock net near $sram's registers has room for one more load"
+}
+
+foreach pin $srams {
+    set sram [get_full_name [get_cells -of_objects $pin]]
+    lassign [leaf_parent $sram] leaf parent
+    set clock_pin [$block findITerm $sram/$sram_clock_pin]
+    set name [string map {. _} $sram]_clock
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    set box [$clock_pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $sram clocked from [$parent getName], beside the leaf [$leaf getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [chip_clock_figures cts core_clk] insertion skew lags
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 
@@ -218,12 +287,18 @@ lassign [chip_clock_figures cts core_clk] insertion skew lags
 # SRAM clock lag
 # ----------------------------------------------------------------------------
 
-# An SRAM whose clock leads the flops that launch into it gets a buffer
-# ahead of its clock pin, until it lags them
+# An SRAM whose clock leads its port registers gets a buffer ahead of its
+# clock pin, until it lags them; one that lags beyond its window is told,
+# since no buffer can take lag away
 set delayed 0
 dict for {sram lag} $lags {
-    if {$lag >= $sram_min_lag} continue
-    set count [expr {int(ceil(($sram_min_lag - $lag) / $sram_lag_step))}]
+    lassign $lag least most
+    if {$least >= $sram_min_lag} continue
+    if {$most + $sram_min_lag - $least > $sram_max_lag} {
+        puts [format "cts: %s spans %.3f to %.3f ns of lag, too wide for its window" $sram $least $most]
+        continue
+    }
+    set count [expr {int(ceil(($sram_min_lag - $least) / $sram_lag_step))}]
     for {set index 0} {$index < $count} {incr index} {
         set name [string map {. _} $sram]_clock_lag_$index
         insert_buffer -buffer_cell $sram_lag_buffer -load_pins [get_pins $sram/$sram_clock_pin] \
@@ -242,6 +317,11 @@ if {$delayed} {
 # Hold repair and detailed placement
 # ----------------------------------------------------------------------------
 
+# The clock figures are read before shift mode joins, whose slower clock
+# would stand in the arrivals of the falling-edge registers
+lassign [chip_clock_figures cts core_clk] insertion skew lags
+add_shift_scenes
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 connect_supplies
@@ -263,11 +343,7 @@ run_hook stage_checks placement
 # Reports
 # ----------------------------------------------------------------------------
 
-lassign [chip_clock_figures cts core_clk] insertion skew lags
-foreach corner {slow fast} {
-    puts [format "cts: %s corner, setup %+.3f ns, hold %+.3f ns" $corner \
-        [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-}
+report_scenes cts
 report_cts -out_file $reports/cts_tree.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} >> $reports/cts_paths.rpt

@@ -8,6 +8,7 @@ source flow/chip/corners.tcl
 source flow/chip/checks.tcl
 load_stage cts
 set_propagated_clock [all_clocks]
+add_shift_scenes
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -67,19 +68,19 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# Global routes price the clock nets far above their routed and extracted
+# values (a leaf of 0.8 ns where sign-off reads 0.2), and repairs on them
+# padded 1,800 hold ends and left the band overflowing. Here only slew, load
+# and fanout are repaired; timing is repaired on extracted parasitics once
+# routed (eco.tcl).
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 connect_supplies
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    puts [format "route: global routes, %s corner, setup %+.3f ns, hold %+.3f ns" $corner \
-        [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-}
+report_scenes "route: global routes"
 
 # ----------------------------------------------------------------------------
 # Fill and detailed route

@@ -8,16 +8,22 @@
 # ----------------------------------------------------------------------------
 
 set top              swell_demod
+set flow_mode        func
 set flow_sdc         {constraints/chip_func.sdc constraints/chip_layout.sdc}
-# test_mode stays held: left free, it lets core_clk reach the sample and result
-# registers through their clock muxes and times paths that no mode has
-set flow_free_ports  {scan_en}
+# Behind the tree, hold is also repaired in shift mode, where the clock muxes
+# put the sample and result registers on core_clk
+set shift_sdc        {constraints/chip_shift.sdc}
+# Both test pins stay held as in function mode: shift mode is timed in
+# scenes of its own behind the tree. Left free, scan_en was timed as a data
+# input against core_clk, and its tree got 2 ns of hold buffers that no
+# sign-off mode asks for.
+set flow_free_ports  {}
 # Ends that the layout's timer finds unconstrained and sign-off does not:
 # the forwarded clock's port, the pps synchronizer's first stage, which
 # set_max_delay alone bounds, and the result clock gate's test enable, held
 # in every sign-off mode and free here
 set open_ends        {res_clk u_core.u_egress.u_res_clk_gate.u_cell/SCE
-                      u_core.u_timebase.u_pps_sync.stage1$_DFF_PP0_/D}
+                      u_core.u_timebase.u_pps_sync.stage1$_DFF_PN0_/D}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -96,6 +102,20 @@ set io_ring_overlap  2.0
 set place_density    0.60
 set layer_adjustment 0.30
 
+# Each lane output drives a buffer at its pin, so that the lane's 300 fF pin
+# limit never meets a long net; repair then works on a cell's output
+set lane_output_buffer sg13g2_buf_4
+
+# The reset controller's outputs and these ports, where they reach more
+# loads than tree_net_loads, get a planned buffer tree before repair: leaves
+# of at most the library's fanout limit grouped by position, each level
+# above grouped the same way, each buffer at its group's centre
+set tree_ports       {scan_en test_mode}
+set tree_net_loads   200
+set tree_leaf_loads  8
+set tree_buffer      sg13g2_buf_8
+set tree_top_buffer  sg13g2_buf_16
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -118,11 +138,23 @@ set trunk_rule        clock_trunk
 set clock_wire_layers {Metal4 Metal5}
 set cts_cluster_size  8
 set cts_max_skew      0.0
+# Strong buffers only: the weak ones gave a tree of ten levels, 0.2 to 0.4 ns
+# each, and an insertion over 3.5 ns once routed
+set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# SRAM clocks lag their launching flops by at least this much
-set sram_min_lag      0.05
+# SRAM clocks stay within a window around their port registers
+# (specification section 14.1), here with margin on both sides for the
+# route stage
+set sram_min_lag      -0.40
+set sram_max_lag      0.40
 set sram_lag_buffer   sg13g2_buf_2
 set sram_lag_step     0.10
+
+# The tree is evened out to these at the slow corner, with margin under the
+# sign-off limits of 150 ps at typical and 0.6 ns of skew; routed leaves
+# came out up to 225 ps at typical from a 0.20 ns aim
+set clock_max_slew    0.15
+set clock_max_skew    0.40
 
 # Falling-edge branches later than the mean by more than this move up
 set inverter_lift_above 0.10
@@ -140,10 +172,18 @@ set route_layers       {Metal1 Metal5}
 set clock_route_layers {Metal3 Metal5}
 # Metal2 kept light, since crowding it slows the detailed route most
 set route_adjustments  {Metal1 0.50 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set route_hold_margin  0.05
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads      6
 set route_busy_load    10.0
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# Margins over the extracted slack, for what sign-off's own extraction and
+# the fill add
+set eco_setup_margin   0.03
+set eco_hold_margin    0.05
 
 # ----------------------------------------------------------------------------
 # Reports

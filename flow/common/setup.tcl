@@ -46,7 +46,9 @@ if {[env_or FLOW_HOOKS ""] ne ""} { source $::env(FLOW_HOOKS) }
 # Constraints of the flow: the function-mode SDC with the test pins left free,
 # so that shift paths are timed and repaired too
 proc read_constraints {} {
-    foreach sdc $::flow_sdc { read_sdc $sdc }
+    # A level that times several modes names the flow's own first
+    set mode [expr {[info exists ::flow_mode] ? [list -mode $::flow_mode] : {}}]
+    foreach sdc $::flow_sdc { read_sdc {*}$mode $sdc }
     foreach port $::flow_free_ports { unset_case_analysis [get_ports $port] }
     source $::env(RC_FILE)
     run_hook after_constraints

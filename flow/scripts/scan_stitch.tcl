@@ -3,7 +3,7 @@
 # Stitches placed scan flops into one chain by location
 # ============================================================================
 
-# scan_stitch FROM TO FLOPS BUFFER ?LOCKUP? ?ORDER?: FROM is an input port or
+# scan_stitch FROM TO FLOPS BUFFER ?LOCKUP? ?ORDER? ?FROM_CLOCK?: FROM is an input port or
 # an INSTANCE/PIN output, TO an output port or an INSTANCE/PIN input, FLOPS
 # odb instances of a scan flop (SCD, Q). The flops are grouped by the clock
 # tree that reaches them: the root (port, pad, clock mux or divider register)
@@ -13,8 +13,9 @@
 # flop takes its scan data straight from a rising-edge one. Each group runs up
 # one half of its flops' box and down the other, row band by row band.
 #
-# Wherever the chain passes from one tree to another, and into a TO pin of a
-# hardened block, a LOCKUP latch (D, GATE_N, RESET_B, Q) stands between,
+# Wherever the chain passes from one tree to another, out of a FROM pin of a
+# hardened block clocked by net FROM_CLOCK, and into a TO pin of a hardened
+# block, a LOCKUP latch (D, GATE_N, RESET_B, Q) stands between,
 # clocked from the group before and open while that clock is low. Behind a
 # rising-edge group it takes that group's clock, so that the next group
 # still reads what the group launched on its last edge. Behind a
@@ -141,8 +142,12 @@ proc scan_order {flops from_x} {
 # A latch from net INPUT beside FLOP, open while net CLOCK is low. Returns
 # its output.
 proc scan_lockup {master flop clock input} {
+    lassign [$flop getLocation] x y
+    scan_lockup_at $master [scan_name "[$flop getName]_lockup"] $x $y $clock $input
+}
+
+proc scan_lockup_at {master name x y clock input} {
     set block [ord::get_db_block]
-    set name [scan_name "[$flop getName]_lockup"]
     set latch [odb::dbInst_create $block $master $name]
     [$latch findITerm D] connect $input
     [$latch findITerm GATE_N] connect $clock
@@ -152,7 +157,6 @@ proc scan_lockup {master flop clock input} {
     [$latch findITerm RESET_B] connect $high
     set output [scan_net "${name}_q"]
     [$latch findITerm Q] connect $output
-    lassign [$flop getLocation] x y
     scan_place $latch $x $y
     scan_place $tie $x $y
     return $output
@@ -227,7 +231,7 @@ proc scan_lockup_clock {flop falling} {
     expr {$falling ? [scan_true_clock $flop] : [scan_clock_net $flop]}
 }
 
-proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
+proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}} {from_clock ""}} {
     if {![llength $flops]} { error "scan_stitch: no flops for $from -> $to" }
     set buffer [[ord::get_db] findMaster $buffer_name]
     set lockup ""
@@ -261,6 +265,13 @@ proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}}} {
     if {$from_kind eq "port"} {
         set previous [scan_net "${from}_scan"]
         scan_buffer $buffer $from_net $previous "${from}_scan_buffer" $from_box
+    }
+    if {$from_clock ne ""} {
+        if {$lockup eq ""} { error "scan_stitch: $from needs a lockup cell" }
+        set clock [[ord::get_db_block] findNet $from_clock]
+        if {$clock eq "NULL"} { error "scan_stitch: no clock net $from_clock" }
+        set previous [scan_lockup_at $lockup [scan_name "${from}_lockup"] \
+            [$from_box xMin] [$from_box yMin] $clock $previous]
     }
 
     # Each flop's SCD takes the link before it

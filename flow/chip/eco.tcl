@@ -1,0 +1,89 @@
+# ============================================================================
+# eco.tcl
+# Chip timing and limit repair on the routed database
+# ============================================================================
+
+source flow/common/setup.tcl
+source flow/chip/corners.tcl
+source flow/chip/checks.tcl
+load_stage route
+set_propagated_clock [all_clocks]
+add_shift_scenes
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The port nets run from bond pad to pad as special wires, which the
+# extractor takes for open and prices at up to 1.9 pF (core_clk). They are
+# left to their pin loads, as sign-off's own extraction nearly finds them.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/eco_extracted.spef
+set ports [lmap bterm [$block getBTerms] { [$bterm getNet] getName }]
+exec python3 flow/scripts/drop_spef_nets.py $build_dir/eco_extracted.spef $build_dir/eco.spef \
+    {*}[lsort -unique $ports]
+read_spef $build_dir/eco.spef
+report_scenes "eco: routed"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Fill comes out for the repair's cells and goes back in once they are placed
+remove_fillers
+foreach inst [$block getInsts] { set ::master_before([$inst getName]) [[$inst getMaster] getName] }
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+report_scenes "eco: repaired"
+
+# Only new and resized cells move
+proc changed {inst} {
+    set name [$inst getName]
+    expr {![info exists ::master_before($name)] || $::master_before($name) ne [[$inst getMaster] getName]}
+}
+foreach inst [$block getInsts] {
+    if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+filler_placement $fill_cells
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[changed [$iterm getInst]]} {
+            odb::dbWire_destroy $wire
+            break
+        }
+    }
+}
+global_route -end_incremental
+set_thread_count $route_threads
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set_thread_count $::env(THREADS)
+run_hook after_detailed_route $reports/eco_drc_left.rpt
+connect_supplies
+
+save_stage eco
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_placement -verbose
+chip_timed $reports/eco_open_ends.rpt
+run_hook stage_checks placement routed route_violations
