@@ -94,7 +94,7 @@ endef
 #           times its shift mode
 CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764,DRT-9890,ANT-9312,STA-1556,STA-3793
 
-# Messages that the chip's routed repair may pass beside those:
+# Messages that the chip's repair on the routed layout may pass beside those:
 # RCX-0570  the port nets run from pad to bond pad as special wires, which
 #           the extractor takes for open; their few microns of metal outside
 #           the pad cells add nothing that repair could change, and sign-off

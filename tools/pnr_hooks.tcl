@@ -31,18 +31,6 @@ proc hook_balance_clocks {max_slew max_skew} {
     repair_clock_tree -max_slew $max_slew -max_skew $max_skew
 }
 
-# The same on a routed design, which reroutes and extracts each round
-proc hook_balance_routed_clocks {rules max_slew max_skew} {
-    repair_clock_tree -max_slew $max_slew -max_skew $max_skew \
-        -extract_args [list -ext_model_file $rules]
-}
-
-# Repairs setup, hold and limits on extracted parasitics, routing each round
-proc hook_routed_repair {rules setup_margin hold_margin} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
-}
-
 # Mends the markers that the detailed route left, and writes those that stay
 proc hook_after_detailed_route {report} {
     set left [finish_route]
