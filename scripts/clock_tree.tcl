@@ -9,6 +9,14 @@ set clock_name      $::env(TREE_CLOCK)
 set insertion_limit $::env(TREE_INSERTION_NS)
 set skew_limit      $::env(TREE_SKEW_NS)
 
+# Insertion, skew and lag are figures of the tree at the corner, read
+# without the constraints' on-chip-variation derates, which belong to the
+# paths' slack
+foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $kind
+    set_timing_derate -late 1.0 $kind
+}
+
 # Arrivals are read only after a timing update; before it the timer crashes
 find_timing_paths -path_delay min_max -group_path_count 1
 

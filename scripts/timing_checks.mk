@@ -27,8 +27,9 @@ IR_TOTAL_PCT      := 3.0
 
 # SRAM clock lag behind every flop that launches into the SRAM or takes its
 # output, in ns: PATTERN,LEAST,MOST entries separated by ';', matched against
-# the SRAM clock pin, the first match binding; '-' leaves a side open
-SRAM_LAG_WINDOWS  := *,0,-
+# the SRAM clock pin, the first match binding; '-' leaves a side open. Every
+# SRAM's window is -0.5 to 0.5 ns (specification section 14.1).
+SRAM_LAG_WINDOWS  := *,-0.5,0.5
 
 # ----------------------------------------------------------------------------
 # Views
