@@ -21,11 +21,11 @@ FILLER_DATATYPE = 22
 NO_FILL_DATATYPE = 23
 
 # Squares, then bars and small squares in the gaps that those leave, within
-# the filler width limits (MFil.a1, MFil.a2). Fill keeps 0.45 um from other
-# fill and from drawn metal of its layer, just above MFil.b and MFil.c.
+# the filler width limits (MFil.a1, MFil.a2). Fill keeps 0.42 um from other
+# fill and from drawn metal of its layer, at MFil.b and MFil.c.
 FILL_SIZES = ((4.0, 4.0), (2.0, 2.0), (1.0, 4.0), (4.0, 1.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0))
-FILL_SPACE = 0.45
-METAL_KEEP_OUT = 0.45
+FILL_SPACE = 0.42
+METAL_KEEP_OUT = 0.42
 
 # Device recognition layer, which fill keeps 1 um from (MFil.d)
 TRANS = (26, 0)
