@@ -3,9 +3,9 @@
 .. Swell-Demod design specification
 .. ===========================================================================
 
-=========================================
+===========================================
 Swell-Demod LoRa Fine-Timestamp Demodulator
-=========================================
+===========================================
 
 1. Overview
 ===========
@@ -548,6 +548,16 @@ while either domain is in reset, and rises after the reset ends as after
 ``rst_n``. Egress and the queue never see the datapath reset, so a record
 already on the bus is never cut short.
 
+The test-mode bypass of each synchronizer is an instance of the kit's mux
+cell (``test_mux``), so that with ``test_mode`` held low in function mode
+``rst_n`` reaches only the synchronizer flops. Each synchronized reset that
+reaches more than 200 registers is distributed by a planned buffer tree,
+built after placement: leaves of at most eight loads grouped by position,
+each level above grouped the same way, each buffer at the centre of its
+group. The datapath reset (2,610 loads) and the core reset (392) have such
+trees, whose depth of six to seven buffers keeps recovery within a core
+cycle from any corner of the core.
+
 11. Clocks and Test
 ===================
 
@@ -733,11 +743,43 @@ the band, and a balanced tree serves the SRAM clock pins, the four lanes'
 clock pins and the flops from there. Insertion delay must stay within 3.5 ns
 from the pad and skew within 0.6 ns over every flop and SRAM clock pin, flat
 across the lanes; the lane's own tree (under 1 ns) is part of that insertion
-delay. The SRAM inputs need 0.85 ns to 0.97 ns of hold at the slow corner, more
+delay. Both are read at the slow corner on the sign-off parasitics, without
+the constraints' on-chip-variation derates, which belong to the paths' slack. The SRAM inputs need 0.85 ns to 0.97 ns of hold at the slow corner, more
 than a port register's clock-to-output, so every SRAM input gets hold buffers
-in its pin-edge strip. The read path has about 1.3 ns of setup margin into the
-bank data register, so the SRAM clock may lag the flops within the skew limit,
-never lead them.
+in its pin-edge strip.
+
+14.1 SRAM clock lag
+-------------------
+
+Each SRAM clock pin is timed against its port registers: the request
+registers that launch into its address, data and enable pins and the data
+registers that take ``A_DOUT``. Its lag behind one of them is the SRAM
+clock's arrival less that register's, at the slow corner, and is negative
+where the SRAM clock leads. A lag costs the return path's setup and the
+request side's hold. A lead costs the request side's setup and the return
+path's hold. The budgets of the four are given in the table below, from the
+SRAM's Liberty at the slow corner (setup) and the fast corner (hold).
+
+=============================================== ========= ==============
+Path                                            Budget ns Limits
+=============================================== ========= ==============
+return setup: 9.708 - 0.30 uncertainty - 7.45   1.50      lag
+access - 0.31 register setup - 0.15 wire
+request hold: 0.15 clock-to-output against      -0.19     lag, paid by
+0.34 address hold, before hold buffers                    hold buffers
+request setup: 9.708 - 0.30 - 0.5 clock-to-     9.1       lead
+output and wire + 0.20 (negative setup)
+return hold: 2.0 access at least against 0.1    1.9       lead
+register hold
+=============================================== ========= ==============
+
+The window of every SRAM clock pin is -0.5 ns to +0.5 ns against each of its
+port registers. A lag at the top of the window leaves the return path 1.0 ns
+of slack and costs each SRAM input about five hold buffers. A lead at the
+bottom leaves both lead-limited paths over 1.4 ns. The layout builds each
+SRAM's clock from a buffer of its own beside the pin, fed from the parent of
+its data registers' leaf buffer, and aims at -0.40 to +0.40 ns, so that
+routing keeps the pin within the window.
 
 The divided clock ``res_clk_div`` gets its own small tree from the clock-gate
 wrapper after the divider, and the sample clock its own tree inside the
