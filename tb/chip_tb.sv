@@ -486,13 +486,33 @@ module chip_tb;
     check_reset_outputs("at the end of the reset");
     rst_n = 1'b1;
     host.credit_quiet_until = $realtime;
-    repeat (12) @(posedge core_clk);
+    check_release();
     check_outputs_known("after reset");
     if (busy !== 1'b0) begin
       fail("busy high after reset with nothing in flight");
     end
     rx.enabled     = 1'b1;
     verifier.armed = 1'b1;
+  endtask
+
+  // The core leaves reset through a two-flop synchronizer, on the second
+  // rising edge after the pin rises, and the divider then raises res_clk two
+  // edges later. A release exactly on an edge may count that edge.
+  task automatic check_release();
+    int edges;
+    edges = 0;
+    while (edges < 12) begin
+      @(posedge core_clk);
+      edges++;
+      #(0.25 * period_ns);
+      if (res_clk === 1'b1) begin
+        break;
+      end
+    end
+    if (edges < 3 || edges > 4) begin
+      fail($sformatf("res_clk first rose on core edge %0d after the reset pin rose, expected 4", edges));
+    end
+    repeat (12 - edges) @(posedge core_clk);
   endtask
 
   // Status pins, credit and the result bus while the reset pin is low
@@ -662,6 +682,13 @@ module chip_tb;
 
     wait_results(200000.0);
     span = clock_repeat_cycles();
+
+    // A reset a different number of cycles ahead of each replay, so that a
+    // register the pin left uncleared would start the replays apart
+    do begin
+      @(negedge core_clk);
+    end while (core_cycles % span != span - 64 + 7 * pass);
+    chip_reset(200.0);
     do begin
       @(negedge core_clk);
     end while (core_cycles % span != 0);
