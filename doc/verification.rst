@@ -17,7 +17,11 @@ seeds. ``python3 model/test_model.py`` checks the model against a floating
 point FFT, a tone at SF7 bin 31.3 (error 0.20/256 bin), the up/down
 combination at t = 10, f = 5 and t = 74, f = -29 (exact), the absence of
 saturation for full-scale tones at every SF, and that the saturation check
-fails when block scaling is switched off.
+fails when block scaling is switched off. The generator also writes a
+two-path SF9 capture: each symbol carries a second path 30 samples after the
+first, with its amplitude set so that its peak lies less than 64 below the
+first path's, bit 6 of the larger component set in the first and clear in the
+second, so that a magnitude bit stuck high moves the peak by 30 bins.
 
 2. Testbenches
 ==============
@@ -32,13 +36,13 @@ fixes.
 
 The lane runs are listed below.
 
-====================================================== =============================================
-Run (plusargs)                                         Covers
-====================================================== =============================================
-+lane=0 +list=list.txt                                 SF7 to SF12 chirps, tones, R3 amplitude sweep
-+lane=1..3, +sf=7 to 12 over list_full.txt             every case at every lane position, resets in flight
-+lane=1 +list=list_full.txt +shuffle +count=12 +resets=2  mixed SF back to back with resets
-====================================================== =============================================
+======================================================== ===================================================
+Run (plusargs)                                           Covers
+======================================================== ===================================================
++lane=0 +list=list.txt                                   SF7 to SF12 chirps, tones, R3 amplitude sweep
++lane=1..3, +sf=7 to 12 over list_full.txt               every case at every lane position, resets in flight
++lane=1 +list=list_full.txt +shuffle +count=12 +resets=2 mixed SF back to back with resets
+======================================================== ===================================================
 
 The chip runs are listed below.
 
@@ -106,6 +110,13 @@ by 1.5% in cycles. The seconds vary by about 20% with the machine's load,
 and the sign-off command reported 41 s for the runs both before and after on
 a loaded machine.
 
+The later additions of this round (the two-path capture in ``index``, and
+the reset pin followed by packets and the resets ahead of the replays in
+``resets``) bring ``index`` to 20,091 cycles and ``resets`` to 33,501 before
+its replays. In run ``build/h_tests/chip.all2`` the sign-off command reports
+34.1 s for all runs together, with the longest, ``mixed`` part 1, at 286,579
+cycles.
+
 2.2 Resets
 ----------
 
@@ -116,7 +127,10 @@ again. The bench host sends the queued word in that cycle and the run checks
 that it left within 76 ns of the credit's rise (two synchronizer cycles and
 the launch edge), and that it is handled as the specification says: a header
 opens a capture whose record is exact, and a configuration packet writes or
-reads its register. The runs that do so are listed below.
+reads its register. Every release of ``rst_n`` in every run is also checked
+to raise ``res_clk`` first on the fourth core edge after the pin, two edges
+for the core's synchronizer and two for the divider. The runs are listed
+below.
 
 =================== =================================== ============================================ ==================
 Reset               Alone, in mid-traffic               First access after it                        Run
@@ -178,14 +192,16 @@ Run                                    First error
 
 No such check backs the exception on ``scan_out``. In the RTL each lane
 passes ``scan_in`` straight to ``scan_out``, so the RTL runs see a constant.
-In the layout the pin carries the last flop of the lane's chain, which is
-``pk_mag[1]`` in the current lane netlist (``build/lane/final.v``), and that
-register changes in consecutive cycles throughout every last pass. The lane
-bench shows it with ``+chain_end_check``: ``+lane=0 +list=list.txt
-+chain_end_check`` fails at cycle 886 of ``sf7_up``. The exception is
-therefore safe only because nothing samples ``scan_out`` in function mode,
-which the tester and board rules of the integration notes, section 4.1,
-provide and no bench can check.
+In the chip's current layout (``build/chip/final.v``) each ``scan_out`` pin
+carries lane ``k``'s chain end, which is ``pk_mag[1]`` in the lane netlist
+(``build/lane/final.v``), and that register changes in consecutive cycles
+throughout every last pass. The lane bench shows it with
+``+chain_end_check``: ``+lane=0 +list=list.txt +chain_end_check`` fails at
+cycle 886 of ``sf7_up``. The layout's chains are being reordered to end at a
+top-level flop chosen by placement, which will hold only if it lies on the
+divided clock. The exception is therefore safe only because nothing samples
+``scan_out`` in function mode, which the tester and board rules of the
+integration notes, section 4.1, provide and no bench can check.
 
 3. Assertions in the RTL
 ========================
@@ -201,43 +217,132 @@ overwritten.
 4. Mutants and Weaknesses
 =========================
 
-Mutant survivors that no port can show, by the reasoning below, are listed
-here; none was removed by changing the design.
+4.1 Kill counts
+---------------
 
-============================================ ==================================================
-Survivor                                     Reasoning
-============================================ ==================================================
-lane, ``square_load`` enabled in every pass   The square feeds only the pass-0 dechirp, and a
-                                             pass-0 word always reloads it before use, since
-                                             words cross the data path in read order.
-lane, ``angle_word`` without reset            It is loaded on every butterfly, and a symbol
-                                             always starts with pass 0, which needs no twiddle.
-============================================ ==================================================
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic at each level, on its default draw and with seed 2, and
+needs 26 and 14 of them caught. The counts below were taken before this round
+of tests, on commit c106e1b (runs ``build/h_tests/base.LEVEL.mut.SEED``), and
+after it, on commit 37fbc37 (runs ``build/h_tests/lane.all``,
+``build/h_tests/lane.mut2``, ``build/h_tests/chip.all2`` and
+``build/h_tests/chip.mut2b``). The chip's RTL gained the reset bypass mux
+wrapper (``rtl/test_mux.sv``) between the two, which moved part of the chip's
+draw.
 
-Neither is proved equivalent; both rest on 47 directed and random runs each.
+======= ======= ============ ============ ============ ============
+Level   Draw    All before   Control      All after    Control
+                             before                    after
+======= ======= ============ ============ ============ ============
+lane    default 30 of 30     19 of 20     30 of 30     19 of 20
+lane    seed 2  29 of 30     20 of 20     29 of 30     20 of 20
+chip    default 27 of 30     18 of 20     27 of 30     17 of 20
+chip    seed 2  26 of 30     18 of 20     26 of 30     18 of 20
+======= ======= ============ ============ ============ ============
 
-At the chip level the sign-off command's mutant check, with the chip bench at
-commit 8891658, catches 27 of 30 mutants over all modules and 18 of 20 in
-control logic on its default draw, and 26 of 30 and 18 of 20 with seed 2
-(bars 26 and 14). Coverage is 99.24% of lines and 98.41% of branches. The
-survivors are listed below.
+Chip coverage is 99.24% of lines and 98.41% of branches in run
+``build/h_tests/chip.all2``, and lane coverage 99.62% of lines and 99.33% of
+branches in ``build/h_tests/lane.all``. The bench, coverage and mutant checks
+took 536 s for the chip and 105 s for the lane on four cores, and seed 2 took
+410 s and 95 s.
 
-============================================== ==================================================
+Two survivors are now caught. Bit 6 of lane 3's larger magnitude component
+held high is caught by the two-path capture of the ``index`` run (section 2).
+The core reset synchronizer's bypass select inverted, drawn with seed 2 since
+the mux wrapper came in, lets the core leave reset on the pin's own edge.
+Every run now checks that ``res_clk`` first rises on the fourth core edge
+after the pin rises, two for the synchronizer and two for the divider, and
+the mutant makes it the second; without that check seed 2 caught 25 of 30
+(run ``build/h_tests/chip.mut2``). The moved default draw brought two new
+control survivors, ``request`` stuck at 1 in the sample-domain handshake and
+``lane_slot`` without reset, both argued below. Each replay in the ``resets``
+run is now preceded by a reset a different number of cycles ahead of it, so
+that a register the pin leaves uncleared would start the two replays apart,
+but ``lane_slot`` still gave identical replays in a run of that mutant.
+
+4.2 Proofs
+----------
+
+Two lane mutants change no output, and ``tb/formal`` proves it by k-induction
+on the lane (``make -C tb/formal``, 32 s). Each proof keeps the mutant's
+registers, or marks of the values that differ, beside the lane's and asserts
+what makes them harmless. Each has a fault task that must fail. The proofs
+hold ``scan_en`` low, give a service slot every twelfth cycle and SFs from 7 to
+12, as the crossbar and the allocator do, model the clock gate's latch as an
+enable taken while the clock is low, and leave out the lane's own assertions.
+
+============================= ================================================ ================
+Mutant                        Proved                                           Fault task fails
+============================= ================================================ ================
+``square_load`` in every pass the mutant's ``data_square`` and ``data_group``  at step 21
+                              equal the lane's whenever ``data_pass`` is 0,
+                              the only pass that reads them
+``angle_word`` without reset  no value computed from the word it keeps through at step 51
+                              a reset reaches a write, the peak registers or
+                              the block exponent
+============================= ================================================ ================
+
+4.3 Survivors
+-------------
+
+None of the remaining survivors was removed by changing the design. Each is
+listed below with the reason no port can show it. Those marked as argued rest
+on the reasoning given and on no proof.
+
+============================================== ========================================================
 Survivor                                       Reasoning
-============================================== ==================================================
-``u_est_ram``, ``u_res_ram`` read during write  The read data is used only in the cycle after a
-                                               read; random data forced at every other cycle
-                                               changed no run.
-``u_egress.fetch_issue`` stuck at 1            Extra queue reads whose data nobody takes.
-``u_port7.sram_enable`` stuck at 1             Extra reads of bank 7 when idle.
-``u_refine.u_job.cordic_start`` inverted       The CORDIC restarts often, but its last start still
-                                               follows the peak read, so every estimate matches.
-lane 1 ``rd_en`` stuck at 1                    The lane ignores returned data in cycles without a
-                                               read (specification, section 5.3).
-``cfg_head_seen`` flush value                  No packet sequence after a flush shows it.
-``frame_active``, refinement ``count[3]``      No pin differs in any run; not explained. Weakness.
-lane 3 ``peak_max[6]`` stuck at 1              Adds 64 to small magnitudes; needs a case with a
-                                               second bin within 64 of the peak. Weakness.
-``scan_out[2]`` inverted                       Function mode does not fix ``scan_out``; the scan
-                                               shift check covers the chains after layout.
-============================================== ==================================================
+============================================== ========================================================
+``u_egress.frame_active`` next value inverted  Argued. egress reads ``frame_active`` only together with
+                                               ``tick`` (``div_count`` = 2). Inverted, the register
+                                               toggles every cycle while idle, and a start or check
+                                               byte at a tick flips its phase, so it equals
+                                               ``frame_active`` XOR ``div_count[0]``, which is
+                                               ``frame_active`` at every tick. The proof tool's reader
+                                               rejects egress's concurrent assertions.
+refinement ``count[3]`` written as 0           Argued. A count reaches 8 only at a capture's last count
+                                               event, whose write to entry 14 is followed by the push
+                                               to the completion queue. Entry 14 is next read by a
+                                               count event of a later capture with the same tag, whose
+                                               header first writes it to zero. This rests on the
+                                               allocator's sending exactly eight count and miss events
+                                               per capture, so no unit proof holds.
+``u_reset_ctrl.request`` stuck at 1            Argued. In ``request && acknowledge`` the dropped term
+                                               changes nothing, since ``acknowledge`` is high only
+                                               while ``request`` or ``releasing`` is, and the
+                                               assignments then hold already.
+``u_xbar.lane_slot`` without reset             Argued. The bank rotation restarts at another phase,
+                                               which moves a lane's first read by up to seven lane
+                                               slots. Refinement reads in one slot of 48 cycles, so the
+                                               shift reaches no pin unless a completion crosses such a
+                                               slot; the replays did not show it.
+``u_refine.u_job.cordic_start`` inverted       Argued. The CORDIC restarts in every cycle of the peak
+                                               read but that of its response, and the crossbar's
+                                               response register holds the peak word until the next
+                                               refinement read, which follows the last restart.
+``u_est_ram``, ``u_res_ram`` read during write Argued. The read data is used only in the cycle after a
+                                               read.
+``u_egress.fetch_issue`` stuck at 1            Argued. Extra queue reads through ``ram_en``, whose data
+                                               ``word_buf`` never loads.
+``u_port7.sram_enable`` stuck at 1             Argued. Extra reads of bank 7 reach a lane only in
+                                               cycles without a read, which the lane ignores
+                                               (specification, section 5.3), and refinement's response
+                                               register loads on its own reads alone.
+lane 1 ``rd_en`` stuck at 1                    Argued. The same: the lane ignores returned data in
+                                               cycles without a read.
+``cfg_head_seen`` flush value                  Argued. After a flush both FIFO sides are empty, so the
+                                               next configuration event is a head, which sets the flag.
+``scan_out[2]`` inverted                       Function mode does not fix ``scan_out``; the scan shift
+                                               check covers the chains after layout.
+============================================== ========================================================
+
+4.4 Weaknesses
+--------------
+
+* ``busy`` is high for one cycle after each release of ``rst_n`` with nothing
+  in flight (section 2.3), against the specification, section 9.
+* The two-cycle exception on ``scan_out`` rests on nothing sampling the pin in
+  function mode, which no bench can check (section 2.3).
+* The two-path capture reaches lane 3 only because the SF9 symbols of a
+  capture sent from idle lanes go to the lanes in turn. A change of dispatch
+  order would leave the ``index`` run passing without it.
+* The argued survivors above have no proof.
