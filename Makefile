@@ -21,7 +21,7 @@ SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: all lane bench ci signoff FORCE
 .PHONY: lane-final lane-picture signoff-lane
-.PHONY: mutants-chip bench-lane equiv-lane early-lane floorplan-check-lane floorplan-tests bench-chip ci-chip
+.PHONY: formal-lane mutants-chip bench-lane equiv-lane early-lane floorplan-check-lane floorplan-tests bench-chip ci-chip
 FORCE:
 
 all: lane
@@ -238,16 +238,21 @@ bench: bench-lane bench-chip mutants-chip
 mutants-chip:
 	$(SIGNOFF) signoff/chip.toml --only coverage,mutants --out $(BUILD)/signoff/chip.mutants
 
+# Proofs of the two lane mutants that no test can show, each with a fault
+# task that must fail
+formal-lane:
+	$(MAKE) -C tb/formal OUT=$(abspath $(BUILD))/formal
+
 # The floorplan check must pass on the lane and the chip and fail on each bad case
 floorplan-tests:
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 
-ci: bench lane equiv-lane early-lane floorplan-check-lane floorplan-tests floorplan-check-chip ci-chip
+ci: bench formal-lane lane equiv-lane early-lane floorplan-check-lane floorplan-tests floorplan-check-chip ci-chip
 
 # Every level from a clean checkout to its GDS with its whole sign-off, then
 # the project's own checks. Each part runs even when an earlier one fails.
 OWN_CHECKS := check-scan-lane check-scan-chip check-xprop check-utilization check-own-tests \
-              timing-checks
+              timing-checks formal-lane
 
 signoff:
 	status=0; \
