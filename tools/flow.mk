@@ -99,7 +99,13 @@ CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764,DRT-9890,ANT-9312,STA-1556,STA-3793
 #           the extractor takes for open; their few microns of metal outside
 #           the pad cells add nothing that repair could change, and sign-off
 #           extracts them itself
-CHIP_ECO_ALLOW := RCX-0570
+# RCX-0572  a short that the detailed route left at one of its last markers;
+#           the stage extracts the nets as they stand, routes again every net
+#           that it touches, and the finish stage and sign-off judge the
+#           markers
+# STA-3366  those port nets, left out of the extracted parasitics on purpose,
+#           and the nets that the repair adds, which the timer estimates
+CHIP_ECO_ALLOW := RCX-0570,RCX-0572,STA-3366
 
 # Messages that the lane's stages behind the clock tree may pass, each with
 # its reason:
