@@ -20,9 +20,13 @@ set reports $build_dir/reports
 # The port nets run from bond pad to pad as special wires, which the
 # extractor takes for open and prices at up to 1.9 pF (core_clk). They are
 # left to their pin loads, as sign-off's own extraction nearly finds them.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 write_spef $build_dir/eco_extracted.spef
-set ports [lmap bterm [$block getBTerms] { [$bterm getNet] getName }]
+set ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ni {POWER GROUND}} { lappend ports [$net getName] }
+}
 exec python3 flow/scripts/drop_spef_nets.py $build_dir/eco_extracted.spef $build_dir/eco.spef \
     {*}[lsort -unique $ports]
 read_spef $build_dir/eco.spef
@@ -35,6 +39,22 @@ report_scenes "eco: routed"
 # Fill comes out for the repair's cells and goes back in once they are placed
 remove_fillers
 foreach inst [$block getInsts] { set ::master_before([$inst getName]) [[$inst getMaster] getName] }
+
+# A clock buffer whose routed leaf reaches a register or SRAM clock pin with
+# more slew than the aim takes the next size up
+set upsized {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $eco_clock_slew} continue
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {![llength $driver] || [get_full_name $driver] in $upsized} continue
+    set size [lsearch $eco_clock_buffers [get_property $driver ref_name]]
+    if {$size < 0 || $size == [llength $eco_clock_buffers] - 1} continue
+    replace_cell $driver [lindex $eco_clock_buffers [expr {$size + 1}]]
+    lappend upsized [get_full_name $driver]
+}
+puts "eco: [llength $upsized] clock buffers sized up for slew"
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -108,6 +108,8 @@ save_stage route
 # Checks
 # ----------------------------------------------------------------------------
 
+# The router's last markers are judged after the repair stage, which routes
+# again the nets that it touches
 check_placement -verbose
 chip_timed $reports/route_open_ends.rpt
-run_hook stage_checks placement routed route_violations
+run_hook stage_checks placement routed

@@ -151,9 +151,10 @@ set sram_lag_buffer   sg13g2_buf_2
 set sram_lag_step     0.10
 
 # The tree is evened out to these at the slow corner, with margin under the
-# sign-off limits of 150 ps at typical and 0.6 ns of skew; routed leaves
-# came out up to 225 ps at typical from a 0.20 ns aim
-set clock_max_slew    0.15
+# sign-off limits of 150 ps at typical and 0.6 ns of skew. An aim of 0.15 ns
+# gave a tree that left the global route 25,000 tracks over; the routed
+# leaves that miss are sized up on extracted parasitics (eco.tcl).
+set clock_max_slew    0.20
 set clock_max_skew    0.40
 
 # Falling-edge branches later than the mean by more than this move up
@@ -184,6 +185,8 @@ set route_busy_load    10.0
 # the fill add
 set eco_setup_margin   0.03
 set eco_hold_margin    0.05
+set eco_clock_slew     0.18
+set eco_clock_buffers  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # ----------------------------------------------------------------------------
 # Reports
