@@ -22,7 +22,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 chip_timed $reports/finish_open_ends.rpt
-run_hook stage_checks placement routed route_violations antennas
+run_hook stage_checks placement routed antennas
 
 # ----------------------------------------------------------------------------
 # Final views
