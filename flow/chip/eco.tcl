@@ -55,9 +55,12 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: [llength $upsized] clock buffers sized up for slew"
 
+# Hold buffers ahead of slow inputs (an SRAM's address) can break a slew
+# limit, so limits are repaired again after them
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_design
 report_scenes "eco: repaired"
 
 # Only new and resized cells move
@@ -92,6 +95,11 @@ foreach net [$block getNets] {
     }
 }
 global_route -end_incremental
+
+# The rerouted nets, hold buffers' among them, take diodes where their new
+# wires break the antenna rule
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_antennas -report_file $reports/eco_global_antennas.rpt
 set_thread_count $route_threads
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
