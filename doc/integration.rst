@@ -359,9 +359,64 @@ over the four port registers on ``core_clk`` at slow, against 0.5 ns.
 6. Hand-off Views
 =================
 
-This section lists the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-SDC) and the make target that builds them, once the hand-off is built from
-the final run.
+``make handoff`` writes the hand-off views of the chip (``swell_demod``) and
+the lane (``swell_lane``) into build/handoff. It runs after ``make signoff``
+and reads the final databases that the last whole sign-off judged,
+build/chip/final.odb and build/lane/final.odb. Every view is written by the
+flow's own tools and is read back or compared before the target passes, so
+a failed check fails the target. No view is committed.
+
+The views and their checks are listed in the table below. CORNER stands for
+slow, typ or fast, MODE for each mode of signoff/chip.toml and
+signoff/lane.toml (func, shift), and NAME for either top.
+
+======================== ======================================== ==============================================
+File                     Made by                                  Checked by
+======================== ======================================== ==============================================
+swell_demod.gds          copy of build/chip/final.gds, with the   same SHA-256 as the GDS that the chip's
+                         lanes merged, the pad ring, the seal     sign-off report lists; one top cell; as many
+                         ring and the fill                        lanes, pads, corners, bond pads and SRAMs as
+                                                                  the final DEF; every seal ring shape present;
+                                                                  fill on Activ, GatPoly and Metal1 to TopMetal2
+swell_demod.lef          ``write_abstract_lef`` on the chip's     read into the router; size equal to the die of
+                         final database, each layer in use        the final DEF (2787 x 2787 um); signal pins
+                         blocked over the whole die               equal to those of the timing model
+swell_lane.lef           the same on the lane's final database    as above (624.48 x 359.10 um), and equal to
+                                                                  build/lane/swell_lane.lef, the abstract that
+                                                                  the chip was built with
+swell_lane_CORNER.lib    ``write_timing_model`` in a session of   read into the timer at all three corners with
+                         its own for each corner, with that       one instance of the model; every
+                         corner's views and SPEF, from            clock-to-output arc slower at slow than at
+                         swell_lane_func.sdc without its          typ, and at typ than at fast
+                         ``set_driving_cell`` lines
+swell_demod_CORNER.lib   the same for the chip, which reads the   as above
+                         lane by swell_lane_CORNER.lib
+NAME.v                   ``write_verilog`` on the final           equal, instance by instance and pin by pin, to
+                         database, without the cells that have    build/signoff/NAME/layout/final.v, which
+                         supply pins alone                        sign-off wrote and judged; that run's report
+                                                                  must list the same final DEF
+NAME_CORNER.spef         ``extract_parasitics`` with the kit's    read back at each corner with each mode's SDC;
+                         pattern rules and the kit's via          every driver of a loaded net is annotated
+                         resistance; slow and fast scale every
+                         capacitance by 1.12 and 0.88
+NAME_MODE.sdc            ``write_sdc`` after reading the mode's   read back at each corner on the final database
+                         SDC files, with clocks propagated and    with the SPEF, where a constraint that names
+                         all three corners loaded                 nothing stops the session
+======================== ======================================== ==============================================
+
+The kit gives one nominal set of extraction rules, which the flow and
+sign-off use. Its separate min, nom and max rule sets lie 12% either side of
+their own nominal in capacitance and within 1.5% in resistance, so the slow
+and fast SPEF files differ from the typical one in capacitance alone, as
+sign-off's max-RC and min-RC corners do. The timing models are written in
+function mode only. The chip's model has no arc to res_clk, since the model
+writer carries no generated clock to a port, and it leaves out the two-cycle
+paths to irq, ovf, busy and scan_out, which it then times against one cycle.
+The result bus and those pins are timed from the netlist, SPEF and SDC.
+
+The pads, SRAMs, lanes and outlines of the final layout are recorded in
+``doc/placement.rst``, which ``make placement-record`` writes from the final
+DEF.
 
 7. Per-bank Slack
 =================
