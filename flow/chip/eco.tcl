@@ -69,7 +69,12 @@ proc changed {inst} {
     expr {![info exists ::master_before($name)] || $::master_before($name) ne [[$inst getMaster] getName]}
 }
 foreach inst [$block getInsts] {
-    if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+        $inst setPlacementStatus FIXED
+    } elseif {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
 }
 detailed_placement
 foreach inst [$block getInsts] {

@@ -184,7 +184,7 @@ set route_busy_load    10.0
 # Margins over the extracted slack, for what sign-off's own extraction and
 # the fill add
 set eco_setup_margin   0.03
-set eco_hold_margin    0.10
+set eco_hold_margin    0.05
 set antenna_margin     30
 set eco_clock_slew     0.18
 set eco_clock_buffers  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
