@@ -55,12 +55,9 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: [llength $upsized] clock buffers sized up for slew"
 
-# Hold buffers ahead of slow inputs (an SRAM's address) can break a slew
-# limit, so limits are repaired again after them
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_design
 report_scenes "eco: repaired"
 
 # Only new and resized cells move
@@ -71,7 +68,7 @@ proc changed {inst} {
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isPad]} {
-        $inst setPlacementStatus FIXED
+        $inst setPlacementStatus FIRM
     } elseif {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
