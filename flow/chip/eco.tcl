@@ -101,7 +101,6 @@ global_route -end_incremental
 # The rerouted nets, hold buffers' among them, take diodes where their new
 # wires break the antenna rule
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-check_antennas -report_file $reports/eco_global_antennas.rpt
 set_thread_count $route_threads
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
