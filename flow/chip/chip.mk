@@ -16,6 +16,9 @@ CHIP_SDC      := constraints/chip_func.sdc constraints/chip_ports.sdc constraint
 
 .PHONY: chip chip-outline chip-picture early-chip early-chip-layout signoff-chip
 
+# The pad ring's views that signoff/chip.toml names, at every corner
+CHIP_SIGNOFF_VIEWS = $(CHIP_IO_LEFS) $(foreach corner,slow typ fast,$(CHIP)/views/bondpad_70x70_$(corner).lib)
+
 chip: $(CHIP)/final.gds $(CHIP_SIGNOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -264,8 +267,6 @@ chip-picture: $(CHIP)/floorplan.done $(CHIP)/finish.done flow/chip/picture.tcl
 
 # The constraints against the limits in every mode, on the synthesized
 # netlist until the lane's abstract lets the chip be placed in CI
-# The pad ring's views that signoff/chip.toml names
-CHIP_SIGNOFF_VIEWS := $(CHIP_IO_LEFS) $(foreach corner,slow typ fast,$(CHIP)/views/bondpad_70x70_$(corner).lib)
 
 early-chip: $(CHIP)/synth.done $(CHIP_SIGNOFF_VIEWS)
 	$(SIGNOFF) signoff/chip.toml --early $(CHIP)/synth/synth.v --out $(BUILD)/signoff/chip.early
