@@ -15,7 +15,9 @@ global route after placement, DRC is counted after detailed routing only,
 and area is the cell area of the stage reached. The commit is that of the
 flow; the lane RTL of each is named in its record. Rows that reach sign-off
 give its slacks instead, setup at the slow corner and hold at the fast one
-after routing, and the overflow of the layout's own global route.
+after routing, and the overflow of the layout's own global route. Rows marked
+"slack only" ran sign-off's slack, electrical and clock checks alone; run 20
+gives the router's own setup reading after its repair stage.
 
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area um2 Record
@@ -35,4 +37,9 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area
 13  chip  working tree     sign-off fail -0.104 --     -0.050  --       54  546,374  chip_13_signoff.rst
 14  chip  84ba62f          sign-off fail -0.117 -0.216 -0.153  --       52  516,262  chip_14_signoff.rst
 15  chip  799ed51          sign-off fail -0.117 -0.216 -0.153  --       36  516,262  chip_14_signoff.rst
+16  lane  029abe1          sign-off      +2.085 0      +0.087  0        0   138,925  lane_16_fill.rst
+17  chip  working tree     slack only    -0.078 --     -0.732  --       --  --       chip_17_closure.rst
+18  chip  working tree     route, failed --     --     --      25,549   602 --       chip_17_closure.rst
+19  chip  working tree     slack only    met    0      -0.106  --       0   --       chip_17_closure.rst
+20  chip  working tree     repair        -5.0   --     -0.054  --       --  --       chip_17_closure.rst
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================

@@ -35,6 +35,7 @@ $(FP_CI_LANE)/%.done: PNR_LIBS    = $(LIB_SLOW)
 $(FP_CI_LANE)/view_slow.done: PNR_SCRIPT = view
 $(FP_CI_LANE)/view_slow.done: PNR_ALLOW  = RCX-0570
 $(FP_CI_LANE)/view_slow.done: export RCX_RULES := $(LANE_RCX)
+$(FP_CI_LANE)/view_slow.done: export KIT_TECH_LEF := $(KIT_TECH_LEF)
 
 $(FP_CI_LANE)/abstract.done $(FP_CI_LANE)/view_slow.done: $(FP_CI_LANE)/%.done: $(FP_CI_LANE)/%.in
 	$(pnr_run)
