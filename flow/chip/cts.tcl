@@ -252,9 +252,26 @@ proc leaf_parent {sram} {
     error "cts: no clock net near $sram's registers has room for one more load"
 }
 
+# A net that reaches the trunk through buffers and inverters alone, and so
+# carries the free-running clock; behind a clock gate it would stop the SRAM
+# whenever the gate's registers idle
+proc free_running {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return 0 }
+        if {[string match clock_trunk_* [$driver getName]]} { return 1 }
+        if {![string match {sg13g2_[bi][un][fv]_*} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 foreach pin $srams {
     set sram [get_full_name [get_cells -of_objects $pin]]
     lassign [leaf_parent $sram] leaf parent
+    if {![free_running $parent]} {
+        puts "cts: $sram keeps the tree's clock, since its data registers' clock is gated"
+        continue
+    }
     set clock_pin [$block findITerm $sram/$sram_clock_pin]
     set name [string map {. _} $sram]_clock
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
