@@ -421,41 +421,41 @@ DEF.
 7. Per-bank Slack
 =================
 
-This section holds the table of worst request and return slack of each bank
-at the slow and fast corners, from the final run.
+The table below gives each bank's worst request slack (address, data and
+enable into the SRAM) and worst return slack (``A_DOUT`` into the bank's
+data register), in ns, in function mode, from the sign-off parasitics of
+chip run 21 (the release run). Every entry is positive; the least is the
+request hold of bank 0 at the fast corner, 0.155 ns. The table is written by
+``make bank-slack`` with ``BANK_RST``; the CSV beside it also gives each
+bank's forward path into the lanes.
+
+.. include:: bank_slack.rst
 
 8. What Was Not Checked
 =======================
 
-The points below were not checked, or fail, at chip run 15. Each open item
-also stands in ``signoff/pending``.
+Chip run 21, the release run, signs off every check but three items of
+the whole sign-off, which stand in ``signoff/pending`` with their figures:
+hold at the fast corner on the one path from lane 3's ``scan_out`` into the
+lockup latch behind it (-0.036 ns), the load on bank 4's ``A_DOUT[27]``
+(65.42 fF against 64 fF), and the chip's record row, which is written only
+once the chip passes. Of the project's own checks, flat timing repeats that
+hold miss (-0.052 ns), and the clock-tree check reads 3.711 ns of insertion
+and 1.188 ns of skew at slow against 3.5 ns and 0.6 ns, with three SRAM
+clocks outside the lag window of the specification (section 14.1).
 
-* The project's own checks of flat timing, the clock tree (SRAM clock lag
-  included), bank slack, current density and the drop split have not run on
-  chip run 15's parasitics.
-* The scan shift simulation last passed on a placed netlist that predates
-  chip run 13, with the earlier chain order. It has not run on chip run 15's
-  netlist or on the order of section 4.2, and no report yet shows every scan
-  flop clocked by ``core_clk`` in shift.
-* Shift-mode hold misses by up to 0.153 ns at slow on 8 to 10 paths from
-  ``res_ready`` and ``byte_launch`` into the result tree, since the flow
-  repairs hold in function only.
+The points below were not checked at all.
+
 * No capture-mode timing (``test_mode`` high, ``scan_en`` low), no test
   patterns and no fault coverage exist. The SRAMs' BIST pins are tied
   inactive, so the memories have no test of their own.
-* The status-pin multicycles have a written reason but no proof or bench
-  assertion.
-* ``res_ready`` setup, ``smp_credit`` setup and the status pins have no slack
-  of their own in the run's reports.
-* Function timing misses at slow by 0.092 ns of setup on bank 7's return
-  path, by 0.117 ns of recovery on the datapath reset, and by 0.014 ns to
-  0.021 ns of hold on one scan path over the three corners.
+* ``scan_out`` holds no value for two cycles in function mode; its two-cycle
+  exception rests on no reader using it there. ``busy`` is held by the bench
+  only never to stay high for one cycle alone.
 * The pad ring was not analysed for simultaneous switching of the 16 mA
   outputs, ESD, latch-up or the order in which ``VDD`` and ``IOVDD`` come up.
   The drop analysis leaves out the pads' own current and does not cover
-  ``IOVDD`` and ``IOVSS``.
-  The output pads' Liberty capacitance limits lie below the 10 pF board
-  load, which their delay tables still cover.
-* Metal fill coverage fails in 36 windows over the lanes and banks, and the
-  lane's GDS that the chip merges has not been judged by a lane sign-off of
-  its own, so the lane's LVS is open.
+  ``IOVDD`` and ``IOVSS``. The output pads' Liberty capacitance limits lie
+  below the 10 pF board load, which their delay tables still cover.
+* The strict antenna deck that counts only drivers joined below the checked
+  layer was not run; the kit's antenna deck and the router's check pass.

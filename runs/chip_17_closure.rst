@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. chip_17_closure.rst
-.. Runs 17 to 20: closing the chip's run-15 violation classes
+.. Runs 17 to 21: closing the chip's run-15 violation classes
 .. ===========================================================================
 
 =================================================
-Runs 17 to 20: Closing the Chip's Failing Classes
+Runs 17 to 21: Closing the Chip's Failing Classes
 =================================================
 
 1. Starting point
@@ -91,3 +91,60 @@ hold, fast          -0.021       -0.432       -0.104
 clock slew, typ     164 ps       226 ps       268 ps
 lane pin load       535.6 fF     met          met
 =================== ============ ============ ============
+
+4. Release run (run 21)
+=======================
+
+Run 21 is the release run, in a clean clone with build/ empty. It started
+at 8b02963 with ``make signoff``; the lane was built and signed off there
+(SIGNOFF PASS, and PASS again with ``--release``). Before the chip's stages
+read them, the repair stage's script and settings were brought to
+8f5cb3e-237faf8, whose changes touch the repair stage alone. The chip's
+typical bond-pad view, which the chip target did not build (fixed in
+d11c103), was made by hand. The first netlist then failed sign-off's
+workload simulation: the estimate store and result queue had taken their
+clocks from behind their data registers' clock gates. With that fixed
+(17536aa), ``make signoff-chip`` rebuilt the chip from the clock tree on,
+and the own checks and ``make handoff`` followed. The lane's inputs are the
+same at every one of these commits.
+
+::
+
+    SIGNOFF FAIL chip (not signed off): 27 passed; failed: clocks, electrical;
+    open: slack, record
+    fail hold/func/fast_1p32V_m40C: -0.036098 ns, u_core.u_lane3/scan_out to
+    u_core.u_lane3_scan_out_lockup/D; 1 of 7831 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: u_core.u_bank4.u_mem/A_DOUT[27]
+    65.42 fF (at most 64)
+    fail pending/slew/*: nothing fails under the pending row
+    chip:clocks:slew/*: remove the row
+
+The clocks check and one electrical item failed only on pending rows that
+no longer fail (clock slew and signal slew, both met), which are now gone.
+DRC, LVS, equivalence, crossings, gate simulation, mutants, drop and levels
+pass. Setup and recovery meet at every corner in both modes; hold misses on
+one end at the fast corner.
+
+====================== ============ ============ =====================
+Figure                 Run 15       Run 21       Limit
+====================== ============ ============ =====================
+setup/recovery, slow   -0.117 ns    met          0
+hold, fast             -0.021 ns    -0.036 ns    0
+hold, shift, slow      -0.153 ns    +0.165 ns    0
+clock slew, typical    164 ps       met          150 ps
+SRAM output load       met          65.42 fF     64 fF
+DRC markers            36           0            0
+power, workload        64.7 mW      95.8 mW      --
+drop, chip             0.41%        0.525%       2.5%
+clock insertion, slow  3.74 ns      3.711 ns     3.5 ns (own check)
+clock skew, slow       1.126 ns     1.188 ns     0.6 ns (own check)
+====================== ============ ============ =====================
+
+The own checks pass on run 21 but for flat timing (the same hold end,
+-0.052 ns with the lanes flat) and the clock tree: the routed branches to
+the far bank ports arrive about 0.9 ns after the tree's estimate at the
+clock tree stage, so skew and insertion stay over their limits, and the
+result queue's SRAM clock leads its ports by up to 0.927 ns. Three attempts
+at the tree are recorded (runs 15, 18 and 19, with the routed repair of
+run 21); the next one is an own trunk of taps into each bank row, built
+before the tree and balanced on routed parasitics.

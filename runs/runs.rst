@@ -42,4 +42,5 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area
 18  chip  working tree     route, failed --     --     --      25,549   602 --       chip_17_closure.rst
 19  chip  working tree     slack only    met    0      -0.106  --       0   --       chip_17_closure.rst
 20  chip  working tree     repair        -5.0   --     -0.054  --       --  --       chip_17_closure.rst
+21  chip  17536aa          sign-off fail 0      0      -0.036  --       0   521,350  chip_17_closure.rst
 === ===== ================ ============= ====== ====== ======= ======== === ======== ============================
