@@ -121,21 +121,13 @@ module lane_angle_check (
     phase <= (phase == 4'd11) ? 4'd0 : phase + 4'd1;
   end
 
-  // The proof's clock gates hold their enable from the last falling clock
-  // edge, and start from any value, so checks start after a rising edge
-  // inside a reset that a falling edge preceded
-  logic clock_fell = 1'b0;
-  logic armed      = 1'b0;
+  logic armed;
 
-  always_ff @(negedge core_clk) begin
-    clock_fell <= 1'b1;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n && clock_fell) begin
-      armed <= 1'b1;
-    end
-  end
+  proof_arm u_arm (
+    .core_clk (core_clk),
+    .rst_n    (rst_n),
+    .armed    (armed)
+  );
 
   // Marks are made only by a reset and leave the delay line 17 ticks later.
   // Saying so lets the induction reach back to the reset that made them.

@@ -60,22 +60,14 @@ module lane_square_check (
     end
   end
 
-  // The proof's clock gates hold their enable from the last falling clock
-  // edge, and start from any value. Checks therefore start after a rising
-  // edge inside a reset that a falling edge preceded; from there both sets of
-  // registers are zero.
-  logic clock_fell = 1'b0;
-  logic armed      = 1'b0;
+  // From there both sets of registers are zero.
+  logic armed;
 
-  always_ff @(negedge core_clk) begin
-    clock_fell <= 1'b1;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n && clock_fell) begin
-      armed <= 1'b1;
-    end
-  end
+  proof_arm u_arm (
+    .core_clk (core_clk),
+    .rst_n    (rst_n),
+    .armed    (armed)
+  );
 
   always_comb begin
     if (armed && rst_n && data_pass == 4'd0) begin
