@@ -52,27 +52,27 @@ rows for clock and signal slew that no longer fail; those rows are gone.
 ## Targets and results
 
 Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
-Chip run 21 is the release run of the section above, lane run 16 the lane's.
+Chip run 21 is the release run of the section above, at commit 17536aa; lane run 16, at 029abe1, judged the lane GDS that the same layout flow gives at 17536aa.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL, items in `signoff/pending` | lane run 16; chip run 21 |
-| Core clock setup and recovery, slow | >= 0 ns | +2.085 ns | met (+0.634 ns recovery, latches borrow to 0) | lane run 16; chip run 21 |
-| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.165 / -0.036 ns (one end) | lane run 16; chip run 21 |
-| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | chip run 21 |
-| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.711 ns latest, 2.833 ns mean (own check) | chip run 21 |
-| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 1.188 ns (own check) | chip run 21 |
-| SRAM clock lag window | -0.5 to +0.5 ns | | 7 of 10 within; res_ram leads by 0.927 ns | chip run 21 |
-| Per-bank request and return slack | > 0 ns | | every entry, least +0.125 ns (`doc/integration.rst`, section 7) | chip run 21 |
-| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.525% | lane run 16; chip run 21 |
-| DC current density | within the LEF | 0.051 of the limit | 0.349 of the limit | chip run 21 |
-| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | chip run 21 |
-| Metal coverage per 800 um window | >= 25% | | 25.2% least (Metal2) | chip run 21 |
-| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | chip run 21 |
-| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | chip run 21 |
-| Bank read latency | 6 cycles, every bank | | asserted in every bench run | chip run 21 bench |
-| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um) | chip run 21 |
-| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,869 without lanes, 41,213 in all | chip run 21 |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL, items in `signoff/pending` | lane run 16 (029abe1); chip run 21 (17536aa) |
+| Core clock setup and recovery, slow | >= 0 ns | +2.085 ns | met (+0.634 ns recovery, latches borrow to 0) | lane run 16 (029abe1); chip run 21 (17536aa) |
+| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.165 / -0.036 ns (one end) | lane run 16 (029abe1); chip run 21 (17536aa) |
+| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | chip run 21 (17536aa) |
+| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.711 ns latest, 2.833 ns mean (own check) | chip run 21 (17536aa) |
+| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 1.188 ns (own check) | chip run 21 (17536aa) |
+| SRAM clock lag window | -0.5 to +0.5 ns | | 7 of 10 within; res_ram leads by 0.927 ns | chip run 21 (17536aa) |
+| Per-bank request and return slack | > 0 ns | | every entry, least +0.125 ns (`doc/integration.rst`, section 7) | chip run 21 (17536aa) |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.525% | lane run 16 (029abe1); chip run 21 (17536aa) |
+| DC current density | within the LEF | 0.051 of the limit | 0.349 of the limit | chip run 21 (17536aa) |
+| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | chip run 21 (17536aa) |
+| Metal coverage per 800 um window | >= 25% | | 25.2% least (Metal2) | chip run 21 (17536aa) |
+| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | chip run 21 (17536aa) |
+| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | chip run 21 (17536aa) |
+| Bank read latency | 6 cycles, every bank | | asserted in every bench run | chip run 21 (17536aa) bench |
+| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um) | chip run 21 (17536aa) |
+| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,869 without lanes, 41,213 in all | chip run 21 (17536aa) |
 
 ## Closed and open
 
