@@ -56,3 +56,12 @@ The lane's whole sign-off on the filled GDS passes (flow commit 029abe1,
 The recorded figures equal run 12's, since the routed database is the same;
 DRC and LVS now judge the filled GDS. The deck reports no density on a block
 (``note: density was not checked``), so the windows are judged at the chip.
+
+4. Later fill spacing
+=====================
+
+The fill spacing went from 0.45 um to the rules' own 0.42 um at 10210ef,
+which raised the lane's Metal2 to 26.6% and Metal3 to 27.8%, since the chip
+window over the west lanes had read 24.9%. The lane's whole sign-off passed
+again on that GDS, in the working tree and in the release's clean clone
+(8b02963, also with ``--release``), with the same figures.

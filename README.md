@@ -24,7 +24,7 @@ became a kit mux cell (83436d0, crossings of chip run 15).
 
 ## Release 1.0
 
-Release 1.0 rests on chip run 21 and lane run 16, from a clean clone of
+Release 1.0 rests on chip run 21 and the lane's sign-off before it, from a clean clone of
 this repository at commit 17536aa (`runs/chip_17_closure.rst`, section 4,
 says how the run was assembled), followed by `make handoff`, which built
 and checked every hand-off view.
@@ -52,19 +52,19 @@ rows for clock and signal slew that no longer fail; those rows are gone.
 ## Targets and results
 
 Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
-Chip run 21 is the release run of the section above, at commit 17536aa; lane run 16, at 029abe1, judged the lane GDS that the same layout flow gives at 17536aa.
+Chip run 21 is the release run of the section above, at commit 17536aa. The lane figures are the lane's sign-off in the same clean clone at 8b02963, whose lane inputs equal those of 17536aa.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL, items in `signoff/pending` | lane run 16 (029abe1); chip run 21 (17536aa) |
-| Core clock setup and recovery, slow | >= 0 ns | +2.085 ns | met (+0.634 ns recovery, latches borrow to 0) | lane run 16 (029abe1); chip run 21 (17536aa) |
-| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.165 / -0.036 ns (one end) | lane run 16 (029abe1); chip run 21 (17536aa) |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL, items in `signoff/pending` | lane release sign-off (8b02963); chip run 21 (17536aa) |
+| Core clock setup and recovery, slow | >= 0 ns | +2.085 ns | met (+0.634 ns recovery, latches borrow to 0) | lane release sign-off (8b02963); chip run 21 (17536aa) |
+| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.165 / -0.036 ns (one end) | lane release sign-off (8b02963); chip run 21 (17536aa) |
 | Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | chip run 21 (17536aa) |
 | Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.711 ns latest, 2.833 ns mean (own check) | chip run 21 (17536aa) |
 | Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 1.188 ns (own check) | chip run 21 (17536aa) |
 | SRAM clock lag window | -0.5 to +0.5 ns | | 7 of 10 within; res_ram leads by 0.927 ns | chip run 21 (17536aa) |
 | Per-bank request and return slack | > 0 ns | | every entry, least +0.125 ns (`doc/integration.rst`, section 7) | chip run 21 (17536aa) |
-| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.525% | lane run 16 (029abe1); chip run 21 (17536aa) |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.525% | lane release sign-off (8b02963); chip run 21 (17536aa) |
 | DC current density | within the LEF | 0.051 of the limit | 0.349 of the limit | chip run 21 (17536aa) |
 | DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | chip run 21 (17536aa) |
 | Metal coverage per 800 um window | >= 25% | | 25.2% least (Metal2) | chip run 21 (17536aa) |
