@@ -90,11 +90,10 @@ report_scenes "route: global routes"
 filler_placement $fill_cells
 connect_supplies
 
-# Six threads for the router while the machine has room
-set load [lindex [split [string trim [read [set channel [open /proc/loadavg]]]]] 0]
-close $channel
-if {$load < $route_busy_load} { set_thread_count $route_threads }
-puts "route: detailed route on [expr {$load < $route_busy_load ? $route_threads : $::env(THREADS)}] threads at a load of $load"
+# The router always takes the same number of threads, so that a run repeats
+# exactly; the thread count had followed the machine's load
+set_thread_count $route_threads
+puts "route: detailed route on $route_threads threads"
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)

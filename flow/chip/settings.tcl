@@ -179,7 +179,6 @@ set clock_route_layers {Metal3 Metal5}
 set route_adjustments  {Metal1 0.50 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads      6
-set route_busy_load    10.0
 
 # ----------------------------------------------------------------------------
 # Routed repair
