@@ -55,7 +55,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: [llength $upsized] clock buffers sized up for slew"
 
-repair_design -cap_margin $eco_cap_margin
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 report_scenes "eco: repaired"

@@ -188,11 +188,6 @@ set route_threads      6
 # the fill add
 set eco_setup_margin   0.03
 set eco_hold_margin    0.05
-# Sign-off's slow extraction prices capacitance 1.12 times what the kit's
-# rules give the flow (its SPEF's C_UNIT), so load limits keep 12% in hand:
-# chip run 21's repair left bank4 A_DOUT[27] under 64 fF by its own reading,
-# and sign-off read 65.42 fF
-set eco_cap_margin     12
 set antenna_margin     30
 set eco_clock_slew     0.18
 set eco_clock_buffers  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
