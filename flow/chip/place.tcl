@@ -82,9 +82,6 @@ proc chain_walk {net} {
                 incr flops
             } elseif {$pin eq "D" && [$master getName] eq $::scan_lockup} {
                 incr latches
-            } elseif {$pin eq "A" && [$master getName] eq $::scan_lockup_delay} {
-                set next [[[$iterm getInst] findITerm X] getNet]
-                continue
             } else {
                 continue
             }

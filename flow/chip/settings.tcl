@@ -69,10 +69,6 @@ set scan_flop        sg13g2_sdfrbp_1
 set scan_enable      scan_en
 set scan_buffer      sg13g2_buf_2
 set scan_lockup      sg13g2_dllrq_1
-# Between each lane's scan_out and its lockup latch: with the lanes' early
-# internal clocks that latch held by 0.010 ns in the routed repair's reading
-# and missed by 0.036 ns at sign-off's fast corner (chip run 21)
-set scan_lockup_delay sg13g2_dlygate4sd3_1
 # Clock trees in the order that a chain visits them on falling edges, and in
 # reverse on rising edges, so that the sample tree seldom meets the divided
 # one, whose clocks share no period

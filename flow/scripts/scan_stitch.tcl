@@ -28,10 +28,6 @@
 # A synchronizer's first stage never ends a group, so that its output reaches
 # no other clock tree or block
 set scan_sync_first {_sync\.stage1}
-# A delay cell (A, X) between a hardened block's FROM pin and the lockup
-# latch behind it, where the level sets one: the block's clock-to-output,
-# which its timing view gives, leaves the latch little hold in hand
-if {![info exists scan_lockup_delay]} { set scan_lockup_delay "" }
 set scan_tie_cell   sg13g2_tiehi
 set scan_tie_pin    L_HI
 
@@ -274,13 +270,6 @@ proc scan_stitch {from to flops buffer_name {lockup_name ""} {order {}} {from_cl
         if {$lockup eq ""} { error "scan_stitch: $from needs a lockup cell" }
         set clock [[ord::get_db_block] findNet $from_clock]
         if {$clock eq "NULL"} { error "scan_stitch: no clock net $from_clock" }
-        if {$::scan_lockup_delay ne ""} {
-            set delay [[ord::get_db] findMaster $::scan_lockup_delay]
-            if {$delay eq "NULL"} { error "scan_stitch: no cell $::scan_lockup_delay" }
-            set delayed [scan_net "${from}_delayed"]
-            scan_buffer $delay $previous $delayed "${from}_hold_delay" $from_box
-            set previous $delayed
-        }
         set previous [scan_lockup_at $lockup [scan_name "${from}_lockup"] \
             [$from_box xMin] [$from_box yMin] $clock $previous]
     }
