@@ -147,7 +147,8 @@ $(CHIP)/place.in: $(CHIP)/pdn.done FORCE
 CHIP_FAST_LIBS = $(LIB_FAST) $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                  $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib) \
                  $(BUILD)/lane/swell_lane_fast.lib $(CHIP)/views/bondpad_70x70_fast.lib
-CHIP_CORNER_STAGES := $(CHIP)/cts.done $(CHIP)/route.done $(CHIP)/eco.done $(CHIP)/finish.done
+CHIP_CORNER_STAGES := $(CHIP)/cts.done $(CHIP)/route.done $(CHIP)/eco.done $(CHIP)/trim.done \
+                      $(CHIP)/finish.done
 
 $(CHIP_CORNER_STAGES): private PNR_LIBS =
 $(CHIP_CORNER_STAGES): private export CHIP_LIBS_SLOW = $(CHIP_LIBS) $(CHIP_BOND_LIB)
@@ -169,12 +170,20 @@ $(CHIP)/eco.in: $(CHIP)/route.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/route.odb flow/chip/eco.tcl flow/scripts/drop_spef_nets.py flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
-$(CHIP)/finish.in: $(CHIP)/eco.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/eco.odb flow/chip/finish.tcl flow/chip/corners.tcl \
+# The last targeted repairs, on extracted parasitics of the repaired layout
+$(CHIP)/trim.done: private export RCX_RULES := $(LANE_RCX)
+$(CHIP)/trim.done: private PNR_ALLOW = $(CHIP_PNR_ALLOW),$(CHIP_ECO_ALLOW)
+
+$(CHIP)/trim.in: $(CHIP)/eco.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/eco.odb flow/chip/trim.tcl flow/scripts/drop_spef_nets.py flow/chip/corners.tcl \
+	    flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
+
+$(CHIP)/finish.in: $(CHIP)/trim.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/trim.odb flow/chip/finish.tcl flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
 $(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done $(CHIP)/cts.done $(CHIP)/route.done \
-    $(CHIP)/eco.done $(CHIP)/finish.done: $(CHIP)/%.done: $(CHIP)/%.in
+    $(CHIP)/eco.done $(CHIP)/trim.done $(CHIP)/finish.done: $(CHIP)/%.done: $(CHIP)/%.in
 	$(pnr_run)
 	@touch $@
 

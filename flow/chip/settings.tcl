@@ -189,6 +189,16 @@ set eco_clock_slew     0.18
 set eco_clock_buffers  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # ----------------------------------------------------------------------------
+# Last targeted repairs (trim.tcl)
+# ----------------------------------------------------------------------------
+
+# Ahead of each lane's scan-out lockup latch
+set scan_lockup_delay  sg13g2_dlygate4sd3_1
+# Percent of every load limit kept in hand: sign-off's slow extraction
+# prices capacitance 1.12 times the kit's rules
+set trim_cap_margin    12
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
