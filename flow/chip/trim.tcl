@@ -118,8 +118,38 @@ puts "trim: $rerouted nets routed again"
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 set_thread_count $route_threads
 detailed_route -output_drc $reports/trim_drc.rpt -verbose 1
-set_thread_count $::env(THREADS)
 run_hook after_detailed_route $reports/trim_drc_left.rpt
+
+# Signal nets of the router's markers, from its report
+proc marker_nets {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set names {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend names $name }
+    }
+    lsort -unique $names
+}
+
+# A marker that stays takes its nets' wires out, and they are routed again
+# from their guides, up to three times: on chip run 21's layout one short
+# between two of the rerouted nets stayed after the first route
+for {set round 1} {$round <= 3} {incr round} {
+    set names [marker_nets $reports/trim_drc_left.rpt]
+    if {![llength $names]} break
+    global_route -start_incremental
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/trim_drc.rpt -verbose 1
+    run_hook after_detailed_route $reports/trim_drc_left.rpt
+    puts "trim: round $round routed [llength $names] nets of markers again"
+}
+set_thread_count $::env(THREADS)
 connect_supplies
 
 save_stage trim
