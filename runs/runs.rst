@@ -16,31 +16,41 @@ and area is the cell area of the stage reached. The commit is that of the
 flow; the lane RTL of each is named in its record. Rows that reach sign-off
 give its slacks instead, setup at the slow corner and hold at the fast one
 after routing, and the overflow of the layout's own global route. Rows marked
-"slack only" ran sign-off's slack, electrical and clock checks alone; run 20
-gives the router's own setup reading after its repair stage.
+"slack only" ran sign-off's slack, electrical and clock checks alone; runs
+20, 26, 28 and 30 give the router's own readings after its repair stage (hold
+at the fast corner), and their DRC the router's markers left there.
 
-=== ===== ================ ============= ====== ====== ======= ======== === ======== ============================
-Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC Area um2 Record
-=== ===== ================ ============= ====== ====== ======= ======== === ======== ============================
-1   lane  stand-in netlist place         +0.822 0      +0.442  0        --  32,942   lane_01_grid_pitch.rst
-2   lane  working tree     place, failed +0.960 0      +0.349  0        --  --       lane_02_clock_pin_limits.rst
-3   lane  f75f569          synthesis     --     --     --      --       --  108,468  lane_03_scan_feedthrough.rst
-4   lane  working tree     equivalence   --     --     --      --       --  --       lane_04_equivalence.rst
-5   lane  f75f569          place         +1.320 0      +0.340  0        --  134,255  lane_05_first_placement.rst
-6   chip  working tree     place         -7.571 -7765  -0.697  --       --  --       chip_place.rst
-7   chip  working tree     place         -3.930 -25.9  -0.708  --       --  --       chip_place.rst
-8   chip  working tree     place         -1.258 -6.5   -0.950  --       --  --       chip_place.rst
-9   chip  a02dd38          place         -2.739 -16.3  -1.725  --       --  399,001  chip_place.rst
-10  lane  db661b1          place         +0.582 0      +0.335  0        --  134,197  lane_10_outline.rst
-11  lane  working tree     sign-off fail +2.085 0      +0.087  0        0   138,925  lane_11_routed.rst
-12  lane  0c1e46f          sign-off      +2.085 0      +0.087  0        0   138,925  lane_11_routed.rst
-13  chip  working tree     sign-off fail -0.104 --     -0.050  --       54  546,374  chip_13_signoff.rst
-14  chip  84ba62f          sign-off fail -0.117 -0.216 -0.153  --       52  516,262  chip_14_signoff.rst
-15  chip  799ed51          sign-off fail -0.117 -0.216 -0.153  --       36  516,262  chip_14_signoff.rst
-16  lane  029abe1          sign-off      +2.085 0      +0.087  0        0   138,925  lane_16_fill.rst
-17  chip  working tree     slack only    -0.078 --     -0.732  --       --  --       chip_17_closure.rst
-18  chip  working tree     route, failed --     --     --      25,549   602 --       chip_17_closure.rst
-19  chip  working tree     slack only    met    0      -0.106  --       0   --       chip_17_closure.rst
-20  chip  working tree     repair        -5.0   --     -0.054  --       --  --       chip_17_closure.rst
-21  chip  17536aa          sign-off fail 0      0      -0.036  --       0   521,350  chip_17_closure.rst
-=== ===== ================ ============= ====== ====== ======= ======== === ======== ============================
+=== ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
+Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Area um2 Record
+=== ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
+1   lane  stand-in netlist place         +0.822 0      +0.442  0        --   32,942   lane_01_grid_pitch.rst
+2   lane  working tree     place, failed +0.960 0      +0.349  0        --   --       lane_02_clock_pin_limits.rst
+3   lane  f75f569          synthesis     --     --     --      --       --   108,468  lane_03_scan_feedthrough.rst
+4   lane  working tree     equivalence   --     --     --      --       --   --       lane_04_equivalence.rst
+5   lane  f75f569          place         +1.320 0      +0.340  0        --   134,255  lane_05_first_placement.rst
+6   chip  working tree     place         -7.571 -7765  -0.697  --       --   --       chip_place.rst
+7   chip  working tree     place         -3.930 -25.9  -0.708  --       --   --       chip_place.rst
+8   chip  working tree     place         -1.258 -6.5   -0.950  --       --   --       chip_place.rst
+9   chip  a02dd38          place         -2.739 -16.3  -1.725  --       --   399,001  chip_place.rst
+10  lane  db661b1          place         +0.582 0      +0.335  0        --   134,197  lane_10_outline.rst
+11  lane  working tree     sign-off fail +2.085 0      +0.087  0        0    138,925  lane_11_routed.rst
+12  lane  0c1e46f          sign-off      +2.085 0      +0.087  0        0    138,925  lane_11_routed.rst
+13  chip  working tree     sign-off fail -0.104 --     -0.050  --       54   546,374  chip_13_signoff.rst
+14  chip  84ba62f          sign-off fail -0.117 -0.216 -0.153  --       52   516,262  chip_14_signoff.rst
+15  chip  799ed51          sign-off fail -0.117 -0.216 -0.153  --       36   516,262  chip_14_signoff.rst
+16  lane  029abe1          sign-off      +2.085 0      +0.087  0        0    138,925  lane_16_fill.rst
+17  chip  working tree     slack only    -0.078 --     -0.732  --       --   --       chip_17_closure.rst
+18  chip  working tree     route, failed --     --     --      25,549   602  --       chip_17_closure.rst
+19  chip  working tree     slack only    met    0      -0.106  --       0    --       chip_17_closure.rst
+20  chip  working tree     repair        -5.0   --     -0.054  --       --   --       chip_17_closure.rst
+21  chip  17536aa          sign-off fail 0      0      -0.036  --       0    521,350  chip_17_closure.rst
+22  chip  working tree     route, failed --     --     --      34,489   --   --       chip_22_closure.rst
+23  chip  working tree     tree          --     --     --      --       --   --       chip_22_closure.rst
+24  chip  working tree     route, failed --     --     --      37,632   --   --       chip_22_closure.rst
+25  chip  working tree     finish fail   --     --     --      28,358   508  --       chip_22_closure.rst
+26  chip  working tree     repair        -2.465 --     -0.445  25,898   11   --       chip_22_closure.rst
+27  chip  working tree     route, failed --     --     --      42,785   --   --       chip_22_closure.rst
+28  chip  working tree     repair        -0.930 --     -0.320  --       2380 --       chip_22_closure.rst
+29  chip  working tree     tree          --     --     --      --       --   --       chip_22_closure.rst
+30  chip  working tree     repair        -1.599 --     -0.063  20,665   2868 --       chip_22_closure.rst
+=== ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
