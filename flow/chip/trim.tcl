@@ -67,11 +67,8 @@ puts "trim: $delays delay cells ahead of the lanes' lockup latches"
 # Sign-off's slow extraction prices capacitance 1.12 times the kit's rules
 # that the flow extracts with (its SPEF's C_UNIT). Chip run 21's repair left
 # bank4 A_DOUT[27] under the SRAM's 64 fF by its own reading, and sign-off
-# read 65.42 fF; every load limit keeps that share in hand here. Slews grow
-# with the same capacitance: a 3.3 mm net of run 21 into rebuffer12814 read
-# 2.578 ns at sign-off against its 2.507 ns limit, so slew limits keep the
-# same share.
-repair_design -cap_margin $trim_cap_margin -slew_margin $trim_cap_margin
+# read 65.42 fF; every load limit keeps that share in hand here.
+repair_design -cap_margin $trim_cap_margin
 report_scenes "trim: repaired"
 
 # ----------------------------------------------------------------------------
