@@ -17,6 +17,15 @@ add_shift_scenes
 set block   [ord::get_db_block]
 set reports $build_dir/reports
 
+# A net of one load routed longer than this, in um, takes this repeater
+# halfway between its pins (below). With sign-off's 1.3 ohm and 0.175 fF per
+# um on such a net, the slew at its end comes to about 2.5e-7 ns times the
+# square of its length, which reaches 88% of the cells' common 2.5 ns input
+# limit near 2,970 um; at 2,000 um the 48 nets that took repeaters left the
+# route 410 markers.
+set trim_repeat_length 2800.0
+set trim_repeater      sg13g2_buf_4
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
@@ -69,6 +78,36 @@ puts "trim: $delays delay cells ahead of the lanes' lockup latches"
 # bank4 A_DOUT[27] under the SRAM's 64 fF by its own reading, and sign-off
 # read 65.42 fF; every load limit keeps that share in hand here.
 repair_design -cap_margin $trim_cap_margin
+
+# A net of one load routed far round the congested channels can carry far
+# more resistance than the flow's extraction, which takes vias as shorts, can
+# see: net25497 of chip run 21, 3.3 mm of wire between pins 560 um apart,
+# read 1,738 ohm and 1.07 ns of slew here, but 4,322 ohm and 2.578 ns at
+# sign-off, over its load's 2.507 ns limit. Each such net longer than
+# trim_repeat_length takes a repeater halfway between its pins, and both
+# halves are routed again.
+set repeater [[ord::get_db] findMaster $trim_repeater]
+if {$repeater eq "NULL"} { error "trim: no cell $trim_repeater" }
+set repeated {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] < $trim_repeat_length * [$block getDbUnitsPerMicron]} continue
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    lassign [$net getITerms] first second
+    set load [expr {[$first isOutputSignal] ? $second : $first}]
+    set driver [expr {[$first isOutputSignal] ? $first : $second}]
+    if {![$driver isOutputSignal] || [$load isOutputSignal]} continue
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([[$driver getBBox] xMin] + [[$load getBBox] xMin]) / 2.0 / $dbu}]
+    set y [expr {([[$driver getBBox] yMin] + [[$load getBBox] yMin]) / 2.0 / $dbu}]
+    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set name trim_repeater_[llength $repeated]
+    insert_buffer -buffer_cell $trim_repeater -load_pins $pin -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    lappend repeated [$net getName]
+}
+puts "trim: [llength $repeated] nets over $trim_repeat_length um of one load take a repeater: $repeated"
 report_scenes "trim: repaired"
 
 # ----------------------------------------------------------------------------
@@ -134,9 +173,9 @@ proc marker_nets {report} {
 }
 
 # A marker that stays takes its nets' wires out, and they are routed again
-# from their guides, up to three times: on chip run 21's layout one short
+# from their guides, up to five times: on chip run 21's layout one short
 # between two of the rerouted nets stayed after the first route
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     set names [marker_nets $reports/trim_drc_left.rpt]
     if {![llength $names]} break
     global_route -start_incremental
