@@ -232,7 +232,8 @@ chains. Chain ``k`` runs as follows:
 
 1. from the ``scan_in[k]`` pad straight to the ``scan_in`` pin of lane ``k``,
 2. through the lane's own chain to its ``scan_out`` pin,
-3. through a lockup latch (``sg13g2_dllrq_1``),
+3. through a delay cell (``sg13g2_dlygate4sd3_1``, added by the trim stage
+   after the routed repair) and a lockup latch (``sg13g2_dllrq_1``),
 4. through the top-level flops of the quadrant beside lane ``k``
    (northwest, southwest, northeast and southeast for ``k`` = 0 to 3),
    grouped by clock tree, with a lockup latch wherever the chain passes from

@@ -106,7 +106,44 @@ routed repair, in a stage of their own.
 * it places only the new and resized cells and routes only the nets that
   they touch; nets of markers that stay are routed again, up to three times.
 
-On run 21's repaired layout (run 31, outside the flow's build) the stage
-read fast hold -0.032 ns before, +0.020 ns after the delay cells, changed 70
-cells and routed 44 nets again. One short between two rerouted nets stayed
-after the first route, and the stage now routes such nets again.
+The release build repeats run 21 exactly up to the routed repair: its
+floorplan, placement, tree, routed and repaired DEF files are equal to run
+21's. The stage was therefore tried on run 21's repaired layout, outside the
+flow's build, and judged by sign-off's slack and electrical checks alone:
+
+========= ================================================ ================================================================
+Run       Trim stage tried                                 Result
+========= ================================================ ================================================================
+31        Delay cells, 12% of each load limit in hand      The flow read fast hold -0.032 ns before the delay cells and
+                                                           +0.020 ns after; 70 cells changed, 44 nets routed again, one
+                                                           short left and routed again (0 markers). Sign-off: hold
+                                                           +0.005 ns, every load within its limit; one pin over its
+                                                           slew limit, rebuffer12814/A at 2.578 ns against 2.507 ns
+                                                           at slow, in both modes.
+32        Run 31 with 12% of each slew limit in hand       13 slew repairs, 88 nets routed again; 27 markers, then 4,
+                                                           3 and 3 over the rounds. The flow reads that pin at 1.07 ns,
+                                                           so the margin could not reach it.
+33        Run 32 with hold padded again after the load     Fast hold +0.021 ns in the flow, 1,161 cells changed, 0
+          repair                                           markers. Sign-off: hold +0.008 ns, but five SRAM inputs
+                                                           behind the new hold buffers over their slew limits, the
+                                                           worst bank2 A_DIN[23] at 1.04 ns against 0.595 ns.
+34        Run 32 with the kit's via resistance in the      The flow's reading of net25497 rose toward sign-off's, but
+          flow's extraction                                hold read -0.172 ns at fast before any change and -0.264 ns
+                                                           after the load repair. Stopped.
+35        Run 31 with a repeater halfway between the pins  48 nets took one; the route left 410 markers. Stopped.
+          of every one-load net over 2,000 um
+36        The same over 2,800 um, with up to five rounds   5 nets, net25497 among them; the route left 33 markers, 7
+          for the markers                                  after one round and none after two. Sign-off: every slack
+                                                           and electrical item passes, hold +0.005 ns at fast.
+========= ================================================ ================================================================
+
+Why sign-off reads that pin so much slower: net25497 runs 3.3 mm between
+pins 560 um apart, round the crowded channels, through many vias. Sign-off
+extracts it at 4,322 ohm and 0.58 pF; the flow's extraction, which takes
+every via as a short, at 1,738 ohm. The trim stage of run 31 adds 7% of
+coupling to it, which takes sign-off's slew from under its limit in run 21
+to 3% over. At sign-off's 1.3 ohm and 0.175 fF per um such a net's end slew
+comes to about 2.5e-7 ns times the square of its length, 88% of the cells'
+common 2.5 ns input limit near 2,970 um, so nets of one load routed over
+2,800 um take a repeater halfway between their pins. The release takes run
+36's stage.

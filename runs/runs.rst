@@ -17,8 +17,10 @@ flow; the lane RTL of each is named in its record. Rows that reach sign-off
 give its slacks instead, setup at the slow corner and hold at the fast one
 after routing, and the overflow of the layout's own global route. Rows marked
 "slack only" ran sign-off's slack, electrical and clock checks alone; runs
-20, 26, 28 and 30 give the router's own readings after its repair stage (hold
-at the fast corner), and their DRC the router's markers left there.
+20, 26, 28 and 30 give the router's own readings after its repair stage
+(hold at the fast corner), and runs 32, 34 and 35 after the trim stage;
+their DRC is the router's markers left there. Runs 31 to 36 ran the trim
+stage on run 21's repaired layout.
 
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Area um2 Record
@@ -53,4 +55,10 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 28  chip  working tree     repair        -0.930 --     -0.320  --       2380 --       chip_22_closure.rst
 29  chip  working tree     tree          --     --     --      --       --   --       chip_22_closure.rst
 30  chip  working tree     repair        -1.599 --     -0.063  20,665   2868 --       chip_22_closure.rst
+31  chip  a960693          slack only    met    0      +0.005  --       0    --       chip_22_closure.rst
+32  chip  working tree     trim          --     --     +0.005  --       3    --       chip_22_closure.rst
+33  chip  working tree     slack only    met    0      +0.008  --       0    --       chip_22_closure.rst
+34  chip  working tree     trim          --     --     -0.264  --       --   --       chip_22_closure.rst
+35  chip  working tree     trim          --     --     +0.020  --       410  --       chip_22_closure.rst
+36  chip  61a1acd          slack only    met    0      +0.005  --       0    --       chip_22_closure.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
