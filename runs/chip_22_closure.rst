@@ -103,8 +103,10 @@ routed repair, in a stage of their own.
   latch;
 * it repairs load limits with 12% of each limit in hand, the share by which
   sign-off's slow extraction exceeds the kit's rules;
+* it gives each net of one load routed over 2,800 um a repeater
+  (``sg13g2_buf_4``) halfway between its pins (from run 36 on);
 * it places only the new and resized cells and routes only the nets that
-  they touch; nets of markers that stay are routed again, up to three times.
+  they touch; nets of markers that stay are routed again, up to five times.
 
 The release build repeats run 21 exactly up to the routed repair: its
 floorplan, placement, tree, routed and repaired DEF files are equal to run
@@ -147,3 +149,88 @@ comes to about 2.5e-7 ns times the square of its length, 88% of the cells'
 common 2.5 ns input limit near 2,970 um, so nets of one load routed over
 2,800 um take a repeater halfway between their pins. The release takes run
 36's stage.
+
+4. Release run (run 37)
+=======================
+
+Run 37 is ``make signoff`` in a clean clone of commit c584ef2, whose flow
+equals that of 61a1acd, started with an empty build folder: synthesis, the
+lane to its GDS and views, the lane's whole sign-off, the chip from the
+floorplan to its GDS, the chip's whole sign-off and then the project's own
+checks. The chip's record row came from a second whole sign-off of the same
+build, run with ``--record`` in a clone whose ``signoff/pending`` had the
+record row taken out; it wrote the chip's rows of ``runs/signoff.csv``.
+
+The chip stages gave the same counts as runs 21 and 36: the routed repair
+left one marker, the trim stage changed 75 cells (four delay cells, the
+load repair and five repeaters), routed 44 nets again, then 45 and 12 nets
+of markers, and left none.
+
+==================== ========================================== ==========================================
+Item                 Run 21                                     Run 37
+==================== ========================================== ==========================================
+Lane sign-off        SIGNOFF PASS                               SIGNOFF PASS (27 checks)
+Chip sign-off        SIGNOFF FAIL (hold, load)                  SIGNOFF OPEN: 29 checks pass, only the
+                                                                record row open
+Hold, fast           -0.036 ns                                  +0.005 ns (u_refine.u_comb.tmp[1] to
+                                                                u_timebase.tb_since_pps[28], scan data pin)
+Hold, slow           +0.165 ns                                  +0.163 ns
+Setup and recovery   met, recovery +0.634 ns                    met (latches borrow to 0), recovery
+                                                                +0.634 ns, result bus +1.141 ns
+Loads, slews, fanout bank4 A_DOUT[27] 65.42 fF over 64 fF       0 pins over at every corner and mode
+Flat timing (own)    hold -0.052 ns at fast                     passes: hold +0.005 ns at fast, both modes
+Clock tree (own)     insertion 3.711 ns, skew 1.188 ns          insertion 3.786 ns, skew 1.265 ns at
+                                                                slow (0.723 ns at fast); res_ram leads by
+                                                                up to 0.961 ns
+Bank slack (own)     least +0.125 ns                            least +0.069 ns (bank 7 request hold, fast)
+Power, drop          95.8 mW, 0.525%                            95.8 mW, 0.525% (0.544% with the lane)
+DRC, LVS             0 markers, clean                           0 markers, clean
+==================== ========================================== ==========================================
+
+The tree's figures moved by 0.075 ns of insertion and 0.077 ns of skew from
+run 21, with no change to the tree's cells (their DEF entries are equal
+before and after the trim stage). The trim stage routed 23 of the tree's
+1,160 nets again, among them ``clknet_3_1__f_clock_trunk_5_out`` in the
+upper tree, since they touched a marker or a moved cell, and its new wires
+lie beside others in the crowded channels. The clock tree is the one target that stays open
+(``signoff/pending``): the attempts of runs 15, 18, 19 and 21
+(``runs/chip_17_closure.rst``) and 25, 26, 29 and 30 (section 2) each
+missed it, and their cause, the routed branches to the far bank ports and
+the lane pins running about 0.9 ns over the tree's estimate, stands.
+
+The verdict lines of the release run (``make signoff``) and of the record
+run, as they printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN chip (not signed off): 29 passed; open: record; not applicable: lock, frozen, rebuilt, faults
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+and the project's own checks of the release run:
+
+.. code-block:: text
+
+   scan: PASS: 1 chain of 1058 flops shifts through, 1058 scan flops in all
+   scan: PASS: 4 chains of 1933, 1933, 1934, 1933 flops shift through, 7733 scan flops in all
+   xprop: PASS: 7 control outputs known over 400 core cycles after reset
+   utilization: PASS: 52.85% against 53% +- 1
+   flat_timing: PASS func slow_1p08V_125C, hold 0.163 ns, ... recovery 0.634 ns, removal 1.023 ns, setup 3.454 ns
+   flat_timing: PASS func fast_1p32V_m40C, hold 0.005 ns, ... recovery 2.927 ns, removal 0.325 ns, setup 5.318 ns
+   flat_timing: PASS shift slow_1p08V_125C, hold 0.163 ns, latch setup 0.000 ns, setup 7.977 ns
+   flat_timing: PASS shift fast_1p32V_m40C, hold 0.005 ns, latch setup 0.000 ns, setup 8.586 ns
+   clock_tree: FAIL core_clk slow_1p08V_125C, insertion 3.786 ns (limit 3.5), skew 1.265 ns (limit 0.6), 3 of 10 SRAMs outside their lag window (least lag -0.961 ns at u_core.u_res_ram.u_mem)
+   clock_tree: FAIL core_clk fast_1p32V_m40C, insertion 1.800 ns (limit 3.5), skew 0.723 ns (limit 0.6), 1 of 10 SRAMs outside their lag window (least lag -0.529 ns at u_core.u_res_ram.u_mem)
+   bank_slack: PASS func, 8 banks, 0 of 48 entries negative, worst 0.069 ns (request hold, fast) at u_core.u_bank7
+   shift_clocks: PASS shift, 0 of 7743 flops and latches not clocked by core_clk alone, 0 flops without scan (7733 flops, 10 latches)
+   em_check: PASS VDD VSS, 0 of 86109 segments over their limit, worst 0.051 of the limit on Metal1
+   em_check: PASS VDD VSS, 0 of 504398 segments over their limit, worst 0.349 of the limit on Metal1
+   ir_split: PASS 0.544 % of 3.000 % (chip 0.525 of 2.500, lane 0.019 of 0.500)
+
+The lane proofs (``tb/formal``) passed and their planted faults failed.
+Both clones stood in folders without the shared lock beside them, so the
+lock check had nothing to compare (N/A); ``signoff lock`` was run on its
+own in the working checkout (section 5).
+

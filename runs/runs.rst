@@ -20,7 +20,8 @@ after routing, and the overflow of the layout's own global route. Rows marked
 20, 26, 28 and 30 give the router's own readings after its repair stage
 (hold at the fast corner), and runs 32, 34 and 35 after the trim stage;
 their DRC is the router's markers left there. Runs 31 to 36 ran the trim
-stage on run 21's repaired layout.
+stage on run 21's repaired layout. Run 37 is the release run from an empty
+build; its setup slack reads 0 because latches borrow to it, as in run 21.
 
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Area um2 Record
@@ -61,4 +62,5 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 34  chip  working tree     trim          --     --     -0.264  --       --   --       chip_22_closure.rst
 35  chip  working tree     trim          --     --     +0.020  --       410  --       chip_22_closure.rst
 36  chip  61a1acd          slack only    met    0      +0.005  --       0    --       chip_22_closure.rst
+37  chip  c584ef2          sign-off      0      0      +0.005  --       0    521,956  chip_22_closure.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
