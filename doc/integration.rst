@@ -425,8 +425,8 @@ DEF.
 The table below gives each bank's worst request slack (address, data and
 enable into the SRAM) and worst return slack (``A_DOUT`` into the bank's
 data register), in ns, in function mode, from the sign-off parasitics of
-chip run 21 (the release run). Every entry is positive; the least is the
-request hold of bank 0 at the fast corner, 0.155 ns. The table is written by
+chip run 37 (the release run). Every entry is positive; the least is the
+request hold of bank 7 at the fast corner, 0.069 ns. The table is written by
 ``make bank-slack`` with ``BANK_RST``; the CSV beside it also gives each
 bank's forward path into the lanes.
 
@@ -435,15 +435,14 @@ bank's forward path into the lanes.
 8. What Was Not Checked
 =======================
 
-Chip run 21, the release run, signs off every check but three items of
-the whole sign-off, which stand in ``signoff/pending`` with their figures:
-hold at the fast corner on the one path from lane 3's ``scan_out`` into the
-lockup latch behind it (-0.036 ns), the load on bank 4's ``A_DOUT[27]``
-(65.42 fF against 64 fF), and the chip's record row, which is written only
-once the chip passes. Of the project's own checks, flat timing repeats that
-hold miss (-0.052 ns), and the clock-tree check reads 3.711 ns of insertion
-and 1.188 ns of skew at slow against 3.5 ns and 0.6 ns, with three SRAM
-clocks outside the lag window of the specification (section 14.1).
+Chip run 37, the release run, passes every check of the whole sign-off at
+both levels; its chip verdict was open only on the record row, which the
+record run of the same build wrote and passed. Of the project's own checks,
+all pass but the clock-tree check, which reads 3.786 ns of insertion and
+1.265 ns of skew at slow against 3.5 ns and 0.6 ns, with three SRAM clocks
+outside the lag window of the specification (section 14.1): res_ram leads
+its registers by up to 0.961 ns, and bank 2 and bank 5 lag by up to 0.684
+and 0.635 ns. The item stands in ``signoff/pending`` with its cause.
 
 The points below were not checked at all.
 

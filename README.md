@@ -22,71 +22,77 @@ core in a 2787 um square die, 53% starting utilization). One change followed,
 with its reason from a sign-off report: the reset synchronizers' test bypass
 became a kit mux cell (83436d0, crossings of chip run 15).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 rests on chip run 21 and the lane's sign-off before it, from a clean clone of
-this repository at commit 17536aa (`runs/chip_17_closure.rst`, section 4,
-says how the run was assembled), followed by `make handoff`, which built
-and checked every hand-off view.
+Release 1.1 rests on chip run 37: `make signoff` in a clean clone of this
+repository at commit c584ef2, started with an empty build folder, which
+built both levels to GDS, ran each level's whole sign-off and then the
+project's own checks. The chip's record row was written by a second whole
+sign-off of the same build with `--record`, which passed
+(`runs/chip_22_closure.rst`, section 4, says how the run was assembled).
 
 | Level | Verdict | Figures of the run |
 |---|---|---|
-| lane | **SIGNOFF PASS**, also with `--release` (28 checks) | setup +2.085 ns, hold +0.087 ns, 7,086 cells, 7.9 mW, drop 0.019% |
-| chip | **SIGNOFF FAIL**: 27 checks pass; slack open, electrical and clocks fail | hold -0.036 ns at fast on one end, setup met, 0 DRC markers, LVS clean, 95.8 mW, drop 0.525% |
+| lane | **SIGNOFF PASS** (27 checks) | setup +2.084 ns, hold +0.087 ns, 7,086 cells, 7.9 mW, drop 0.019% |
+| chip | **SIGNOFF PASS** in the record run (30 checks); the release run's own verdict was SIGNOFF OPEN on the record row alone, which its record run wrote | setup met, hold +0.005 ns at fast, 0 DRC markers, LVS clean, 95.8 mW, drop 0.525% |
 
-**The chip is not signed off.** What stands open, each item in
-`signoff/pending` with its figure and cause:
-
-- hold at the fast corner, -0.036 ns, on the one path from lane 3's
-  `scan_out` into the lockup latch behind it (flat timing: -0.052 ns);
-- bank 4's `A_DOUT[27]` drives 65.42 fF against the SRAM's 64 fF limit;
-- the clock tree, by the project's own check: insertion 3.711 ns and skew
-  1.188 ns at slow against 3.5 ns and 0.6 ns, and three SRAM clocks outside
-  their lag window; the routed branches to the far bank ports run about
-  0.9 ns over the tree's estimate;
-- the chip's record row, written only once the chip passes.
-
-The clocks check and one electrical item of run 21 failed only on pending
-rows for clock and signal slew that no longer fail; those rows are gone.
+Every own check passes on the release run's parasitics but one: the clock
+tree reads 3.786 ns of insertion and 1.265 ns of skew at slow against 3.5 ns
+and 0.6 ns, and res_ram's clock leads its registers by up to 0.961 ns, where
+the specification allows 0.5 ns. Eight attempts are recorded
+(`runs/chip_17_closure.rst`, `runs/chip_22_closure.rst`); the item stands
+in `signoff/pending` with its figure and cause. Two-cycle paths to `busy`
+and `scan_out` lack a full assertion (`signoff/pending`,
+`sdc-multicycle-proof`).
 
 ## Targets and results
 
 Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
-Chip run 21 is the release run of the section above, at commit 17536aa. The lane figures are the lane's sign-off in the same clean clone at 8b02963, whose lane inputs equal those of 17536aa.
+Chip run 37 is the release run of the section above, at commit c584ef2;
+its lane figures come from the lane's sign-off in the same run.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL, items in `signoff/pending` | lane release sign-off (8b02963); chip run 21 (17536aa) |
-| Core clock setup and recovery, slow | >= 0 ns | +2.085 ns | met (+0.634 ns recovery, latches borrow to 0) | lane release sign-off (8b02963); chip run 21 (17536aa) |
-| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.165 / -0.036 ns (one end) | lane release sign-off (8b02963); chip run 21 (17536aa) |
-| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | chip run 21 (17536aa) |
-| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.711 ns latest, 2.833 ns mean (own check) | chip run 21 (17536aa) |
-| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 1.188 ns (own check) | chip run 21 (17536aa) |
-| SRAM clock lag window | -0.5 to +0.5 ns | | 7 of 10 within; res_ram leads by 0.927 ns | chip run 21 (17536aa) |
-| Per-bank request and return slack | > 0 ns | | every entry, least +0.125 ns (`doc/integration.rst`, section 7) | chip run 21 (17536aa) |
-| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.525% | lane release sign-off (8b02963); chip run 21 (17536aa) |
-| DC current density | within the LEF | 0.051 of the limit | 0.349 of the limit | chip run 21 (17536aa) |
-| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | chip run 21 (17536aa) |
-| Metal coverage per 800 um window | >= 25% | | 25.2% least (Metal2) | chip run 21 (17536aa) |
-| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | chip run 21 (17536aa) |
-| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | chip run 21 (17536aa) |
-| Bank read latency | 6 cycles, every bank | | asserted in every bench run | chip run 21 (17536aa) bench |
-| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um) | chip run 21 (17536aa) |
-| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,869 without lanes, 41,213 in all | chip run 21 (17536aa) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS (record run); OPEN on the record row in the release run | run 37 (c584ef2) |
+| Core clock setup and recovery, slow | >= 0 ns | +2.084 ns | met (+0.634 ns recovery, latches borrow to 0) | run 37 (c584ef2) |
+| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.163 / +0.005 ns | run 37 (c584ef2) |
+| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | run 37 (c584ef2) |
+| Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.005 ns at fast | run 37 (c584ef2) |
+| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | **3.786 ns** latest, 2.833 ns mean (own check) | run 37 (c584ef2) |
+| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | **1.265 ns** (0.723 ns at fast; own check) | run 37 (c584ef2) |
+| SRAM clock lag window | -0.5 to +0.5 ns | | **7 of 10 within**; res_ram leads by up to 0.961 ns | run 37 (c584ef2) |
+| Per-bank request and return slack | > 0 ns | | every entry, least +0.069 ns (`doc/integration.rst`, section 7) | run 37 (c584ef2) |
+| Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 37 (c584ef2) |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.525% (0.544% with the lane) | run 37 (c584ef2) |
+| DC current density | within the LEF | 0.051 of the limit | 0.349 of the limit | run 37 (c584ef2) |
+| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | run 37 (c584ef2) |
+| Metal coverage per 800 um window | >= 25% | | 25.2% least (Metal2) | run 37 (c584ef2) |
+| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | run 37 (c584ef2) |
+| Shift-mode clocking (R6) | every flop on core_clk | | 0 of 7,743 flops and latches otherwise | run 37 (c584ef2) |
+| Unknowns after reset | none | | 7 control outputs known | run 37 (c584ef2) |
+| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | run 37 (c584ef2) |
+| Bank read latency | 6 cycles, every bank | | asserted in every bench run | run 37 (c584ef2) bench |
+| Power (bench workload, typical) | | 7.9 mW | 95.8 mW | run 37 (c584ef2) |
+| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um); 66.7% final | run 37 (c584ef2) |
+| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,869 without lanes, 41,213 in all | run 37 (c584ef2) |
 
 ## Closed and open
 
 Closed: the full-size RTL (four lanes, ten SRAMs, 64 pads), the bit-exact
 reference model, both testbenches with coverage above 98% and mutants within
 their bars at both levels (the two lane survivors that no test can show are
-proved in `tb/formal`), the lane's whole sign-off and its release, the SF9
-throughput goal, and at the chip: setup and recovery, DRC and LVS with the
-lanes' fill, equivalence with the chains stitched, reset crossings, gate
-simulation, drop, current density, scan shift, the per-bank table, the
-floorplan rules in CI and the hand-off views.
+proved in `tb/formal`), the lane's whole sign-off, the SF9 throughput goal,
+and at the chip: the whole sign-off (setup, hold and recovery in both modes
+at every corner, loads and slews, DRC and LVS with the lanes' fill,
+equivalence with the chains stitched, reset crossings, gate simulation,
+drop, power and the record row), flat timing across the lanes, current
+density, the drop split, shift-mode clocking, scan shift, unknowns after
+reset, the per-bank table and the floorplan rules in CI.
 
-Open: the three items of the release section and the chip's record row, each
-in `signoff/pending` with its figure and cause. The tools are listed with
+Open: the clock tree (insertion, skew and the SRAM lag window) and the
+missing assertions on `busy` and `scan_out`, each in `signoff/pending` with
+its figure and cause. The hand-off views of the release (`make handoff`)
+are described in `doc/integration.rst`, section 6. The tools are listed with
 their versions, and which step each runs, in `tools/README.rst`.
 
 ## Repository
