@@ -232,5 +232,22 @@ and the project's own checks of the release run:
 The lane proofs (``tb/formal``) passed and their planted faults failed.
 Both clones stood in folders without the shared lock beside them, so the
 lock check had nothing to compare (N/A); ``signoff lock`` was run on its
-own in the working checkout (section 5).
+own in the working checkout, and section 5 compares it.
+
+5. Confirming sign-off at 95c09fb
+=================================
+
+Once the chip's rows were committed, the chip's whole sign-off ran once more
+on the build of run 37, in a clean clone of 95c09fb with the shared lock
+beside it, so that the record and the lock were compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` on the same build then wrote and checked every hand-off
+view (``doc/integration.rst``, section 6) and ended with exit 0; its own
+timing read of the chip gave hold +0.165 ns at slow and +0.012 ns at fast.
 

@@ -28,20 +28,24 @@ Release 1.1 rests on chip run 37: `make signoff` in a clean clone of this
 repository at commit c584ef2, started with an empty build folder, which
 built both levels to GDS, ran each level's whole sign-off and then the
 project's own checks. The chip's record row was written by a second whole
-sign-off of the same build with `--record`, which passed
-(`runs/chip_22_closure.rst`, section 4, says how the run was assembled).
+sign-off of the same build with `--record`, which passed, and a third at
+commit 95c09fb, with the record and the locked limits compared, gave
+SIGNOFF PASS chip (31 checks). `make handoff` on the same build wrote and
+checked every hand-off view (`runs/chip_22_closure.rst`, sections 4 and 5,
+say how the runs were assembled).
 
 | Level | Verdict | Figures of the run |
 |---|---|---|
 | lane | **SIGNOFF PASS** (27 checks) | setup +2.084 ns, hold +0.087 ns, 7,086 cells, 7.9 mW, drop 0.019% |
-| chip | **SIGNOFF PASS** in the record run (30 checks); the release run's own verdict was SIGNOFF OPEN on the record row alone, which its record run wrote | setup met, hold +0.005 ns at fast, 0 DRC markers, LVS clean, 95.8 mW, drop 0.525% |
+| chip | **SIGNOFF PASS** (31 checks, at 95c09fb with the record compared); the release run's own verdict was SIGNOFF OPEN on the record row alone, before the row was written | setup met, hold +0.005 ns at fast, 0 DRC markers, LVS clean, 95.8 mW, drop 0.525% |
 
 Every own check passes on the release run's parasitics but one: the clock
 tree reads 3.786 ns of insertion and 1.265 ns of skew at slow against 3.5 ns
 and 0.6 ns, and res_ram's clock leads its registers by up to 0.961 ns, where
 the specification allows 0.5 ns. Eight attempts are recorded
 (`runs/chip_17_closure.rst`, `runs/chip_22_closure.rst`); the item stands
-in `signoff/pending` with its figure and cause. Two-cycle paths to `busy`
+in `signoff/pending` with its figure and cause, and `make signoff` ends
+with a non-zero exit on that check. Two-cycle paths to `busy`
 and `scan_out` lack a full assertion (`signoff/pending`,
 `sdc-multicycle-proof`).
 
@@ -53,7 +57,7 @@ its lane figures come from the lane's sign-off in the same run.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS (record run); OPEN on the record row in the release run | run 37 (c584ef2) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS; OPEN on the record row in the release run, before the row was written | run 37 (c584ef2); chip confirmed at 95c09fb |
 | Core clock setup and recovery, slow | >= 0 ns | +2.084 ns | met (+0.634 ns recovery, latches borrow to 0) | run 37 (c584ef2) |
 | Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.163 / +0.005 ns | run 37 (c584ef2) |
 | Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | run 37 (c584ef2) |
