@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. chip_22_closure.rst
-.. Runs 22 to 29: the last hold end, the SRAM output load and the tree
+.. Runs 22 to 37: the last hold end, the SRAM output load, the tree and the release
 .. ===========================================================================
 
-===============================================================
-Runs 22 to 29: The Last Hold End, the SRAM Load and the Tree
-===============================================================
+=============================================================================
+Runs 22 to 37: The Last Hold End, the SRAM Load, the Tree and the Release
+=============================================================================
 
 1. Starting point
 =================
@@ -192,8 +192,8 @@ run 21, with no change to the tree's cells (their DEF entries are equal
 before and after the trim stage). The trim stage routed 23 of the tree's
 1,160 nets again, among them ``clknet_3_1__f_clock_trunk_5_out`` in the
 upper tree, since they touched a marker or a moved cell, and its new wires
-lie beside others in the crowded channels. The clock tree is the one target that stays open
-(``signoff/pending``): the attempts of runs 15, 18, 19 and 21
+lie beside others in the crowded channels. The clock tree is the one target
+that stays open (``signoff/pending``): the attempts of runs 15, 18, 19 and 21
 (``runs/chip_17_closure.rst``) and 25, 26, 29 and 30 (section 2) each
 missed it, and their cause, the routed branches to the far bank ports and
 the lane pins running about 0.9 ns over the tree's estimate, stands.
