@@ -251,7 +251,7 @@ ci: bench formal-lane lane equiv-lane early-lane floorplan-check-lane floorplan-
 
 # Every level from a clean checkout to its GDS with its whole sign-off, then
 # the project's own checks. Each part runs even when an earlier one fails.
-OWN_CHECKS := check-scan-lane check-scan-chip check-xprop check-utilization check-own-tests \
+OWN_CHECKS := check-scan-lane check-scan-chip check-xprop check-status-pins check-utilization check-own-tests \
               timing-checks formal-lane
 
 signoff:

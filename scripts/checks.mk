@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Scan shift, unknowns after reset and starting utilization
+# Scan shift, unknowns, status pins and starting utilization
 # ============================================================================
 
 include tools/checks.mk
@@ -20,8 +20,9 @@ CHECKS_CHIP_NETLIST := $(CHECKS_CHIP_RUN)/layout/final.v
 CHECKS_LANE_NETLIST := $(CHECKS_LANE_RUN)/layout/final.v
 CHECKS_RUN_INPUTS   = python3 scripts/run_inputs.py --check $@
 
-.PHONY: check-scan-lane check-scan-chip check-xprop check-utilization check-own-tests
-.PHONY: check-scan-lane-cases check-scan-chip-cases check-xprop-cases check-utilization-cases
+.PHONY: check-scan-lane check-scan-chip check-xprop check-status-pins check-utilization check-own-tests
+.PHONY: check-scan-lane-cases check-scan-chip-cases check-xprop-cases check-status-pins-cases
+.PHONY: check-utilization-cases
 
 # ----------------------------------------------------------------------------
 # Models
@@ -116,6 +117,33 @@ check-xprop-cases:
 	    --out $(CHECKS)/cases/xprop_unreset --design $(CHECKS_LANE_NETLIST) $(CHECKS)/cases/chip_unreset.v)
 
 # ----------------------------------------------------------------------------
+# Status pins
+# ----------------------------------------------------------------------------
+
+# The function mode gives these outputs two cycles, which is safe only while
+# each pad follows one register or latch through buffers, inverters and delay
+# cells. The trace follows a scan chain into a lane's own final netlist.
+CHECKS_STATUS_PORTS = irq ovf busy $(foreach bit,0 1 2 3,'scan_out[$(bit)]')
+CHECKS_STATUS_LIBS  = $(LIB_SLOW) $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                      $(foreach size,1024x32 512x64 256x32,$(KIT_SRAM)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+CHECKS_STATUS       = python3 scripts/status_pins.py --top swell_demod --block $(CHECKS_LANE_NETLIST) \
+                      $(addprefix --lib ,$(CHECKS_STATUS_LIBS)) --model flow/chip/bondpad_70x70.v \
+                      $(addprefix --port ,$(CHECKS_STATUS_PORTS))
+
+check-status-pins: check-status-pins-cases
+	@$(CHECKS_RUN_INPUTS) --run $(CHECKS_CHIP_RUN) --run $(CHECKS_LANE_RUN) $(CHECKS_CHIP_NETLIST) \
+	    $(CHECKS_LANE_NETLIST)
+	@$(call checks_timed,$(CHECKS_STATUS) --netlist $(CHECKS_CHIP_NETLIST))
+
+# The busy pad takes an AND gate of its own input and a register's output
+check-status-pins-cases:
+	@$(CHECKS_RUN_INPUTS) --run $(CHECKS_CHIP_RUN) --run $(CHECKS_LANE_RUN) $(CHECKS_CHIP_NETLIST) \
+	    $(CHECKS_LANE_NETLIST)
+	@python3 $(CHECKS_CASES)/status_damage.py $(CHECKS_CHIP_NETLIST) $(CHECKS)/cases/chip_status_gate.v > /dev/null
+	$(call expect_fault,status_gate,busy FAIL at status_damage_and,$(CHECKS_STATUS) \
+	    --netlist $(CHECKS)/cases/chip_status_gate.v)
+
+# ----------------------------------------------------------------------------
 # Starting utilization
 # ----------------------------------------------------------------------------
 
@@ -146,5 +174,6 @@ check-utilization-cases:
 # ----------------------------------------------------------------------------
 
 # Every bad case must be caught for its own fault
-check-own-tests: check-scan-lane-cases check-scan-chip-cases check-xprop-cases check-utilization-cases
+check-own-tests: check-scan-lane-cases check-scan-chip-cases check-xprop-cases check-status-pins-cases \
+                 check-utilization-cases
 	@echo "check-own-tests: PASS: every bad case caught"
