@@ -107,6 +107,12 @@ CHIP_PNR_ALLOW := STA-3792,CTS-9354,STA-9764,DRT-9890,ANT-9312,STA-1556,STA-3793
 #           and the nets that the repair adds, which the timer estimates
 CHIP_ECO_ALLOW := RCX-0570,RCX-0572,STA-3366
 
+# Messages that the core clock balance may pass beside those:
+# STA-3192  a tree cell moved onto another routed clock net, whose extracted
+#           parasitics lack its pin until the round's route and extraction;
+#           the timer estimates that net in between
+CHIP_SKEW_ALLOW := $(CHIP_ECO_ALLOW),STA-3192
+
 # Messages that the lane's stages behind the clock tree may pass, each with
 # its reason:
 # STA-1556  the run record's timing checks name no corner and read the slow
