@@ -148,7 +148,7 @@ CHIP_FAST_LIBS = $(LIB_FAST) $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib 
                  $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib) \
                  $(BUILD)/lane/swell_lane_fast.lib $(CHIP)/views/bondpad_70x70_fast.lib
 CHIP_CORNER_STAGES := $(CHIP)/cts.done $(CHIP)/route.done $(CHIP)/eco.done $(CHIP)/trim.done \
-                      $(CHIP)/finish.done
+                      $(CHIP)/skew.done $(CHIP)/finish.done
 
 $(CHIP_CORNER_STAGES): private PNR_LIBS =
 $(CHIP_CORNER_STAGES): private export CHIP_LIBS_SLOW = $(CHIP_LIBS) $(CHIP_BOND_LIB)
@@ -178,12 +178,22 @@ $(CHIP)/trim.in: $(CHIP)/eco.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/eco.odb flow/chip/trim.tcl flow/scripts/drop_spef_nets.py flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
-$(CHIP)/finish.in: $(CHIP)/trim.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/trim.odb flow/chip/finish.tcl flow/chip/corners.tcl \
+# The core clock balanced on the routed tree's extraction, vias included
+$(CHIP)/skew.done: private export RCX_RULES := $(LANE_RCX)
+$(CHIP)/skew.done: private export KIT_TECH_LEF := $(KIT_TECH_LEF)
+$(CHIP)/skew.done: private PNR_ALLOW = $(CHIP_PNR_ALLOW),$(CHIP_SKEW_ALLOW)
+
+$(CHIP)/skew.in: $(CHIP)/trim.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/trim.odb flow/chip/skew.tcl flow/scripts/drop_spef_nets.py \
+	    flow/scripts/cut_resistance.tcl $(KIT_TECH_LEF) flow/chip/corners.tcl flow/chip/checks.tcl \
+	    $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
+
+$(CHIP)/finish.in: $(CHIP)/skew.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/skew.odb flow/chip/finish.tcl flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
 $(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done $(CHIP)/cts.done $(CHIP)/route.done \
-    $(CHIP)/eco.done $(CHIP)/trim.done $(CHIP)/finish.done: $(CHIP)/%.done: $(CHIP)/%.in
+    $(CHIP)/eco.done $(CHIP)/trim.done $(CHIP)/skew.done $(CHIP)/finish.done: $(CHIP)/%.done: $(CHIP)/%.in
 	$(pnr_run)
 	@touch $@
 
