@@ -14,7 +14,7 @@ CHIP_RTL      := $(shell $(DESIGN) $(CHIP_DESIGN) files)
 CHIP_SDC      := constraints/chip_func.sdc constraints/chip_ports.sdc constraints/chip_shift.sdc \
                  constraints/chip_synth.sdc constraints/chip_layout.sdc
 
-.PHONY: chip chip-outline chip-picture early-chip early-chip-layout signoff-chip
+.PHONY: chip chip-outline chip-picture chip-skew early-chip early-chip-layout signoff-chip
 
 # The pad ring's views that signoff/chip.toml names, at every corner
 CHIP_SIGNOFF_VIEWS = $(CHIP_IO_LEFS) $(foreach corner,slow typ fast,$(CHIP)/views/bondpad_70x70_$(corner).lib)
@@ -178,7 +178,12 @@ $(CHIP)/trim.in: $(CHIP)/eco.done FORCE
 	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/eco.odb flow/chip/trim.tcl flow/scripts/drop_spef_nets.py flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
-# The core clock balanced on the routed tree's extraction, vias included
+# The core clock balanced on the routed tree's extraction, vias included.
+# The stage stands beside the chain, which goes from trim to finish, until
+# a whole sign-off has judged its layout (runs/chip_38_skew.rst):
+# make chip-skew
+chip-skew: $(CHIP)/skew.done
+
 $(CHIP)/skew.done: private export RCX_RULES := $(LANE_RCX)
 $(CHIP)/skew.done: private export KIT_TECH_LEF := $(KIT_TECH_LEF)
 $(CHIP)/skew.done: private PNR_ALLOW = $(CHIP_PNR_ALLOW),$(CHIP_SKEW_ALLOW)
@@ -188,8 +193,8 @@ $(CHIP)/skew.in: $(CHIP)/trim.done FORCE
 	    flow/scripts/cut_resistance.tcl $(KIT_TECH_LEF) flow/chip/corners.tcl flow/chip/checks.tcl \
 	    $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
-$(CHIP)/finish.in: $(CHIP)/skew.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/skew.odb flow/chip/finish.tcl flow/chip/corners.tcl \
+$(CHIP)/finish.in: $(CHIP)/trim.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/trim.odb flow/chip/finish.tcl flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
 $(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done $(CHIP)/cts.done $(CHIP)/route.done \

@@ -529,6 +529,39 @@ for {set ::round 1} {$::round <= $skew_rounds} {incr ::round} {
     set outside [report_window "skew: round $::round" $sinks]
     if {!$outside} break
 }
+# A branch that moved away can leave the tree buffer that drove it, and the
+# delay buffers ahead of it, with a net and no load. They come out, and the
+# nets that fed them are routed again. The tree stage's leaf buffers whose
+# SRAM pin took a buffer of its own were never routed and stay, as before.
+set removed 0
+while 1 {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+        if {[input_pin $inst] ne "A"} continue
+        if {![string match clkbuf_* [$inst getName]] && ![string match *_skew_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+            if {[llength [$net getGuides]] || [$net getWire] ne "NULL"} {
+                lappend unloaded $inst
+            }
+        }
+    }
+    if {![llength $unloaded]} break
+    foreach inst $unloaded {
+        lappend ::touched [[[$inst findITerm A] getNet] getName]
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+        }
+        puts "skew: [$inst getName] drives nothing and comes out"
+        odb::dbInst_destroy $inst
+        foreach net $outputs { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+puts "skew: $removed tree cells without a load removed"
 chip_clock_figures skew core_clk
 
 # ----------------------------------------------------------------------------
