@@ -442,16 +442,21 @@ all pass but the clock-tree check, which reads 3.786 ns of insertion and
 1.265 ns of skew at slow against 3.5 ns and 0.6 ns, with three SRAM clocks
 outside the lag window of the specification (section 14.1): res_ram leads
 its registers by up to 0.961 ns, and bank 2 and bank 5 lag by up to 0.684
-and 0.635 ns. The item stands in ``signoff/pending`` with its cause.
+and 0.635 ns. The item stands in ``signoff/pending`` with its cause. A stage
+that balances the routed tree (``make chip-skew``, ``runs/chip_38_skew.rst``)
+meets the check on the flow's own extraction, but its layout has had no
+whole sign-off, and the chain does not take it.
 
 The points below were not checked at all.
 
 * No capture-mode timing (``test_mode`` high, ``scan_en`` low), no test
   patterns and no fault coverage exist. The SRAMs' BIST pins are tied
   inactive, so the memories have no test of their own.
-* ``scan_out`` holds no value for two cycles in function mode; its two-cycle
-  exception rests on no reader using it there. ``busy`` is held by the bench
-  only never to stay high for one cycle alone.
+* ``scan_out`` holds no value for two cycles in function mode, and ``busy``
+  is held by the bench only never to stay high for one cycle alone. Their
+  two-cycle exceptions rest on the status-pin check, which proves that each
+  pin follows one register, and on no reader using ``scan_out`` in function
+  mode (``doc/verification.rst``, section 2.3).
 * The pad ring was not analysed for simultaneous switching of the 16 mA
   outputs, ESD, latch-up or the order in which ``VDD`` and ``IOVDD`` come up.
   The drop analysis leaves out the pads' own current and does not cover

@@ -190,18 +190,36 @@ Run                                    First error
 +test=index +hold_fault=busy           2247.4 ns: busy high for one core cycle alone
 ====================================== ======================================================
 
-No such check backs the exception on ``scan_out``. In the RTL each lane
-passes ``scan_in`` straight to ``scan_out``, so the RTL runs see a constant.
-In the chip's current layout (``build/chip/final.v``) each ``scan_out`` pin
-carries lane ``k``'s chain end, which is ``pk_mag[1]`` in the lane netlist
-(``build/lane/final.v``), and that register changes in consecutive cycles
-throughout every last pass. The lane bench shows it with
-``+chain_end_check``: ``+lane=0 +list=list.txt +chain_end_check`` fails at
-cycle 886 of ``sf7_up``. The layout's chains are being reordered to end at a
-top-level flop chosen by placement, which will hold only if it lies on the
-divided clock. The exception is therefore safe only because nothing samples
-``scan_out`` in function mode, which the tester and board rules of the
-integration notes, section 4.1, provide and no bench can check.
+No bench check backs the exception on ``busy`` in full, or on ``scan_out``,
+whose chain ends change in consecutive cycles in function mode. The
+exception on these pins is safe because each pad follows exactly one
+register through buffers and inverters, so that a pin can settle late but
+never glitch or show a second source, and because the host reads them
+without a clock of its own (``scan_out`` not at all in function mode, by
+the tester and board rules of the integration notes, section 4.1). The
+status-pin check (``make check-status-pins``) traces every one of the seven
+pads back through the final chip netlist, and into the lane's netlist where
+a chain leaves a lane, and fails on any gate, tie, second driver or input
+on the way. It is seen to fail on a copy of the netlist with an AND gate
+ahead of the ``busy`` pad (``tests/cases/checks/README.rst``). On the final
+netlist of chip run 37 every pin passes, each behind one scan flop, listed
+below.
+
+=========== =========================================== ======================
+Pin         Register                                    Between it and the pad
+=========== =========================================== ======================
+irq         ``u_status.irq``                            4 buffers, 4 inverters
+ovf         ``u_status.ovf``                            1 buffer
+busy        ``u_status.busy``                           4 buffers, 2 inverters
+scan_out[0] ``u_egress.ready_sample`` (``res_bus_clk``) 3 buffers, 6 inverters
+scan_out[1] ``u_refine.write_data[22]``                 2 buffers
+scan_out[2] ``u_alloc.tag_used[14]``                    3 buffers, 2 inverters
+scan_out[3] ``u_refine.u_comb.data[23]``                2 buffers
+=========== =========================================== ======================
+
+The chains' ends are chip registers placed by the layout, not the lanes'
+last flops, and ``scan_out[0]`` follows a register of the result bus clock,
+which function mode never times to that pin.
 
 3. Assertions in the RTL
 ========================

@@ -22,6 +22,9 @@ after routing, and the overflow of the layout's own global route. Rows marked
 their DRC is the router's markers left there. Runs 31 to 36 ran the trim
 stage on run 21's repaired layout. Run 37 is the release run from an empty
 build; its setup slack reads 0 because latches borrow to it, as in run 21.
+Runs 38 to 41 changed the routed tree of run 37's layout; runs 39 to 41
+give the own flat timing check on the flow's extraction (setup without
+latches, and hold at fast), and their DRC is the router's markers.
 
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Area um2 Record
@@ -63,4 +66,8 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 35  chip  working tree     trim          --     --     +0.020  --       410  --       chip_22_closure.rst
 36  chip  61a1acd          slack only    met    0      +0.005  --       0    --       chip_22_closure.rst
 37  chip  c584ef2          sign-off      0      0      +0.005  --       0    521,956  chip_22_closure.rst
+38  chip  working tree     tree          --     --     --      --       --   --       chip_38_skew.rst
+39  chip  working tree     skew          +3.579 --     -0.063  --       --   --       chip_38_skew.rst
+40  chip  working tree     skew          +3.582 --     +0.058  --       0    --       chip_38_skew.rst
+41  chip  e4ed0b6          skew          +3.571 --     +0.004  --       3    --       chip_38_skew.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================

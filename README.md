@@ -42,12 +42,18 @@ say how the runs were assembled).
 Every own check passes on the release run's parasitics but one: the clock
 tree reads 3.786 ns of insertion and 1.265 ns of skew at slow against 3.5 ns
 and 0.6 ns, and res_ram's clock leads its registers by up to 0.961 ns, where
-the specification allows 0.5 ns. Eight attempts are recorded
-(`runs/chip_17_closure.rst`, `runs/chip_22_closure.rst`); the item stands
-in `signoff/pending` with its figure and cause, and `make signoff` ends
-with a non-zero exit on that check. Two-cycle paths to `busy`
-and `scan_out` lack a full assertion (`signoff/pending`,
-`sdc-multicycle-proof`).
+the specification allows 0.5 ns. Ten attempts are recorded
+(`runs/chip_17_closure.rst`, `runs/chip_22_closure.rst`,
+`runs/chip_38_skew.rst`). The last, a stage that balances the routed tree on
+its own extraction (`make chip-skew`, run 41), brings the check to
+3.200 ns of insertion and 0.492 ns of skew at slow on the flow's extraction,
+with every SRAM in its window, but its last route left three router markers and
+no whole sign-off has judged its layout, so `make signoff` still finishes
+the chip from the trim stage. The item stands in `signoff/pending` with its
+figure and cause, and `make signoff` ends with a non-zero exit on that
+check. The two-cycle paths to the status pins are now backed by the
+status-pin check, which proves on the final netlist that each pin follows
+exactly one register (`doc/verification.rst`, section 2.3).
 
 ## Targets and results
 
@@ -62,8 +68,8 @@ its lane figures come from the lane's sign-off in the same run.
 | Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.163 / +0.005 ns | run 37 (c584ef2) |
 | Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | run 37 (c584ef2) |
 | Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.005 ns at fast | run 37 (c584ef2) |
-| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | **3.786 ns** latest, 2.833 ns mean (own check) | run 37 (c584ef2) |
-| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | **1.265 ns** (0.723 ns at fast; own check) | run 37 (c584ef2) |
+| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | **3.786 ns** latest, 2.833 ns mean (own check); 3.200 ns after the balance stage, on the flow's extraction, not signed off | run 37 (c584ef2); run 41 (e4ed0b6) |
+| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | **1.265 ns** (0.723 ns at fast; own check); 0.492 ns (0.460 ns at fast) after the balance stage, as above | run 37 (c584ef2); run 41 (e4ed0b6) |
 | SRAM clock lag window | -0.5 to +0.5 ns | | **7 of 10 within**; res_ram leads by up to 0.961 ns | run 37 (c584ef2) |
 | Per-bank request and return slack | > 0 ns | | every entry, least +0.069 ns (`doc/integration.rst`, section 7) | run 37 (c584ef2) |
 | Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 37 (c584ef2) |
@@ -74,6 +80,7 @@ its lane figures come from the lane's sign-off in the same run.
 | Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | run 37 (c584ef2) |
 | Shift-mode clocking (R6) | every flop on core_clk | | 0 of 7,743 flops and latches otherwise | run 37 (c584ef2) |
 | Unknowns after reset | none | | 7 control outputs known | run 37 (c584ef2) |
+| Status pins and chain ends, one register each | 7 of 7 | | 7 of 7 (status-pin check) | run 37 (c584ef2) netlist |
 | SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | run 37 (c584ef2) |
 | Bank read latency | 6 cycles, every bank | | asserted in every bench run | run 37 (c584ef2) bench |
 | Power (bench workload, typical) | | 7.9 mW | 95.8 mW | run 37 (c584ef2) |
@@ -91,11 +98,12 @@ at every corner, loads and slews, DRC and LVS with the lanes' fill,
 equivalence with the chains stitched, reset crossings, gate simulation,
 drop, power and the record row), flat timing across the lanes, current
 density, the drop split, shift-mode clocking, scan shift, unknowns after
-reset, the per-bank table and the floorplan rules in CI.
+reset, the status pins, the per-bank table and the floorplan rules in CI.
 
-Open: the clock tree (insertion, skew and the SRAM lag window) and the
-missing assertions on `busy` and `scan_out`, each in `signoff/pending` with
-its figure and cause. The hand-off views of the release (`make handoff`)
+Open: the clock tree (insertion, skew and the SRAM lag window), in
+`signoff/pending` with its figure and cause. The balance stage that meets it
+on the flow's extraction (run 41) awaits a clean last route and a whole
+sign-off of its layout. The hand-off views of the release (`make handoff`)
 are described in `doc/integration.rst`, section 6. The tools are listed with
 their versions, and which step each runs, in `tools/README.rst`.
 
@@ -142,7 +150,9 @@ make handoff
 
 `make signoff` rebuilds both levels to GDS from the sources, runs each
 level's whole sign-off and then the project's own checks (scan shift on the
-final netlists, unknowns after reset, utilization, flat timing across the
-lanes in both modes, clock tree, per-bank slack, current density, drop split,
-shift-mode clocking and the lane proofs). `make handoff` then writes the
+final netlists, unknowns after reset, the status pins, utilization, flat
+timing across the lanes in both modes, clock tree, per-bank slack, current
+density, drop split, shift-mode clocking and the lane proofs).
+`make chip-skew` runs the clock balance stage on the routed chip
+(`runs/chip_38_skew.rst`), which the chain does not yet take. `make handoff` then writes the
 hand-off views into build/handoff (`doc/integration.rst`, section 6).
