@@ -51,7 +51,8 @@ with every SRAM in its window, but its last route left three router markers and
 no whole sign-off has judged its layout, so `make signoff` still finishes
 the chip from the trim stage. The item stands in `signoff/pending` with its
 figure and cause, and `make signoff` ends with a non-zero exit on that
-check. The two-cycle paths to the status pins are now backed by the
+check. The chip is therefore not signed off against the specification's
+clock-tree targets, although the sign-off command passes it. The two-cycle paths to the status pins are now backed by the
 status-pin check, which proves on the final netlist that each pin follows
 exactly one register (`doc/verification.rst`, section 2.3).
 
