@@ -167,6 +167,27 @@ On run 37's own layout the flow's extraction read the latest register 5.7%
 and the spread 14% under sign-off's, which would put run 41 at about 3.38 ns
 and 0.56 ns at slow: inside the limits, with 0.04 ns of skew in hand.
 
+A trial copy of the build, with the finish stage reading the balanced
+database, then ran sign-off's timing groups alone (``--only timing``), and
+the own clock-tree check on the parasitics that they extracted:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 186 s
+   PASS  electrical   19 of 19 items passed, 191 s
+   PASS  clocks       16 of 16 items passed, 256 s
+   figures: period_ns=9.708 setup_slack_ns=0 hold_slack_ns=0.00509 timed_endpoints=19237 exceptions=17 excepted_endpoints=356 max_delays_ns=9 multicycles=3
+   SIGNOFF PARTIAL chip (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim, ...
+   clock_tree: PASS core_clk slow_1p08V_125C, insertion 3.341 ns (limit 3.5), skew 0.585 ns (limit 0.6), 0 of 10 SRAMs outside their lag window (least lag -0.420 ns at u_core.u_res_ram.u_mem)
+   clock_tree: PASS core_clk fast_1p32V_m40C, insertion 1.585 ns (limit 3.5), skew 0.405 ns (limit 0.6), 0 of 10 SRAMs outside their lag window (least lag -0.243 ns at u_core.u_res_ram.u_mem)
+
+On sign-off's extraction the balanced tree thus meets the clock-tree limits,
+with 0.015 ns of skew in hand at slow, against the 0.04 ns that the ratios of
+run 37 foretold. The finish stage of that copy failed its antenna check on
+one net (``net25112``, among the nets that the marker rounds routed again
+after the stage's antenna repair), and the copy's GDS, DRC, LVS and the
+other groups were not run.
+
 What stays open, and why the chain does not take the stage yet:
 
 * The stage's last route left three shorts between signal nets (``net9467``
@@ -175,8 +196,14 @@ What stays open, and why the chain does not take the stage yet:
   y = 1061 um, beside a moved tree buffer; ``net9960`` and ``net24736`` on
   Metal2 at x = 2247 um, y = 1792 um). Five rounds of rerouting the
   markers' nets went from 32 to 33, 20, 24, 10 and 3.
+* One antenna violation (``net25112``), since the marker rounds follow the
+  stage's antenna repair; the stage needs the repair after them, as the
+  flow's other routed stages do.
 * No whole sign-off has judged the balanced layout: it takes an hour, and
-  the stage's last start ended too late for it in this session. The
-  figures above are the flow's extraction, not sign-off's.
+  the stage's last start ended too late for it in this session. Only the
+  timing groups above ran, on a trial copy.
+* The skew on sign-off's extraction, 0.585 ns, leaves 0.015 ns; a narrower
+  window (or the stage's figures read with sign-off's extraction ratios)
+  would give more.
 * Hold at fast is +0.004 ns on the flow's extraction, as thin as run 37's
   +0.005 ns at sign-off.

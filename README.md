@@ -47,9 +47,10 @@ the specification allows 0.5 ns. Ten attempts are recorded
 `runs/chip_38_skew.rst`). The last, a stage that balances the routed tree on
 its own extraction (`make chip-skew`, run 41), brings the check to
 3.200 ns of insertion and 0.492 ns of skew at slow on the flow's extraction,
-with every SRAM in its window, but its last route left three router markers and
-no whole sign-off has judged its layout, so `make signoff` still finishes
-the chip from the trim stage. The item stands in `signoff/pending` with its
+and 3.341 ns and 0.585 ns on sign-off's in a timing-only trial, with every
+SRAM in its window. Its last route left three router shorts and one antenna
+violation, and no whole sign-off has judged its layout, so `make signoff`
+still finishes the chip from the trim stage. The item stands in `signoff/pending` with its
 figure and cause, and `make signoff` ends with a non-zero exit on that
 check. The chip is therefore not signed off against the specification's
 clock-tree targets, although the sign-off command passes it. The two-cycle paths to the status pins are now backed by the
@@ -69,8 +70,8 @@ its lane figures come from the lane's sign-off in the same run.
 | Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.163 / +0.005 ns | run 37 (c584ef2) |
 | Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | run 37 (c584ef2) |
 | Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.005 ns at fast | run 37 (c584ef2) |
-| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | **3.786 ns** latest, 2.833 ns mean (own check); 3.200 ns after the balance stage, on the flow's extraction, not signed off | run 37 (c584ef2); run 41 (e4ed0b6) |
-| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | **1.265 ns** (0.723 ns at fast; own check); 0.492 ns (0.460 ns at fast) after the balance stage, as above | run 37 (c584ef2); run 41 (e4ed0b6) |
+| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | **3.786 ns** latest, 2.833 ns mean (own check); 3.200 ns after the balance stage on the flow's extraction, 3.341 ns on sign-off's in a timing-only trial, not signed off | run 37 (c584ef2); run 41 (e4ed0b6) |
+| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | **1.265 ns** (0.723 ns at fast; own check); 0.492 ns (0.460 ns at fast) after the balance stage, 0.585 ns (0.405 ns) on sign-off's, as above | run 37 (c584ef2); run 41 (e4ed0b6) |
 | SRAM clock lag window | -0.5 to +0.5 ns | | **7 of 10 within**; res_ram leads by up to 0.961 ns | run 37 (c584ef2) |
 | Per-bank request and return slack | > 0 ns | | every entry, least +0.069 ns (`doc/integration.rst`, section 7) | run 37 (c584ef2) |
 | Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 37 (c584ef2) |
