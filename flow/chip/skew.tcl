@@ -28,7 +28,7 @@ set reports $build_dir/reports
 # them with the constraints' late derate of 1.05. The own clock-tree check
 # reads them without derates on sign-off's extraction, which on chip run 37's
 # layout put the latest register 5.7% and the spread 14% above the flow's
-# underated reading. The window then comes to about 3.32 ns of insertion and
+# derate-free reading. The window then comes to about 3.32 ns of insertion and
 # 0.43 ns of skew there, against limits of 3.5 and 0.6.
 set skew_window     {2.90 3.30}
 set skew_rounds     3
