@@ -167,21 +167,19 @@ $(CHIP)/eco.done: private export RCX_RULES := $(LANE_RCX)
 $(CHIP)/eco.done: private PNR_ALLOW = $(CHIP_PNR_ALLOW),$(CHIP_ECO_ALLOW)
 
 $(CHIP)/eco.in: $(CHIP)/route.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/route.odb flow/chip/eco.tcl flow/scripts/drop_spef_nets.py flow/chip/corners.tcl \
-	    flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/route.odb flow/chip/eco.tcl flow/chip/routed.tcl flow/scripts/drop_spef_nets.py \
+	    flow/chip/corners.tcl flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
 # The last targeted repairs, on extracted parasitics of the repaired layout
 $(CHIP)/trim.done: private export RCX_RULES := $(LANE_RCX)
 $(CHIP)/trim.done: private PNR_ALLOW = $(CHIP_PNR_ALLOW),$(CHIP_ECO_ALLOW)
 
 $(CHIP)/trim.in: $(CHIP)/eco.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/eco.odb flow/chip/trim.tcl flow/scripts/drop_spef_nets.py flow/chip/corners.tcl \
-	    flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/eco.odb flow/chip/trim.tcl flow/chip/routed.tcl flow/scripts/drop_spef_nets.py \
+	    flow/chip/corners.tcl flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
-# The core clock balanced on the routed tree's extraction, vias included.
-# The stage stands beside the chain, which goes from trim to finish, until
-# a whole sign-off has judged its layout (runs/chip_38_skew.rst):
-# make chip-skew
+# The core clock balanced on the routed tree's extraction, vias included
+# (specification section 14.2); finish takes its layout
 chip-skew: $(CHIP)/skew.done
 
 $(CHIP)/skew.done: private export RCX_RULES := $(LANE_RCX)
@@ -189,12 +187,12 @@ $(CHIP)/skew.done: private export KIT_TECH_LEF := $(KIT_TECH_LEF)
 $(CHIP)/skew.done: private PNR_ALLOW = $(CHIP_PNR_ALLOW),$(CHIP_SKEW_ALLOW)
 
 $(CHIP)/skew.in: $(CHIP)/trim.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/trim.odb flow/chip/skew.tcl flow/scripts/drop_spef_nets.py \
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/trim.odb flow/chip/skew.tcl flow/chip/routed.tcl flow/scripts/drop_spef_nets.py \
 	    flow/scripts/cut_resistance.tcl $(KIT_TECH_LEF) flow/chip/corners.tcl flow/chip/checks.tcl \
 	    $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
-$(CHIP)/finish.in: $(CHIP)/trim.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/trim.odb flow/chip/finish.tcl flow/chip/corners.tcl \
+$(CHIP)/finish.in: $(CHIP)/skew.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/skew.odb flow/chip/finish.tcl flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
 $(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done $(CHIP)/cts.done $(CHIP)/route.done \

@@ -6,6 +6,7 @@
 # Sourced right after flow/common/setup.tcl, whose LIBS is empty for these
 # stages. Setup is repaired at the slow corner and hold at both.
 define_corners slow fast
+set ::flow_scenes {slow fast}
 foreach lib $::env(CHIP_LIBS_SLOW) { read_liberty -corner slow $lib }
 foreach lib $::env(CHIP_LIBS_FAST) { read_liberty -corner fast $lib }
 
@@ -20,11 +21,13 @@ proc add_shift_scenes {} {
     source $::env(RC_FILE)
     run_hook after_constraints
     set_mode func
+    lappend ::flow_scenes shift_slow shift_fast
 }
 
-# Worst setup and hold of each scene, printed as STAGE's figures
+# Worst setup and hold of each scene that the stage has, printed as STAGE's
+# figures
 proc report_scenes {stage} {
-    foreach scene {slow fast shift_slow shift_fast} {
+    foreach scene $::flow_scenes {
         puts [format "%s: %s, setup %+.3f ns, hold %+.3f ns" $stage $scene \
             [worst_slack -scene $scene -max] [worst_slack -scene $scene -min]]
     }

@@ -271,14 +271,19 @@ set trees 0
 foreach net [lsort -unique $roots] {
     lassign [tree_leaves $net] loads buffers
     if {[llength $loads] <= $tree_net_loads} continue
-    foreach buffer $buffers {
-        set output [[$buffer findITerm X] getNet]
-        odb::dbInst_destroy $buffer
-        if {![llength [$output getITerms]]} { odb::dbNet_destroy $output }
-    }
+    # The loads go back to the root first, and the buffers come out from
+    # the leaves up, so that each buffer's output net is left with nothing
+    # and is removed with it
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $net
+    }
+    foreach buffer [lreverse $buffers] {
+        set output [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+            odb::dbNet_destroy $output
+        }
     }
     set name tree_[scan_name [$net getName]]
     set ::tree_buffers 0

@@ -8,7 +8,6 @@ source flow/chip/corners.tcl
 source flow/chip/checks.tcl
 load_stage cts
 set_propagated_clock [all_clocks]
-add_shift_scenes
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -71,7 +70,8 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 # Global routes price the clock nets far above their routed and extracted
 # values (a leaf of 0.8 ns where sign-off reads 0.2), and repairs on them
 # padded 1,800 hold ends and left the band overflowing. Here only slew, load
-# and fanout are repaired; timing is repaired on extracted parasitics once
+# and fanout are repaired, which no mode changes, so function mode's scenes
+# serve; timing is repaired in both modes on extracted parasitics once
 # routed (eco.tcl).
 estimate_parasitics -global_routing
 repair_design

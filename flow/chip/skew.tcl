@@ -12,6 +12,7 @@
 source flow/common/setup.tcl
 source flow/chip/corners.tcl
 source flow/chip/checks.tcl
+source flow/chip/routed.tcl
 source flow/scripts/cut_resistance.tcl
 load_stage trim
 set_propagated_clock [all_clocks]
@@ -25,13 +26,17 @@ set reports $build_dir/reports
 # ----------------------------------------------------------------------------
 
 # Window of the core clock's register arrivals at slow, as the flow reads
-# them with the constraints' late derate of 1.05. The own clock-tree check
-# reads them without derates on sign-off's extraction, which on chip run 37's
-# layout put the latest register 5.7% and the spread 14% above the flow's
-# derate-free reading. The window then comes to about 3.32 ns of insertion and
-# 0.43 ns of skew there, against limits of 3.5 and 0.6.
-set skew_window     {2.90 3.30}
-set skew_rounds     3
+# them with the constraints' late derate of 1.05, and the most balance
+# rounds. The window is set from the gap to the own clock-tree check, which
+# reads sign-off's extraction without derates (specification section 14.2):
+# on chip run 41 the stage's last reading of 3.323 ns and 0.491 ns came to
+# 3.341 ns and 0.585 ns there, 0.5% more insertion and 19% more skew. The
+# specification's limits of 3.5 and 0.6 ns, less the 0.15 ns and 0.05 ns
+# kept in hand, then allow 3.33 ns and 0.46 ns here. Three rounds left the
+# sinks within 0.07 ns of the window's ends, so the window's top is 3.25 ns
+# and its width 0.35 ns, and a fourth round may run.
+set skew_window     {2.90 3.25}
+set skew_rounds     4
 
 # Delay buffer for early branches, and its delay at slow when it drives one
 # tree cell beside it
@@ -60,21 +65,6 @@ set skew_route_time 300
 # them the extracted tree reads within 0.07 ns of sign-off's at slow
 set_cut_resistance $::env(KIT_TECH_LEF)
 
-# As in the routed repair, the port nets are left to their pin loads
-set port_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] ni {POWER GROUND}} { lappend port_nets [$net getName] }
-}
-set port_nets [lsort -unique $port_nets]
-
-proc extract_routed {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-    write_spef $::build_dir/${name}_extracted.spef
-    exec python3 flow/scripts/drop_spef_nets.py $::build_dir/${name}_extracted.spef \
-        $::build_dir/$name.spef {*}$::port_nets
-    read_spef $::build_dir/$name.spef
-}
 
 # ----------------------------------------------------------------------------
 # Lane tree
@@ -442,65 +432,15 @@ proc report_window {stage sinks} {
 # Placement and routing of the changes
 # ----------------------------------------------------------------------------
 
-# Cells new or resized since the last route
-proc changed {inst} {
-    set name [$inst getName]
-    expr {![info exists ::master_routed($name)] || $::master_routed($name) ne [[$inst getMaster] getName]}
-}
-
-proc snapshot {} {
-    foreach inst [$::block getInsts] { set ::master_routed([$inst getName]) [[$inst getMaster] getName] }
-}
-
 # New and resized cells are placed beside the others, which stay, and every
 # net that lost or gained a pin is routed again. A balance round's route
-# only has to be near enough to extract, so it leaves its last markers, and
-# the last route, with fill in place, mends them.
-proc place_and_route {{last 0}} {
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isPad]} {
-            $inst setPlacementStatus FIRM
-        } elseif {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-    if {$last} {
-        filler_placement $::fill_cells
-        connect_supplies
-    }
-    foreach inst [$::block getInsts] {
-        if {![changed $inst]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend ::touched [$net getName] }
-        }
-    }
-    global_route -start_incremental
-    set rerouted 0
-    foreach name [lsort -unique $::touched] {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-    global_route -end_incremental
-    set_thread_count $::route_threads
-    if {$last} {
-        detailed_route -output_drc $::reports/skew_drc.rpt -verbose 1
-    } else {
-        detailed_route -output_drc $::reports/skew_drc.rpt -verbose 1 -quick -droute_time_limit $::skew_route_time
-    }
-    set_thread_count $::env(THREADS)
+# only has to be near enough to extract, so it leaves its last markers to
+# the last route.
+proc route_round {} {
+    place_changed 0
+    set rerouted [reroute_changed [lsort -unique $::touched]]
+    route_changed skew -quick -droute_time_limit $::skew_route_time
     set ::touched {}
-    snapshot
     puts "skew: $rerouted nets routed again"
 }
 
@@ -509,7 +449,7 @@ proc place_and_route {{last 0}} {
 # ----------------------------------------------------------------------------
 
 remove_fillers
-snapshot
+snapshot_masters
 set ::touched {}
 set ::moved_before {}
 
@@ -523,7 +463,7 @@ for {set ::round 1} {$::round <= $skew_rounds} {incr ::round} {
     set buffers [delay_early $sinks]
     puts "skew: round $::round moves $moved branches and adds $buffers buffers"
     if {!$moved && !$buffers} break
-    place_and_route
+    route_round
     extract_routed skew_$::round
     set sinks [read_sinks]
     set outside [report_window "skew: round $::round" $sinks]
@@ -577,40 +517,15 @@ report_scenes "skew: balanced"
 repair_timing -hold -hold_margin $eco_hold_margin
 report_scenes "skew: repaired"
 
-place_and_route 1
+# The last route: fill goes back in, the changed nets take diodes on their
+# global routes where they break the antenna rule, and close_route mends
+# the markers and antenna violations that the detailed route leaves
+place_changed
+set rerouted [reroute_changed [lsort -unique $::touched]]
+puts "skew: $rerouted nets routed again"
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-run_hook after_detailed_route $reports/skew_drc_left.rpt
-
-# Signal nets of the router's markers, from its report
-proc marker_nets {report} {
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set names {}
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend names $name }
-    }
-    lsort -unique $names
-}
-
-# A marker that stays takes its nets' wires out, and they are routed again
-# from their guides, up to five times
-for {set round 1} {$round <= 5} {incr round} {
-    set names [marker_nets $reports/skew_drc_left.rpt]
-    if {![llength $names]} break
-    global_route -start_incremental
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    set_thread_count $route_threads
-    detailed_route -output_drc $reports/skew_drc.rpt -verbose 1
-    set_thread_count $::env(THREADS)
-    run_hook after_detailed_route $reports/skew_drc_left.rpt
-    puts "skew: round $round routed [llength $names] nets of markers again"
-}
+route_changed skew
+close_route skew
 connect_supplies
 
 save_stage skew
@@ -619,10 +534,4 @@ save_stage skew
 # Checks
 # ----------------------------------------------------------------------------
 
-check_placement -verbose
-chip_timed $reports/skew_open_ends.rpt
-set channel [open $reports/skew_drc_left.rpt]
-set markers [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "skew: $markers router markers left for the decks"
-run_hook stage_checks placement routed
+closing_checks skew

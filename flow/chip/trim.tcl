@@ -10,6 +10,7 @@
 source flow/common/setup.tcl
 source flow/chip/corners.tcl
 source flow/chip/checks.tcl
+source flow/chip/routed.tcl
 load_stage eco
 set_propagated_clock [all_clocks]
 add_shift_scenes
@@ -30,21 +31,11 @@ set trim_repeater      sg13g2_buf_4
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# As in the routed repair, the port nets are left to their pin loads
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-write_spef $build_dir/trim_extracted.spef
-set ports {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] ni {POWER GROUND}} { lappend ports [$net getName] }
-}
-exec python3 flow/scripts/drop_spef_nets.py $build_dir/trim_extracted.spef $build_dir/trim.spef \
-    {*}[lsort -unique $ports]
-read_spef $build_dir/trim.spef
+extract_routed trim
 report_scenes "trim: routed"
 
 remove_fillers
-foreach inst [$block getInsts] { set ::master_before([$inst getName]) [[$inst getMaster] getName] }
+snapshot_masters
 
 # ----------------------------------------------------------------------------
 # Lane scan joints
@@ -114,81 +105,20 @@ report_scenes "trim: repaired"
 # Placement and routing of the changes
 # ----------------------------------------------------------------------------
 
-proc changed {inst} {
-    set name [$inst getName]
-    expr {![info exists ::master_before($name)] || $::master_before($name) ne [[$inst getMaster] getName]}
-}
-set moved {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad]} {
-        $inst setPlacementStatus FIRM
-    } elseif {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    } elseif {[changed $inst]} {
-        lappend moved [$inst getName]
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-filler_placement $fill_cells
-connect_supplies
-puts "trim: [llength $moved] new or resized cells"
+set moved 0
+foreach inst [$block getInsts] { incr moved [changed $inst] }
+place_changed
+puts "trim: $moved new or resized cells"
 
-global_route -start_incremental
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[changed [$iterm getInst]]} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-            break
-        }
-    }
-}
-global_route -end_incremental
+set rerouted [reroute_changed]
 puts "trim: $rerouted nets routed again"
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-set_thread_count $route_threads
-detailed_route -output_drc $reports/trim_drc.rpt -verbose 1
-run_hook after_detailed_route $reports/trim_drc_left.rpt
+route_changed trim
 
-# Signal nets of the router's markers, from its report
-proc marker_nets {report} {
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set names {}
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend names $name }
-    }
-    lsort -unique $names
-}
-
-# A marker that stays takes its nets' wires out, and they are routed again
-# from their guides, up to five times: on chip run 21's layout one short
-# between two of the rerouted nets stayed after the first route
-for {set round 1} {$round <= 5} {incr round} {
-    set names [marker_nets $reports/trim_drc_left.rpt]
-    if {![llength $names]} break
-    global_route -start_incremental
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/trim_drc.rpt -verbose 1
-    run_hook after_detailed_route $reports/trim_drc_left.rpt
-    puts "trim: round $round routed [llength $names] nets of markers again"
-}
-set_thread_count $::env(THREADS)
+# The markers that stay are mended by close_route: on chip run 21's layout
+# one short between two of the rerouted nets stayed after the first route
+close_route trim
 connect_supplies
 
 save_stage trim
@@ -197,10 +127,4 @@ save_stage trim
 # Checks
 # ----------------------------------------------------------------------------
 
-check_placement -verbose
-chip_timed $reports/trim_open_ends.rpt
-set channel [open $reports/trim_drc_left.rpt]
-set markers [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "trim: $markers router markers left for the decks"
-run_hook stage_checks placement routed
+closing_checks trim
