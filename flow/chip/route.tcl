@@ -8,6 +8,11 @@ source flow/chip/corners.tcl
 source flow/chip/checks.tcl
 load_stage cts
 set_propagated_clock [all_clocks]
+# The shift scenes are the only ones in which scan_en switches, so the
+# design repair below finds the scan-enable nets' slew only in them: without
+# them (chip run 43) a buf_1 kept 2.7 mm of scan-enable wire, and sign-off
+# read 4.258 ns of slew at 25 SCE pins against 2.507 ns
+add_shift_scenes
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -70,9 +75,8 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 # Global routes price the clock nets far above their routed and extracted
 # values (a leaf of 0.8 ns where sign-off reads 0.2), and repairs on them
 # padded 1,800 hold ends and left the band overflowing. Here only slew, load
-# and fanout are repaired, which no mode changes, so function mode's scenes
-# serve; timing is repaired in both modes on extracted parasitics once
-# routed (eco.tcl).
+# and fanout are repaired, in both modes; timing is repaired on extracted
+# parasitics once routed (eco.tcl).
 estimate_parasitics -global_routing
 repair_design
 detailed_placement
