@@ -24,7 +24,10 @@ stage on run 21's repaired layout. Run 37 is the release run from an empty
 build; its setup slack reads 0 because latches borrow to it, as in run 21.
 Runs 38 to 41 changed the routed tree of run 37's layout; runs 39 to 41
 give the own flat timing check on the flow's extraction (setup without
-latches, and hold at fast), and their DRC is the router's markers.
+latches, and hold at fast), and their DRC is the router's markers. Run 42
+ran the skew stage of 531d9ba on run 37's trim database and a whole chip
+sign-off of that layout in a copy of the build, whose lane sign-off run was
+missing; runs 43 and 44 are ``make signoff`` from empty builds.
 
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Area um2 Record
@@ -70,4 +73,6 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 39  chip  working tree     skew          +3.579 --     -0.063  --       --   --       chip_38_skew.rst
 40  chip  working tree     skew          +3.582 --     +0.058  --       0    --       chip_38_skew.rst
 41  chip  e4ed0b6          skew          +3.571 --     +0.004  --       3    --       chip_38_skew.rst
+42  chip  531d9ba          sign-off fail 0      0      +0.005  --       0    540,550  chip_42_balance.rst
+43  chip  531d9ba          sign-off fail 0      0      +0.078  --       0    538,630  chip_42_balance.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
