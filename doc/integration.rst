@@ -97,11 +97,15 @@ reads 0.019% inside the lane against its 0.5%.
 2. Clocks
 =========
 
-Three clocks reach the core's registers. The table below gives their pads, periods and
-trees, with the flow's insertion delay and skew at the slow corner from chip
-run 15. Insertion delay counts from the pad. For ``core_clk`` the limits are
-3.5 ns of insertion and 0.6 ns of skew over every flop and SRAM clock pin,
-flat across the lanes (specification, section 14).
+Three clocks reach the core's registers. The table below gives their pads,
+periods and trees, with insertion delay and skew at the slow corner.
+Insertion delay counts from the pad. For ``core_clk`` the limits are 3.5 ns
+of insertion and 0.6 ns of skew over every flop and SRAM clock pin, flat
+across the lanes (specification, section 14). The ``core_clk`` figures are
+the own clock-tree check's on the sign-off parasitics of chip run 44, the
+release run, with the lanes' flops included. Those of ``smp_clk`` and
+``res_clk_div`` are the flow's own at chip run 15, since the balance stage
+(specification, section 14.2) changes only the core clock.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +122,10 @@ flat across the lanes (specification, section 14).
      - 9.708 ns, 40 ns in shift
      - Buffered trunk on a non-default rule from the southwest corner to
        the middle of the band, then a balanced tree to flops, SRAM clock
-       pins and lane clock pins
-     - 3.259 ns
-     - 0.591 ns over 3000 pins
+       pins and lane clock pins, balanced again on the routed tree's
+       extraction
+     - 3.274 ns
+     - 0.520 ns over 7,232 pins (lanes' flops included)
    * - ``smp_clk``
      - west, 1394 um
      - 25 ns
@@ -140,11 +145,12 @@ flat across the lanes (specification, section 14).
      - --
      - --
 
-At the fast corner the same run reads 1.431 ns and 0.267 ns for
-``core_clk``, 1.023 ns and 0.245 ns for ``smp_clk``, and 1.907 ns and
-0.030 ns for ``res_clk_div``. The sign-off of chip run 15 reads a mean
-``core_clk`` arrival of 2.95 ns at slow, 1.86 ns at typical and 1.24 ns at
-fast. The lane's own tree, 0.791 ns in lane run 12, is part of the chip's
+At the fast corner chip run 44 reads 1.520 ns and 0.303 ns for
+``core_clk``, and chip run 15 read 1.023 ns and 0.245 ns for ``smp_clk``,
+and 1.907 ns and 0.030 ns for ``res_clk_div``. Every SRAM clock of run 44
+lies within its lag window of -0.5 to +0.5 ns at both corners, from
+-0.230 ns (bank 7) to +0.260 ns at slow. The mean ``core_clk`` arrival of
+run 44 is 3.094 ns at slow and 1.354 ns at fast. The lane's own tree, 0.791 ns in lane run 12, is part of the chip's
 insertion delay.
 
 ``smp_clk`` is asynchronous to ``core_clk``. It crosses only through the
@@ -425,27 +431,24 @@ DEF.
 The table below gives each bank's worst request slack (address, data and
 enable into the SRAM) and worst return slack (``A_DOUT`` into the bank's
 data register), in ns, in function mode, from the sign-off parasitics of
-chip run 37 (the release run). Every entry is positive; the least is the
-request hold of bank 7 at the fast corner, 0.069 ns. The table is written by
-``make bank-slack`` with ``BANK_RST``; the CSV beside it also gives each
-bank's forward path into the lanes.
+chip run 44 (the release run). Every entry is positive; the least is
+the request hold of bank 0 at the fast corner, 0.137 ns. The table is written by ``make bank-slack`` with
+``BANK_RST``; the CSV beside it also gives each bank's forward path into the
+lanes.
 
 .. include:: bank_slack.rst
 
 8. What Was Not Checked
 =======================
 
-Chip run 37, the release run, passes every check of the whole sign-off at
-both levels; its chip verdict was open only on the record row, which the
-record run of the same build wrote and passed. Of the project's own checks,
-all pass but the clock-tree check, which reads 3.786 ns of insertion and
-1.265 ns of skew at slow against 3.5 ns and 0.6 ns, with three SRAM clocks
-outside the lag window of the specification (section 14.1): res_ram leads
-its registers by up to 0.961 ns, and bank 2 and bank 5 lag by up to 0.684
-and 0.635 ns. The item stands in ``signoff/pending`` with its cause. A stage
-that balances the routed tree (``make chip-skew``, ``runs/chip_38_skew.rst``)
-meets the check on the flow's own extraction, but its layout has had no
-whole sign-off, and the chain does not take it.
+Chip run 44, the release run, was built by ``make signoff`` from an empty
+build at commit 45aff28; its sign-off runs were made by hand on that build,
+since the sign-off command refuses the release bars and the record in one
+run (``README.md``, release 1.2). The lane passes its whole sign-off with
+the release bars. The chip passes its whole sign-off with the release bars (31 checks), after its record row was written from the same build. Every own check passes, the clock-tree
+check included (3.274 ns of insertion and 0.520 ns of skew at slow,
+every SRAM clock within its lag window). A plain ``make signoff`` from an
+empty build at the commit that holds the new record row was not run.
 
 The points below were not checked at all.
 

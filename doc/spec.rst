@@ -790,6 +790,47 @@ rising-edge flop, since both would then load the same bit: falling-edge flops
 start a chain segment, or a lockup latch stands between. A lockup latch also
 sits wherever a chain passes from one clock tree to another.
 
+14.2 Balance on the routed tree
+-------------------------------
+
+The tree builder balances on estimated wires. The routed branches, with the
+kit's via resistance, run up to 0.9 ns over that estimate through the
+crowded channels, so the layout balances the core clock again on the
+extraction of its routed tree (the clock balance stage). The stage reads
+each sink's arrival with the constraints' late derate of 1.05, counts each
+lane at its clock pin plus the lane's own tree from the lane's timing view,
+and brings the sinks into a window: late branches move to an earlier clock
+net nearby, early ones take delay buffers at their input.
+
+The window follows from the gap between the stage's reading and the
+sign-off reading of section 14 (no derates, sign-off's extraction). On the
+first balanced layout (chip run 41) the stage's last reading was 3.323 ns of
+insertion and 0.491 ns of skew, and sign-off's extraction gave 3.341 ns and
+0.585 ns: the latest sink 0.5% later and the spread 19% wider. Against
+chip run 37's unbalanced tree the gaps were 5.7% and 14% from a derate-free
+reading of the flow's extraction. The layout keeps in hand, on sign-off's
+parasitics at the slow corner:
+
+================================ ======== ======= ===================
+Figure                           Limit    In hand Stage's reading
+================================ ======== ======= ===================
+Insertion (latest sink)          3.5 ns   0.15 ns at most 3.33 ns
+Skew (spread of the sinks)       0.6 ns   0.05 ns at most 0.46 ns
+SRAM lag (section 14.1)          ±0.5 ns  0.05 ns within ±0.45 ns
+================================ ======== ======= ===================
+
+The stage's reading allows (3.5 - 0.15) / 1.005 = 3.33 ns and
+(0.6 - 0.05) / 1.19 = 0.46 ns. Three rounds of the stage left sinks up to
+0.07 ns outside its window, so the window is 2.90 ns to 3.25 ns, 0.35 ns
+wide, with up to four rounds. Hold is repaired in both modes after the
+balance, and the changed nets alone are routed again.
+
+On the release layout (chip run 44) the stage read 3.295 ns and 0.510 ns,
+and the own clock-tree check on sign-off's parasitics 3.274 ns and 0.520 ns
+at slow, with every SRAM lag between -0.230 ns and +0.260 ns: 0.226 ns of
+insertion, 0.080 ns of skew and 0.240 ns of lag in hand. The gap in spread
+was 2% there and 26% on chip run 42, against the 19% allowed for.
+
 15. Power Grid
 ==============
 

@@ -22,72 +22,86 @@ core in a 2787 um square die, 53% starting utilization). One change followed,
 with its reason from a sign-off report: the reset synchronizers' test bypass
 became a kit mux cell (83436d0, crossings of chip run 15).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 rests on chip run 37: `make signoff` in a clean clone of this
-repository at commit c584ef2, started with an empty build folder, which
-built both levels to GDS, ran each level's whole sign-off and then the
-project's own checks. The chip's record row was written by a second whole
-sign-off of the same build with `--record`, which passed, and a third at
-commit 95c09fb, with the record and the locked limits compared, gave
-SIGNOFF PASS chip (31 checks). `make handoff` on the same build wrote and
-checked every hand-off view (`runs/chip_22_closure.rst`, sections 4 and 5,
-say how the runs were assembled).
+Release 1.2 rests on chip run 44, at commit 45aff28. `make signoff` ran in
+a clean clone of that commit with an empty build folder and built both
+levels to GDS (the chip's layout through the clock balance stage,
+specification section 14.2). The sign-off runs were then made on that
+build, each a whole run of the sign-off command:
 
 | Level | Verdict | Figures of the run |
 |---|---|---|
-| lane | **SIGNOFF PASS** (27 checks) | setup +2.084 ns, hold +0.087 ns, 7,086 cells, 7.9 mW, drop 0.019% |
-| chip | **SIGNOFF PASS** (31 checks, at 95c09fb with the record compared); the release run's own verdict was SIGNOFF OPEN on the record row alone, before the row was written | setup met, hold +0.005 ns at fast, 0 DRC markers, LVS clean, 95.8 mW, drop 0.525% |
+| lane | **SIGNOFF PASS** with the release bars (28 checks) | setup +2.084 ns, hold +0.087 ns, 7,086 cells, 7.9 mW |
+| chip | **SIGNOFF PASS** with the release bars (31 checks), the record row written by a run of its own on the same build | setup met, hold +0.051 ns at fast, 0 DRC markers, LVS clean, 96.4 mW, drop 0.518% |
 
-Every own check passes on the release run's parasitics but one: the clock
-tree reads 3.786 ns of insertion and 1.265 ns of skew at slow against 3.5 ns
-and 0.6 ns, and res_ram's clock leads its registers by up to 0.961 ns, where
-the specification allows 0.5 ns. Ten attempts are recorded
-(`runs/chip_17_closure.rst`, `runs/chip_22_closure.rst`,
-`runs/chip_38_skew.rst`). The last, a stage that balances the routed tree on
-its own extraction (`make chip-skew`, run 41), brings the check to
-3.200 ns of insertion and 0.492 ns of skew at slow on the flow's extraction,
-and 3.341 ns and 0.585 ns on sign-off's in a timing-only trial, with every
-SRAM in its window. Its last route left three router shorts and one antenna
-violation, and no whole sign-off has judged its layout, so `make signoff`
-still finishes the chip from the trim stage. The item stands in `signoff/pending` with its
-figure and cause, and `make signoff` ends with a non-zero exit on that
-check. The chip is therefore not signed off against the specification's
-clock-tree targets, although the sign-off command passes it. The two-cycle paths to the status pins are now backed by the
-status-pin check, which proves on the final netlist that each pin follows
-exactly one register (`doc/verification.rst`, section 2.3).
+Every own check passes on run 44's parasitics, the clock tree included:
+3.274 ns of insertion and 0.520 ns of skew at slow against 3.5 ns and
+0.6 ns, 1.520 ns and 0.303 ns at fast, and every SRAM clock within
+its lag window of -0.5 to +0.5 ns (from -0.230 to +0.260 ns). That leaves
+0.226 ns of insertion, 0.080 ns of skew and 0.240 ns of lag in hand, against the
+0.15, 0.05 and 0.05 ns that specification section 14.2 aims at.
+The design is signed off at both levels on run 44 (commit 45aff28): the
+lane and the chip pass the sign-off command with its release bars, and
+every own check passes. The build took 1 h 25 min from an empty folder on 4
+threads (both levels to GDS); the chip's record run took 8 minutes and its
+release run 43 minutes on 8 cores, the own checks 10 minutes.
+
+How the run was made, and what it does not show:
+
+* The `make signoff` command line of run 44 asked the sign-off command for
+  the release bars and the record in one run, which it refuses ("CI and
+  releases compare figures with the record; write it in a run of your
+  own"). The build went on to GDS, and its sign-off steps were then run by
+  hand on the same build: the lane with `--release`; the chip with
+  `--record` on the groups whose figures the balanced layout moves
+  (placement, routing, parasitics, power, slack, constrained, exceptions),
+  then a whole chip run with `--release`; then `make -k` of the own checks,
+  and `make handoff`.
+* A plain `make signoff` from an empty build at the commit that holds the
+  new record row has not been run. The flow is the same at that commit; with
+  the thread counts pinned, a clean `make signoff` of d2eb267 gave release
+  1.1's figures exactly.
+* Run 43, the `make signoff` at 531d9ba, passed every own check, the
+  clock tree at 3.281 ns and 0.445 ns. Its sign-off failed on
+  scan-enable slew, which 45aff28 mends, and on LVS, whose extractor crashes
+  when HOME is unset (`runs/chip_42_balance.rst`).
+
+Release 1.1 (chip run 37, commit c584ef2) was signed off by the sign-off
+command but failed the own clock-tree check at 3.786 ns and 1.265 ns.
 
 ## Targets and results
 
 Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
-Chip run 37 is the release run of the section above, at commit c584ef2;
-its lane figures come from the lane's sign-off in the same run.
+Chip run 44 is the release run of the section above, at commit 45aff28; its
+lane figures come from the lane's sign-off on the same build, which equal
+release 1.1's (run 37), since the lane did not change.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS; OPEN on the record row in the release run, before the row was written | run 37 (c584ef2); chip confirmed at 95c09fb |
-| Core clock setup and recovery, slow | >= 0 ns | +2.084 ns | met (+0.634 ns recovery, latches borrow to 0) | run 37 (c584ef2) |
-| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.163 / +0.005 ns | run 37 (c584ef2) |
-| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.141 ns (flat timing) | run 37 (c584ef2) |
-| Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.005 ns at fast | run 37 (c584ef2) |
-| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | **3.786 ns** latest, 2.833 ns mean (own check); 3.200 ns after the balance stage on the flow's extraction, 3.341 ns on sign-off's in a timing-only trial, not signed off | run 37 (c584ef2); run 41 (e4ed0b6) |
-| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | **1.265 ns** (0.723 ns at fast; own check); 0.492 ns (0.460 ns at fast) after the balance stage, 0.585 ns (0.405 ns) on sign-off's, as above | run 37 (c584ef2); run 41 (e4ed0b6) |
-| SRAM clock lag window | -0.5 to +0.5 ns | | **7 of 10 within**; res_ram leads by up to 0.961 ns | run 37 (c584ef2) |
-| Per-bank request and return slack | > 0 ns | | every entry, least +0.069 ns (`doc/integration.rst`, section 7) | run 37 (c584ef2) |
-| Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 37 (c584ef2) |
-| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.525% (0.544% with the lane) | run 37 (c584ef2) |
-| DC current density | within the LEF | 0.051 of the limit | 0.349 of the limit | run 37 (c584ef2) |
-| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | run 37 (c584ef2) |
-| Metal coverage per 800 um window | >= 25% | | 25.2% least (Metal2) | run 37 (c584ef2) |
-| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | run 37 (c584ef2) |
-| Shift-mode clocking (R6) | every flop on core_clk | | 0 of 7,743 flops and latches otherwise | run 37 (c584ef2) |
-| Unknowns after reset | none | | 7 control outputs known | run 37 (c584ef2) |
-| Status pins and chain ends, one register each | 7 of 7 | | 7 of 7 (status-pin check) | run 37 (c584ef2) netlist |
-| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | run 37 (c584ef2) |
-| Bank read latency | 6 cycles, every bank | | asserted in every bench run | run 37 (c584ef2) bench |
-| Power (bench workload, typical) | | 7.9 mW | 95.8 mW | run 37 (c584ef2) |
-| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um); 66.7% final | run 37 (c584ef2) |
-| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,869 without lanes, 41,213 in all | run 37 (c584ef2) |
+| Sign-off verdict | SIGNOFF PASS | PASS, with the release bars | PASS, with the release bars | run 44 (45aff28) |
+| Core clock setup and recovery, slow | >= 0 ns | +2.084 ns | met (+0.808 ns recovery, latches borrow to 0) | run 44 (45aff28) |
+| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.264 / +0.051 ns | run 44 (45aff28) |
+| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.140 ns (flat timing) | run 44 (45aff28) |
+| Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.051 ns at fast | run 44 (45aff28) |
+| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.274 ns latest, 3.094 ns mean (own check; 1.520 ns at fast) | run 44 (45aff28) |
+| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 0.520 ns (0.303 ns at fast; own check) | run 44 (45aff28) |
+| SRAM clock lag window | -0.5 to +0.5 ns | | 10 of 10 within, -0.230 to +0.260 ns | run 44 (45aff28) |
+| Per-bank request and return slack | > 0 ns | | every entry, least +0.137 ns (`doc/integration.rst`, section 7) | run 44 (45aff28) |
+| Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 44 (45aff28) |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.518% (0.537% with the lane) | run 44 (45aff28) |
+| DC current density | within the LEF | 0.051 of the limit | 0.351 of the limit | run 44 (45aff28) |
+| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | run 44 (45aff28) |
+| Metal coverage per 800 um window | >= 25% | | 25.4% least (Metal2) | run 44 (45aff28) |
+| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | run 44 (45aff28) |
+| Shift-mode clocking (R6) | every flop on core_clk | | 0 of 7,743 flops and latches otherwise | run 44 (45aff28) |
+| Unknowns after reset | none | | 7 control outputs known | run 44 (45aff28) |
+| Status pins and chain ends, one register each | 7 of 7 | | 7 of 7 (status-pin check) | run 44 (45aff28) netlist |
+| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | run 44 (45aff28) |
+| Bank read latency | 6 cycles, every bank | | asserted in every bench run | run 44 (45aff28) bench |
+| Power (bench workload, typical) | | 7.9 mW | 96.4 mW | run 44 (45aff28) |
+| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um); 67.2% final | run 44 (45aff28) |
+| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,869 without lanes, 41,213 in all | run 44 (45aff28) |
 
 ## Closed and open
 
@@ -98,15 +112,14 @@ proved in `tb/formal`), the lane's whole sign-off, the SF9 throughput goal,
 and at the chip: the whole sign-off (setup, hold and recovery in both modes
 at every corner, loads and slews, DRC and LVS with the lanes' fill,
 equivalence with the chains stitched, reset crossings, gate simulation,
-drop, power and the record row), flat timing across the lanes, current
-density, the drop split, shift-mode clocking, scan shift, unknowns after
-reset, the status pins, the per-bank table and the floorplan rules in CI.
+drop, power and the record row), the clock tree (insertion, skew and the
+SRAM lag window, on the routed tree balanced on its own extraction), flat
+timing across the lanes, current density, the drop split, shift-mode
+clocking, scan shift, unknowns after reset, the status pins, the per-bank
+table and the floorplan rules in CI.
 
-Open: the clock tree (insertion, skew and the SRAM lag window), in
-`signoff/pending` with its figure and cause. The balance stage that meets it
-on the flow's extraction (run 41) awaits a clean last route and a whole
-sign-off of its layout. The hand-off views of the release (`make handoff`)
-are described in `doc/integration.rst`, section 6. The tools are listed with
+Open: nothing of the specification's targets. A plain `make signoff` from an empty build at the commit with the new record row was not run (section Release 1.2). The hand-off views of the release (`make handoff`) are
+described in `doc/integration.rst`, section 6. The tools are listed with
 their versions, and which step each runs, in `tools/README.rst`.
 
 ## Repository
@@ -155,6 +168,6 @@ level's whole sign-off and then the project's own checks (scan shift on the
 final netlists, unknowns after reset, the status pins, utilization, flat
 timing across the lanes in both modes, clock tree, per-bank slack, current
 density, drop split, shift-mode clocking and the lane proofs).
-`make chip-skew` runs the clock balance stage on the routed chip
-(`runs/chip_38_skew.rst`), which the chain does not yet take. `make handoff` then writes the
+The chip's layout runs through the clock balance stage (`make chip-skew`
+runs it alone; specification, section 14.2). `make handoff` then writes the
 hand-off views into build/handoff (`doc/integration.rst`, section 6).
