@@ -230,3 +230,110 @@ The causes:
 
 Slack, hold (+0.077915 ns), DRC, antennas, equivalence, gate simulation,
 drop and power passed.
+
+6. Run 44
+=========
+
+``make signoff`` ran in a clean clone of commit 45aff28, which gives the
+route stage its shift scenes again, with an empty build folder, HOME set to
+an empty folder, on 4 threads, with the command line
+``make signoff SIGNOFF="signoff run -j 4 --release --record"`` (01:45 to
+03:10, 1 h 25 min for both levels from synthesis to GDS). The sign-off command refused that line at both levels ("CI and
+releases compare figures with the record; write it in a run of your
+own"), so the run built both levels to GDS and judged nothing. On that
+build, each in a run of its own:
+
+* the lane's whole sign-off with the release bars
+  (``signoff run -j 4 --release signoff/lane.toml``): SIGNOFF PASS, 28
+  checks, with the figures of run 37;
+* the chip's groups whose figures the balanced layout moves, with
+  ``--record`` (``--only placement,routing,parasitics,power,slack,constrained,exceptions``),
+  which wrote the chip's rows of ``runs/signoff.csv``;
+* then the chip's whole sign-off with the release bars
+  (``signoff run -j 8 --release signoff/chip.toml``);
+* the own checks (``make -k`` of ``OWN_CHECKS``), and ``make handoff``.
+
+With its shift scenes back, the route stage's design repair again split the
+scan-enable nets, and the eco stage's hold repair reached +0.037 ns at fast
+(run 43: -0.495 ns). The trim stage left -0.046 ns at fast, which the
+skew stage's repair covers. The skew stage took 11 minutes: each of its
+routes left 0 markers, so no closing round ran.
+
+.. code-block:: text
+
+   skew: routed: earliest 2.592 ns at u_core.u_lane2/core_clk, latest 4.121 ns at u_core.u_ingress.u_events.ev_time_mid[12]$_DFF_PN0_/CLK, spread 1.529 ns, 1188 of 3004 sinks early and 572 late
+   skew: round 1: earliest 2.614 ns at u_core.u_xbar.u_port3.data[30]$_DFF_PN0_/CLK, latest 3.631 ns at u_core.u_ingress.u_events.ev_time_mid[12]$_DFF_PN0_/CLK, spread 1.017 ns, 153 of 3004 sinks early and 271 late
+   skew: round 2: earliest 2.847 ns at u_core.u_xbar.g_return[2].word[5]$_DFF_PN0_/CLK, latest 3.464 ns at u_core.u_ingress.u_events.ev_time_mid[12]$_DFF_PN0_/CLK, spread 0.616 ns, 63 of 3004 sinks early and 143 late
+   skew: round 3: earliest 2.923 ns at u_core.u_ingress.u_events.cfg_addr[0]$_DFF_PN0_/CLK, latest 3.357 ns at u_core.u_ingress.u_events.ev_time_mid[12]$_DFF_PN0_/CLK, spread 0.433 ns, 0 of 3004 sinks early and 5 late
+   skew: round 4 moves 1 branches and adds 0 buffers
+   skew: round 4: earliest 2.798 ns at u_core.u_ingress.u_events.ev_time_mid[17]$_DFF_PN0_/CLK, latest 3.305 ns at u_core.u_ingress.u_events.ev_channel[3]$_DFFE_PN0P_/CLK, spread 0.507 ns, 24 of 3004 sinks early and 7 late
+   skew: 8 tree cells without a load removed
+   skew: repaired: fast, setup -0.000 ns, hold +0.044 ns
+   skew: repaired: shift_fast, setup -0.000 ns, hold +0.004 ns
+   skew: 0 router markers and 0 antenna violations left for the decks
+
+A weakness that this run shows: the fourth round moved one branch
+of ``u_ingress`` earlier, and its earliest sink fell 0.10 ns under the
+window. The spread then rose from 0.433 ns to 0.507 ns. A move may take a
+branch's earliest sink up to one delay step under the window, and the stage
+keeps its last round, not its best. That is left as it is: the run still
+keeps the margin of section 14.2, and a change would need another whole run.
+
+Sign-off on run 44's build (excerpts; lane at 02:05, chip record run at
+03:20, chip release run 03:28 to 04:11 on 8 cores):
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   PASS  electrical   19 of 19 items passed, 187 s
+   PASS  slack        42 of 42 items passed, 202 s
+   PASS  lvs          27 of 27 items passed, 1970 s
+   PASS  drc          3 of 3 items passed, 2299 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+Chip figures: hold +0.050739 ns at fast in both modes (+0.264 ns at slow),
+cell area 538,953 um2, wire 4.18 m, power 96.4 mW, drop 0.518%, 0 DRC
+markers. The own checks (``make -k`` of ``OWN_CHECKS``, exit 0):
+
+.. code-block:: text
+
+   clock_tree: PASS core_clk slow_1p08V_125C, insertion 3.274 ns (limit 3.5), skew 0.520 ns (limit 0.6), 0 of 10 SRAMs outside their lag window (least lag -0.230 ns at u_core.u_bank7.u_mem)
+   clock_tree: PASS core_clk fast_1p32V_m40C, insertion 1.520 ns (limit 3.5), skew 0.303 ns (limit 0.6), 0 of 10 SRAMs outside their lag window (least lag -0.157 ns at u_core.u_bank6.u_mem)
+   flat_timing: PASS func slow_1p08V_125C, hold 0.264 ns, latch setup 0.000 ns, output hold 17.999 ns, output setup 1.140 ns, recovery 0.808 ns, removal 1.000 ns, setup 3.357 ns
+   flat_timing: PASS func fast_1p32V_m40C, hold 0.051 ns, latch setup 0.000 ns, output hold 17.406 ns, output setup 2.264 ns, recovery 2.985 ns, removal 0.327 ns, setup 5.279 ns
+   flat_timing: PASS shift slow_1p08V_125C, hold 0.264 ns, latch setup 0.000 ns, setup 7.972 ns
+   flat_timing: PASS shift fast_1p32V_m40C, hold 0.051 ns, latch setup 0.000 ns, setup 8.582 ns
+   bank_slack: PASS func, 8 banks, 0 of 48 entries negative, worst 0.137 ns (request hold, fast) at u_core.u_bank0
+   shift_clocks: PASS shift, 0 of 7743 flops and latches not clocked by core_clk alone, 0 flops without scan (7733 flops, 10 latches)
+   em_check: PASS VDD VSS, 0 of 510550 segments over their limit, worst 0.351 of the limit on Metal1
+   ir_split: PASS 0.537 % of 3.000 % (chip 0.518 of 2.500, lane 0.019 of 0.500)
+   scan: PASS: 4 chains of 1933, 1933, 1934, 1933 flops shift through, 7733 scan flops in all
+   xprop: PASS: 7 control outputs known over 400 core cycles after reset
+   status_pins: PASS 7 ports
+
+Margin kept at slow on sign-off's parasitics: 0.226 ns of insertion, 0.080
+ns of skew, 0.240 ns of SRAM lag (lags from -0.230 to +0.260 ns), against
+the 0.15, 0.05 and 0.05 ns aimed at. The skew stage's last reading (3.295 ns
+and 0.510 ns) came to 3.274 ns and 0.520 ns at sign-off, 2% more spread.
+``make handoff`` wrote and checked every view from the same build (exit 0).
+
+7. What stays open
+==================
+
+* A plain ``make signoff`` from an empty build at the commit that holds
+  the new record row (d9e74ed and later) has not been run. Run 44's own
+  command line was refused by the sign-off command, and its sign-off runs
+  were made by hand on its build.
+* The balance stage keeps its last round, not its best (section 6).
+* The stage's gap to sign-off's spread varied from 2% (run 44) to 26%
+  (run 42); the window of section 14.2 allows 19%.
+* Item 3 of the plan (the tree's upper nets on Metal4 and Metal5, priced at
+  their routed resistance) was not tried, since the margin was met without it.
+* ``place.tcl`` still computes each reset root's leaves twice, and
+  ``split_half`` still tells pins from instances by the handle's type
+  string.
+
+

@@ -75,4 +75,5 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 41  chip  e4ed0b6          skew          +3.571 --     +0.004  --       3    --       chip_38_skew.rst
 42  chip  531d9ba          sign-off fail 0      0      +0.005  --       0    540,550  chip_42_balance.rst
 43  chip  531d9ba          sign-off fail 0      0      +0.078  --       0    538,630  chip_42_balance.rst
+44  chip  45aff28          sign-off      0      0      +0.051  --       0    538,953  chip_42_balance.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
