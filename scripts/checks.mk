@@ -170,6 +170,34 @@ check-utilization-cases:
 	    --def $(CHECKS)/cases/outline_large.def)
 
 # ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+
+# The chip's GDS under a copy of the kit's antenna deck, derived at run time
+# in the build folder, that counts only a diode on the net itself: the lanes'
+# abstracts state no antenna areas, and the kit's deck takes a driver that a
+# higher metal joins as protection. About half an hour; not part of
+# 'make signoff'.
+CHECKS_ANTENNA     = python3 scripts/antenna_strict.py
+CHECKS_ANTENNA_GDS = $(CHECKS_CHIP)/final.gds
+
+.PHONY: check-antenna-strict check-antenna-strict-cases
+
+check-antenna-strict: check-antenna-strict-cases
+	@$(CHECKS_RUN_INPUTS) $(CHECKS_ANTENNA_GDS)
+	@$(call checks_timed,$(CHECKS_ANTENNA) check --gds $(CHECKS_ANTENNA_GDS) --top swell_demod \
+	    --threads $(THREADS) --out $(CHECKS)/antenna_strict)
+
+# An inverter input on a 200 um2 Metal1 plate, driven only through Metal2, which
+# the kit's deck passes
+check-antenna-strict-cases:
+	@$(CHECKS_RUN_INPUTS) $(CHECKS_ANTENNA_GDS)
+	@$(CHECKS_ANTENNA) probe --gds $(CHECKS_ANTENNA_GDS) --out $(CHECKS)/cases/antenna_probe.gds > /dev/null
+	$(call expect_fault,antenna_plate,FAIL antenna_probe,$(CHECKS_ANTENNA) check \
+	    --gds $(CHECKS)/cases/antenna_probe.gds --top antenna_probe --threads $(THREADS) \
+	    --out $(CHECKS)/cases/antenna_plate)
+
+# ----------------------------------------------------------------------------
 # Own tests
 # ----------------------------------------------------------------------------
 
