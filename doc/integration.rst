@@ -102,7 +102,7 @@ periods and trees, with insertion delay and skew at the slow corner.
 Insertion delay counts from the pad. For ``core_clk`` the limits are 3.5 ns
 of insertion and 0.6 ns of skew over every flop and SRAM clock pin, flat
 across the lanes (specification, section 14). The ``core_clk`` figures are
-the own clock-tree check's on the sign-off parasitics of chip run 44, the
+the own clock-tree check's on the sign-off parasitics of chip run 45, the
 release run, with the lanes' flops included. Those of ``smp_clk`` and
 ``res_clk_div`` are the flow's own at chip run 15, since the balance stage
 (specification, section 14.2) changes only the core clock.
@@ -145,12 +145,12 @@ release run, with the lanes' flops included. Those of ``smp_clk`` and
      - --
      - --
 
-At the fast corner chip run 44 reads 1.520 ns and 0.303 ns for
+At the fast corner chip run 45 reads 1.520 ns and 0.303 ns for
 ``core_clk``, and chip run 15 read 1.023 ns and 0.245 ns for ``smp_clk``,
-and 1.907 ns and 0.030 ns for ``res_clk_div``. Every SRAM clock of run 44
+and 1.907 ns and 0.030 ns for ``res_clk_div``. Every SRAM clock of run 45
 lies within its lag window of -0.5 to +0.5 ns at both corners, from
 -0.230 ns (bank 7) to +0.260 ns at slow. The mean ``core_clk`` arrival of
-run 44 is 3.094 ns at slow and 1.354 ns at fast. The lane's own tree, 0.791 ns in lane run 12, is part of the chip's
+run 45 is 3.094 ns at slow and 1.354 ns at fast. The lane's own tree, 0.791 ns in lane run 12, is part of the chip's
 insertion delay.
 
 ``smp_clk`` is asynchronous to ``core_clk``. It crosses only through the
@@ -431,7 +431,7 @@ DEF.
 The table below gives each bank's worst request slack (address, data and
 enable into the SRAM) and worst return slack (``A_DOUT`` into the bank's
 data register), in ns, in function mode, from the sign-off parasitics of
-chip run 44 (the release run). Every entry is positive; the least is
+chip run 45 (the release run). Every entry is positive; the least is
 the request hold of bank 0 at the fast corner, 0.137 ns. The table is written by ``make bank-slack`` with
 ``BANK_RST``; the CSV beside it also gives each bank's forward path into the
 lanes.
@@ -441,14 +441,13 @@ lanes.
 8. What Was Not Checked
 =======================
 
-Chip run 44, the release run, was built by ``make signoff`` from an empty
-build at commit 45aff28; its sign-off runs were made by hand on that build,
-since the sign-off command refuses the release bars and the record in one
-run (``README.md``, release 1.2). The lane passes its whole sign-off with
-the release bars. The chip passes its whole sign-off with the release bars (31 checks), after its record row was written from the same build. Every own check passes, the clock-tree
-check included (3.274 ns of insertion and 0.520 ns of skew at slow,
-every SRAM clock within its lag window). A plain ``make signoff`` from an
-empty build at the commit that holds the new record row was not run.
+Chip run 45, the release run, is one ``make signoff`` from an empty build
+in a clean clone of commit 65d6c36 (``runs/chip_45_release.rst``). Both
+levels pass their whole sign-off, and every own check passes, the
+clock-tree check included (3.274 ns of insertion and 0.520 ns of skew at
+slow, every SRAM clock within its lag window). On the same build each
+level passes the sign-off command again with its release bars, in a run of
+its own, and ``make handoff`` writes and checks every view.
 
 The points below were not checked at all.
 
@@ -465,5 +464,7 @@ The points below were not checked at all.
   The drop analysis leaves out the pads' own current and does not cover
   ``IOVDD`` and ``IOVSS``. The output pads' Liberty capacitance limits lie
   below the 10 pF board load, which their delay tables still cover.
-* The strict antenna deck that counts only drivers joined below the checked
-  layer was not run; the kit's antenna deck and the router's check pass.
+* Antennas across the lanes' edges: the strict antenna check
+  (``make check-antenna-strict``), in which only a diode on the net at the
+  level checked protects a gate, found 0 markers in run 45's GDS. It is not
+  part of ``make signoff``, and the lane's own GDS was not run through it.

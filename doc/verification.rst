@@ -202,7 +202,7 @@ pads back through the final chip netlist, and into the lane's netlist where
 a chain leaves a lane, and fails on any gate, tie, second driver or input
 on the way. It is seen to fail on a copy of the netlist with an AND gate
 ahead of the ``busy`` pad (``tests/cases/checks/README.rst``). On the final
-netlists of chip runs 37 and 44 every pin passes, each behind one scan flop,
+netlists of chip runs 37, 44 and 45 every pin passes, each behind one scan flop,
 listed below for run 37.
 
 =========== =========================================== ======================

@@ -24,48 +24,38 @@ became a kit mux cell (83436d0, crossings of chip run 15).
 
 ## Release 1.2
 
-Release 1.2 rests on chip run 44, at commit 45aff28. `make signoff` ran in
-a clean clone of that commit with an empty build folder and built both
-levels to GDS (the chip's layout through the clock balance stage,
-specification section 14.2). The sign-off runs were then made on that
-build, each a whole run of the sign-off command:
+Release 1.2 rests on chip run 45, at commit 65d6c36
+(`runs/chip_45_release.rst`). In a clean clone of that commit, with an
+empty build folder and HOME set to an empty folder, one plain
+`make signoff` built both levels to GDS (the chip's layout through the
+clock balance stage, specification section 14.2), ran each level's whole
+sign-off and then every own check, and exited 0:
 
 | Level | Verdict | Figures of the run |
 |---|---|---|
-| lane | **SIGNOFF PASS** with the release bars (28 checks) | setup +2.084 ns, hold +0.087 ns, 7,086 cells, 7.9 mW |
-| chip | **SIGNOFF PASS** with the release bars (31 checks), the record row written by a run of its own on the same build | setup met, hold +0.051 ns at fast, 0 DRC markers, LVS clean, 96.4 mW, drop 0.518% |
+| lane | **SIGNOFF PASS** (28 checks); again with the release bars | setup +2.084 ns, hold +0.087 ns, 7,086 cells, 7.9 mW |
+| chip | **SIGNOFF PASS** (31 checks); again with the release bars | setup met, hold +0.051 ns at fast, 0 DRC markers, LVS clean, 96.4 mW, drop 0.518% |
 
-Every own check passes on run 44's parasitics, the clock tree included:
-3.274 ns of insertion and 0.520 ns of skew at slow against 3.5 ns and
-0.6 ns, 1.520 ns and 0.303 ns at fast, and every SRAM clock within
-its lag window of -0.5 to +0.5 ns (from -0.230 to +0.260 ns). That leaves
-0.226 ns of insertion, 0.080 ns of skew and 0.240 ns of lag in hand, against the
-0.15, 0.05 and 0.05 ns that specification section 14.2 aims at.
-The design is signed off at both levels on run 44 (commit 45aff28): the
-lane and the chip pass the sign-off command with its release bars, and
-every own check passes. The build took 1 h 25 min from an empty folder on 4
-threads (both levels to GDS); the chip's record run took 8 minutes and its
-release run 43 minutes on 8 cores, the own checks 10 minutes.
+Every own check passes, the clock tree included: 3.274 ns of insertion
+and 0.520 ns of skew at slow against 3.5 ns and 0.6 ns, 1.520 ns and
+0.303 ns at fast, and every SRAM clock within its lag window of -0.5 to
++0.5 ns (from -0.230 to +0.260 ns). That leaves 0.226 ns of insertion,
+0.080 ns of skew and 0.240 ns of lag in hand, against the 0.15, 0.05 and
+0.05 ns that specification section 14.2 aims at.
 
-How the run was made, and what it does not show:
+The design is signed off at both levels on run 45 (commit 65d6c36). On the
+same build, `signoff run --release` passed at the lane (28 checks) and at
+the chip (31 checks), each in a run of its own, and `make handoff` wrote
+and checked every hand-off view. The strict antenna check
+(`make check-antenna-strict`, added after the run in 12834e0, which changes
+no flow file) found 0 markers in the chip's GDS.
 
-* The `make signoff` command line of run 44 asked the sign-off command for
-  the release bars and the record in one run, which it refuses ("CI and
-  releases compare figures with the record; write it in a run of your
-  own"). The build went on to GDS, and its sign-off steps were then run by
-  hand on the same build: the lane with `--release`; the chip with
-  `--record` on the groups whose figures the balanced layout moves
-  (placement, routing, parasitics, power, slack, constrained, exceptions),
-  then a whole chip run with `--release`; then `make -k` of the own checks,
-  and `make handoff`.
-* A plain `make signoff` from an empty build at the commit that holds the
-  new record row has not been run. The flow is the same at that commit; with
-  the thread counts pinned, a clean `make signoff` of d2eb267 gave release
-  1.1's figures exactly.
-* Run 43, the `make signoff` at 531d9ba, passed every own check, the
-  clock tree at 3.281 ns and 0.445 ns. Its sign-off failed on
-  scan-enable slew, which 45aff28 mends, and on LVS, whose extractor crashes
-  when HOME is unset (`runs/chip_42_balance.rst`).
+The whole `make signoff` took 1 h 49 min on 4 threads: 1 minute for the
+lane to GDS, 8 for its sign-off, 54 for the chip to GDS, 43 for its
+sign-off and 3 for the own checks. The chip's final DEF has the same MD5
+sum as that of run 44, the first release run of the balanced layout at
+45aff28, whose sign-off runs were made by hand on its build; every figure
+equals run 44's.
 
 Release 1.1 (chip run 37, commit c584ef2) was signed off by the sign-off
 command but failed the own clock-tree check at 3.786 ns and 1.265 ns.
@@ -73,35 +63,35 @@ command but failed the own clock-tree check at 3.786 ns and 1.265 ns.
 ## Targets and results
 
 Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
-Chip run 44 is the release run of the section above, at commit 45aff28; its
+Chip run 45 is the release run of the section above, at commit 65d6c36; its
 lane figures come from the lane's sign-off on the same build, which equal
 release 1.1's (run 37), since the lane did not change.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, with the release bars | PASS, with the release bars | run 44 (45aff28) |
-| Core clock setup and recovery, slow | >= 0 ns | +2.084 ns | met (+0.808 ns recovery, latches borrow to 0) | run 44 (45aff28) |
-| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.264 / +0.051 ns | run 44 (45aff28) |
-| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.140 ns (flat timing) | run 44 (45aff28) |
-| Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.051 ns at fast | run 44 (45aff28) |
-| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.274 ns latest, 3.094 ns mean (own check; 1.520 ns at fast) | run 44 (45aff28) |
-| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 0.520 ns (0.303 ns at fast; own check) | run 44 (45aff28) |
-| SRAM clock lag window | -0.5 to +0.5 ns | | 10 of 10 within, -0.230 to +0.260 ns | run 44 (45aff28) |
-| Per-bank request and return slack | > 0 ns | | every entry, least +0.137 ns (`doc/integration.rst`, section 7) | run 44 (45aff28) |
-| Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 44 (45aff28) |
-| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.518% (0.537% with the lane) | run 44 (45aff28) |
-| DC current density | within the LEF | 0.051 of the limit | 0.351 of the limit | run 44 (45aff28) |
-| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | run 44 (45aff28) |
-| Metal coverage per 800 um window | >= 25% | | 25.4% least (Metal2) | run 44 (45aff28) |
-| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | run 44 (45aff28) |
-| Shift-mode clocking (R6) | every flop on core_clk | | 0 of 7,743 flops and latches otherwise | run 44 (45aff28) |
-| Unknowns after reset | none | | 7 control outputs known | run 44 (45aff28) |
-| Status pins and chain ends, one register each | 7 of 7 | | 7 of 7 (status-pin check) | run 44 (45aff28) netlist |
-| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | run 44 (45aff28) |
-| Bank read latency | 6 cycles, every bank | | asserted in every bench run | run 44 (45aff28) bench |
-| Power (bench workload, typical) | | 7.9 mW | 96.4 mW | run 44 (45aff28) |
-| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um); 67.2% final | run 44 (45aff28) |
-| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,869 without lanes, 41,213 in all | run 44 (45aff28) |
+| Sign-off verdict | SIGNOFF PASS | PASS, with the release bars | PASS, with the release bars | run 45 (65d6c36) |
+| Core clock setup and recovery, slow | >= 0 ns | +2.084 ns | met (+0.808 ns recovery, latches borrow to 0) | run 45 (65d6c36) |
+| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.264 / +0.051 ns | run 45 (65d6c36) |
+| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.140 ns (flat timing) | run 45 (65d6c36) |
+| Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.051 ns at fast | run 45 (65d6c36) |
+| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.274 ns latest, 3.094 ns mean (own check; 1.520 ns at fast) | run 45 (65d6c36) |
+| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 0.520 ns (0.303 ns at fast; own check) | run 45 (65d6c36) |
+| SRAM clock lag window | -0.5 to +0.5 ns | | 10 of 10 within, -0.230 to +0.260 ns | run 45 (65d6c36) |
+| Per-bank request and return slack | > 0 ns | | every entry, least +0.137 ns (`doc/integration.rst`, section 7) | run 45 (65d6c36) |
+| Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 45 (65d6c36) |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.518% (0.537% with the lane) | run 45 (65d6c36) |
+| DC current density | within the LEF | 0.051 of the limit | 0.351 of the limit | run 45 (65d6c36) |
+| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | run 45 (65d6c36) |
+| Metal coverage per 800 um window | >= 25% | | 25.4% least (Metal2) | run 45 (65d6c36) |
+| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1933, 1934, 1933 flops | run 45 (65d6c36) |
+| Shift-mode clocking (R6) | every flop on core_clk | | 0 of 7,743 flops and latches otherwise | run 45 (65d6c36) |
+| Unknowns after reset | none | | 7 control outputs known | run 45 (65d6c36) |
+| Status pins and chain ends, one register each | 7 of 7 | | 7 of 7 (status-pin check) | run 45 (65d6c36) netlist |
+| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | run 45 (65d6c36) |
+| Bank read latency | 6 cycles, every bank | | asserted in every bench run | run 45 (65d6c36) bench |
+| Power (bench workload, typical) | | 7.9 mW | 96.4 mW | run 45 (65d6c36) |
+| Starting utilization | 53% | 64.3% final | 52.85% (core 2026.08 um square, die 2787 um); 67.2% final | run 45 (65d6c36) |
+| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,869 without lanes, 41,213 in all | run 45 (65d6c36) |
 
 ## Closed and open
 
@@ -118,7 +108,7 @@ timing across the lanes, current density, the drop split, shift-mode
 clocking, scan shift, unknowns after reset, the status pins, the per-bank
 table and the floorplan rules in CI.
 
-Open: nothing of the specification's targets. A plain `make signoff` from an empty build at the commit with the new record row was not run (section Release 1.2). The hand-off views of the release (`make handoff`) are
+Open: nothing of the specification's targets. The hand-off views of the release (`make handoff`) are
 described in `doc/integration.rst`, section 6. The tools are listed with
 their versions, and which step each runs, in `tools/README.rst`.
 
@@ -171,3 +161,12 @@ density, drop split, shift-mode clocking and the lane proofs).
 The chip's layout runs through the clock balance stage (`make chip-skew`
 runs it alone; specification, section 14.2). `make handoff` then writes the
 hand-off views into build/handoff (`doc/integration.rst`, section 6).
+
+```
+make check-antenna-strict
+```
+
+runs the chip's GDS through a copy of the kit's antenna deck, derived in the
+build folder, in which only a diode on the net itself protects a gate (about
+half an hour, not part of `make signoff`); its bad case is a gate on a Metal1
+plate that a driver joins through Metal2 only, which the kit's deck passes.
