@@ -160,7 +160,9 @@ timing across the lanes in both modes, clock tree, per-bank slack, current
 density, drop split, shift-mode clocking and the lane proofs).
 The chip's layout runs through the clock balance stage (`make chip-skew`
 runs it alone; specification, section 14.2). `make handoff` then writes the
-hand-off views into build/handoff (`doc/integration.rst`, section 6).
+hand-off views into build/handoff (`doc/integration.rst`, section 6). HOME must name a folder, which may be empty: the
+LVS extractor that the sign-off command runs crashes without it (chip run
+43), and CI, which runs with HOME unset, runs no LVS.
 
 ```
 make check-antenna-strict
