@@ -450,7 +450,8 @@ level passes the sign-off command again with its release bars, in a run of
 its own, and ``make handoff`` writes and checks every view. The strict
 antenna check (``make check-antenna-strict``), in which only a diode on the
 net at the level checked protects a gate, found 0 markers in run 45's chip
-GDS, the lanes included; it is not part of ``make signoff``.
+GDS, the lanes included; it is not part of ``make signoff``, but its bad
+case is, and CI's ``make ci`` runs that case too.
 
 The points below were not checked at all.
 

@@ -189,10 +189,9 @@ check-antenna-strict: check-antenna-strict-cases
 	    --threads $(THREADS) --out $(CHECKS)/antenna_strict)
 
 # An inverter input on a 200 um2 Metal1 plate, driven only through Metal2, which
-# the kit's deck passes
-check-antenna-strict-cases:
-	@$(CHECKS_RUN_INPUTS) $(CHECKS_ANTENNA_GDS)
-	@$(CHECKS_ANTENNA) probe --gds $(CHECKS_ANTENNA_GDS) --out $(CHECKS)/cases/antenna_probe.gds > /dev/null
+# the kit's deck passes; the inverter comes from the kit's cell GDS
+check-antenna-strict-cases: $(KIT_CELL_GDS)
+	@$(CHECKS_ANTENNA) probe --gds $(KIT_CELL_GDS) --out $(CHECKS)/cases/antenna_probe.gds > /dev/null
 	$(call expect_fault,antenna_plate,FAIL antenna_probe,$(CHECKS_ANTENNA) check \
 	    --gds $(CHECKS)/cases/antenna_probe.gds --top antenna_probe --threads $(THREADS) \
 	    --out $(CHECKS)/cases/antenna_plate)
@@ -203,5 +202,5 @@ check-antenna-strict-cases:
 
 # Every bad case must be caught for its own fault
 check-own-tests: check-scan-lane-cases check-scan-chip-cases check-xprop-cases check-status-pins-cases \
-                 check-utilization-cases
+                 check-utilization-cases check-antenna-strict-cases
 	@echo "check-own-tests: PASS: every bad case caught"

@@ -146,7 +146,8 @@ make ci
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the lane mutant proofs, the lane flow through placement with
 equivalence, the early sign-off at both levels, and the floorplan checks of
-the placed lane and the placed chip with their failing cases.
+the placed lane and the placed chip with their failing cases, and the strict
+antenna check's bad case.
 
 ```
 make signoff
@@ -172,3 +173,5 @@ runs the chip's GDS through a copy of the kit's antenna deck, derived in the
 build folder, in which only a diode on the net itself protects a gate (about
 half an hour, not part of `make signoff`); its bad case is a gate on a Metal1
 plate that a driver joins through Metal2 only, which the kit's deck passes.
+That bad case is built from the kit's cell GDS and also runs alone in
+`make ci` and in the own checks of `make signoff` (about 5 s).
