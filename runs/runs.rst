@@ -27,8 +27,9 @@ give the own flat timing check on the flow's extraction (setup without
 latches, and hold at fast), and their DRC is the router's markers. Run 42
 ran the skew stage of 531d9ba on run 37's trim database and a whole chip
 sign-off of that layout in a copy of the build, whose lane sign-off run was
-missing; runs 43 to 45 are ``make signoff`` from empty builds, and run 45
-the plain command line, whose layout equals run 44's.
+missing; runs 43 to 46 are ``make signoff`` from empty builds, run 45
+the plain command line, whose layout equals run 44's, and run 46 its repeat
+on another machine at 1ffdaf1 with the same layout.
 
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Area um2 Record
@@ -78,4 +79,5 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 43  chip  531d9ba          sign-off fail 0      0      +0.078  --       0    538,630  chip_42_balance.rst
 44  chip  45aff28          sign-off      0      0      +0.051  --       0    538,953  chip_42_balance.rst
 45  chip  65d6c36          sign-off      0      0      +0.051  --       0    538,953  chip_45_release.rst
+46  chip  1ffdaf1          sign-off      0      0      +0.051  --       0    538,953  chip_46_repeat.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================

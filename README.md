@@ -57,6 +57,12 @@ sum as that of run 44, the first release run of the balanced layout at
 45aff28, whose sign-off runs were made by hand on its build; every figure
 equals run 44's.
 
+Run 46 (`runs/chip_46_repeat.rst`) repeated the same steps at 1ffdaf1,
+which changes no flow file, from an empty build on another machine: the
+same final DEF, every figure equal, SIGNOFF PASS at both levels again with
+the release bars, `make handoff` and the strict antenna check passing, and
+1 h 02 min for the whole `make signoff` there.
+
 Release 1.1 (chip run 37, commit c584ef2) was signed off by the sign-off
 command but failed the own clock-tree check at 3.786 ns and 1.265 ns.
 
