@@ -21,10 +21,10 @@ machine of the same kind:
 * ``make signoff`` with the Makefile's defaults (``signoff run -j 4``, 4
   threads for every flow step), from 14:15:28 to 15:17:39, exit 0.
 
-The clone's folder had no ``../shared/lock`` beside it during
-``make signoff``, so the sign-off command marked its lock check not
-applicable there (27 and 30 checks). The lock was then put beside the
-clone, and on the same build, each in a run of its own:
+During ``make signoff`` the sign-off command found no reference copy of
+the locked limits beside the clone, so it marked its lock check not
+applicable there (27 and 30 checks). That reference copy was then put in
+place, and on the same build, each in a run of its own:
 
 * ``signoff run -j 4 --release signoff/lane.toml --out build/signoff/lane.release``;
 * ``signoff run -j 8 --release signoff/chip.toml --out build/signoff/chip.release``;
@@ -92,8 +92,9 @@ its bad case first:
 3. What this run does not show
 ==============================
 
-* Its ``make signoff`` ran without the lock beside the clone; the lock
-  check passed in both release runs on the same build, and in run 45.
+* Its ``make signoff`` ran without the reference copy of the locked limits;
+  the lock check passed in both release runs on the same build, and in
+  run 45.
 * The clock-tree margin is that of runs 44 and 45; the skew stage still
   keeps its last round, not its best.
 * LVS needs HOME set; CI runs no LVS.
