@@ -131,8 +131,9 @@ set_input_delay  -clock core_clk -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay -clock core_clk -max 0.0 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
 
-# The chains' ends carry a lane's last flop, which the host never samples in
-# function. Its wire from the lane to the pad and the pad at the board load
-# take more than one core cycle, so it gets two.
+# Each chain ends at the last top-level flop of its quadrant, which the host
+# never samples in function. That flop can sit far from its pad, and the
+# wire and the pad at the board load take more than one core cycle, so the
+# path gets two.
 set_multicycle_path 2 -setup -to [get_ports scan_out*]
 set_multicycle_path 1 -hold  -to [get_ports scan_out*]

@@ -221,20 +221,63 @@ module ingress_parser (
   // A header with a bad SF and a symbol discarded for lack of credit take
   // no grant, so they leave the credit as it is.
   logic consume;
+  logic credit_next;
 
   assign consume = (is_header && sf_ok) || (is_symbol && symbol_ok);
+
+  always_comb begin
+    credit_next = credit;
+    if (consume) begin
+      credit_next = 1'b0;
+    end else if (grant_edge) begin
+      credit_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= 1'b0;
-    end else if (consume) begin
-      credit <= 1'b0;
-    end else if (grant_edge) begin
-      credit <= 1'b1;
+    end else begin
+      credit <= credit_next;
     end
   end
 
-  assign smp_credit = credit;
+  // --------------------------------------------------------------------------
+  // Credit pin
+  // --------------------------------------------------------------------------
+
+  // A grant issued before a CTRL write is carried out can reach the pin
+  // before the reset does. The pin is therefore held low from the edge after
+  // the write's data word until the reset clears the hold. A write that lost
+  // a word to a full FIFO is never carried out, so it sets no hold.
+  logic ctrl_head;
+  logic soft_write;
+  logic reset_hold;
+  logic credit_pin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_head <= 1'b0;
+    end else if (is_config) begin
+      ctrl_head <= word_q[15] && (word_q[14:8] == 7'h01) && !push_full;
+    end
+  end
+
+  assign soft_write = (state == ST_CONFIG) && ctrl_head && (word_q[1:0] != 2'b00) && !push_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b0;
+      credit_pin <= 1'b0;
+    end else begin
+      if (soft_write) begin
+        reset_hold <= 1'b1;
+      end
+      credit_pin <= credit_next && !soft_write && !reset_hold;
+    end
+  end
+
+  assign smp_credit = credit_pin;
 
   // --------------------------------------------------------------------------
   // Dropped words

@@ -644,9 +644,20 @@ module swell_core #(
   // Status pins
   // --------------------------------------------------------------------------
 
+  // A lane holds cmd_ready low in reset and for the first cycle after it
+  // with nothing to do, so those cycles are not read as work.
+  logic lanes_live;
   logic lane_busy;
 
-  assign lane_busy = !(&cmd_ready);
+  always_ff @(posedge core_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lanes_live <= 1'b0;
+    end else begin
+      lanes_live <= 1'b1;
+    end
+  end
+
+  assign lane_busy = lanes_live && !(&cmd_ready);
 
   status u_status (
     .core_clk    (core_clk),

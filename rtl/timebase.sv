@@ -17,9 +17,11 @@ module timebase (
   // PPS edge
   // --------------------------------------------------------------------------
 
-  logic pps_sync;
-  logic pps_seen;
-  logic pps_rise;
+  logic       pps_sync;
+  logic       pps_seen;
+  logic       pps_rise;
+  logic [1:0] sync_filled;
+  logic       pps_armed;
 
   sync_2ff u_pps_sync (
     .clk      (core_clk),
@@ -27,6 +29,21 @@ module timebase (
     .async_in (pps),
     .sync_out (pps_sync)
   );
+
+  // The synchronizer shows the pin from the second edge after the release.
+  // A pulse already high then is no edge, so edges count only once the
+  // synchronized pin has been seen low.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_filled <= 2'b00;
+      pps_armed   <= 1'b0;
+    end else begin
+      sync_filled <= {sync_filled[0], 1'b1};
+      if (sync_filled[1] && !pps_sync) begin
+        pps_armed <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -38,7 +55,7 @@ module timebase (
     end
   end
 
-  assign pps_rise = pps_sync & ~pps_seen;
+  assign pps_rise = pps_sync & ~pps_seen & pps_armed;
 
   // --------------------------------------------------------------------------
   // Cycles since PPS
