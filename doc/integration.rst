@@ -199,7 +199,9 @@ and what the ports show in the Interface Description, section 4.
 
 After writing CTRL, the host sends only sync words until it has seen
 ``smp_credit`` low and then high again, since any word sent in between can
-be dropped.
+be dropped. It counts from its sample of ``smp_credit`` at the third rising
+edge of ``smp_clk`` after the edge that launches the write's word 1, since
+a grant issued before the write can still reach the pin until then.
 
 4. Test Mode and Scan
 =====================

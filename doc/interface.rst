@@ -132,7 +132,8 @@ pads along each side is given in the Swell-Demod Integration Notes, section 1.
      - ``core_clk``
      - 0
      - High while a capture is open, a symbol is stored or being
-       transformed, refinement works, or a record is queued.
+       transformed, refinement works, or a record is queued. A capture is
+       open from its header until its record enters the result queue.
 
 1.2 Supply pads
 ---------------
@@ -205,7 +206,8 @@ kit's ``sg13g2_buf_8``.
        ``scan_out`` are valid from 10.0 ns before the next edge.
 
 ``pps`` must stay high and low for longer than one core cycle (9.708 ns) each
-to be seen. Every rising edge that is seen counts once.
+to be seen. Every rising edge that is seen counts once. A pulse that is
+already high when ``rst_n`` is released is not counted.
 
 2. Bus Transfers
 ================
@@ -239,7 +241,7 @@ points below add what can be observed at the pins.
 The record layout and the frame formats are given in the specification,
 sections 8.1 and 8.3. The address byte of a readback frame is
 ``{0, address[6:0]}``. ``res_clk`` runs whenever ``rst_n`` is high and
-``test_mode`` is low, and ``res_data`` carries 0x00 between frames. A frame
+``test_mode`` is low, and ``res_data`` carries 0x00 while no frame runs. A frame
 starts only when ``res_ready`` was high at the rising edge of ``res_clk``
 before its start byte, and then runs to its check byte whatever
 ``res_ready`` does.
@@ -250,8 +252,9 @@ before its start byte, and then runs to its check byte whatever
 Registers are 16 bits wide and are reached by configuration packets on the
 sample bus (specification, section 2.2). A read returns the register's value
 in the core cycle in which the packet is carried out, in a readback frame on
-the result bus. Reads wait in a four-entry readback FIFO, and a read that
-finds it full is dropped and sets STATUS.rb_drop. Only ``rst_n`` resets the
+the result bus. Reads wait in a four-entry readback FIFO. A readback leaves
+the FIFO when its frame starts. A read that finds the FIFO full is dropped
+and sets STATUS.rb_drop. Only ``rst_n`` resets the
 registers. Neither soft reset changes them.
 
 The register map is given below. Bits that are not listed read 0 and ignore
@@ -409,7 +412,10 @@ behind it is in reset.
      - ``smp_credit`` low. Sample words are dropped. ``res_clk`` and the
        result bus run on, and frames complete.
      - A header or packet once the host, after the CTRL write, has seen
-       ``smp_credit`` low and then high.
+       ``smp_credit`` low and then high. The host counts from its sample of
+       ``smp_credit`` at the third rising edge of ``smp_clk`` after the edge
+       that launches the write's word 1, because the chip holds the pin low
+       from the second such edge until the reset ends.
    * - CTRL[1], datapath
      - 8 core cycles for the datapath, and the sample-domain handshake
        beside it.
@@ -575,16 +581,20 @@ error cannot arise while the host keeps to the specification, section 2.3.
    * - Sample words from the CTRL write until ``smp_credit`` rises again
      - Any of them can be dropped, configuration packets included, so the
        host sends only sync words until it has seen ``smp_credit`` low and
-       then high.
+       then high, counting from its sample at the third rising edge of
+       ``smp_clk`` after the edge that launches the write's word 1.
    * - Soft reset while a header or symbol start waits for the allocator
      - The event is flushed with the FIFO.
    * - CTRL[0] with a symbol half stored
      - The region being filled and the reserved region are freed. The open
        capture closes, and its record is sent incomplete once its stored
-       symbols are done.
+       symbols are done. A capture whose eight symbols are all in the store
+       when the reset starts gives a complete record. Samples still in the
+       FIFO are lost, and a symbol that loses them makes the record
+       incomplete.
    * - CTRL[1] with captures open
-     - The open captures are dropped and give no record. The result queue
-       keeps its records.
+     - Every capture whose record has not entered the result queue is
+       dropped and gives no record. The result queue keeps its records.
    * - CTRL[1] during a record push into the queue
      - The record enters the queue whole or not at all.
    * - Either soft reset during a frame on the result bus

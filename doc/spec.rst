@@ -105,11 +105,13 @@ are padding that the parser ignores. The padding covers the credit round trip
 described in section 2.3. A configuration packet is 2 words long, and word 1
 carries the data in ``W[15:0]`` (ignored for a read). The low 16 bits of
 header word 2 are zero and ignored. Sample words are the
-two's-complement I and Q values in the range -2048 to 2047.
+two's-complement I and Q values in the range -2048 to 2047. Bits that no
+field names are ignored.
 
 A capture is one header followed by eight symbols, indices 0 to 5 being
-up-chirps and 6 and 7 down-chirps, all of the header's SF (7 to 12). A header
-with another SF value is ignored.
+up-chirps and 6 and 7 down-chirps, all of the header's SF (7 to 12). It
+completes once its eight symbols have been transformed and refined, and its
+record needs no further header. A header with another SF value is ignored.
 
 2.3 Credit
 ----------
@@ -469,18 +471,20 @@ every other field zero.
 
 ``timebase`` counts core cycles in 32 bits from reset. A rising edge of
 ``pps``, after a two-flop synchronizer, latches the count and increments an
-8-bit sequence number. The stamp of a capture is taken in the cycle in which
-the core accepts its header: cycles since PPS is the count minus the latched
-count, modulo 2^32. A stamp taken in the cycle in which the latch is updated
-uses the previous latch and sequence number. The difference wraps after
-2^32 cycles (41.7 s), so PPS must arrive at least that often.
+8-bit sequence number. A level that is already high when the reset ends is not
+an edge, so the first edge counted follows a low level. The stamp of a capture
+is taken in the cycle in which the core accepts its header: cycles since PPS
+is the count minus the latched count, modulo 2^32. A stamp taken in the cycle
+in which the latch is updated uses the previous latch and sequence number. The
+difference wraps after 2^32 cycles (41.7 s), so PPS must arrive at least that
+often.
 
 8.3 Framing
 -----------
 
 ``res_clk`` runs continuously at core/4. Bytes are launched on its falling
-edge and ``res_ready`` is sampled on its rising edge. The bus carries the idle
-byte 0x00 between frames.
+edge and ``res_ready`` is sampled on its rising edge. Frames can follow back
+to back, and the bus carries the idle byte 0x00 while no frame runs.
 
 ========== ================================================================
 Frame      Bytes
