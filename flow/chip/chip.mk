@@ -113,6 +113,39 @@ $(CHIP)/synth.done: $(CHIP)/synth.in
 	$(synth_run)
 	@touch $@
 
+# The layout is built from the RTL of release 1.2, which the layout patch
+# restores in a copy, and the RTL repairs after it enter by ECO in the patch
+# stage (flow/chip/patch.tcl). Sign-off compares the layout with the
+# synthesis of the RTL as it stands.
+CHIP_LAYOUT_PATCH := flow/chip/layout_rtl.patch
+CHIP_LAYOUT_RTL    = $(addprefix $(CHIP)/layout_rtl/,$(CHIP_SYNTH_RTL))
+CHIP_NETLIST      := $(CHIP)/layout_synth/synth.v
+
+$(CHIP)/layout_rtl.in: FORCE
+	@$(STAMP) $@ -- $(CHIP_RTL) $(CHIP_LAYOUT_PATCH)
+
+$(CHIP)/layout_rtl.done: $(CHIP)/layout_rtl.in
+	@rm -rf $(CHIP)/layout_rtl
+	@mkdir -p $(CHIP)/layout_rtl
+	@cp --parents $(CHIP_RTL) $(CHIP)/layout_rtl
+	@patch --quiet --forward -p1 -d $(CHIP)/layout_rtl < $(CHIP_LAYOUT_PATCH)
+	@touch $@
+
+$(CHIP)/layout_synth.in: $(CHIP)/layout_rtl.done FORCE
+	@$(STAMP) $@ $(SYNTH_STAMP) $(CHIP_TOP) $(CHIP_BLACKBOXES) -- $(CHIP_DESIGN) $(CHIP_LAYOUT_RTL) \
+	    $(CHIP_SDC) $(SYNTH_INPUTS) $(KIT_VIEWS) $(CHIP_IO_LIB) $(CHIP_SRAM_LIBS) $(CHIP_LANE_LIB)
+
+$(CHIP)/layout_synth.done: SYNTH_TOP        = $(CHIP_TOP)
+$(CHIP)/layout_synth.done: SYNTH_FILES      = $(CHIP_LAYOUT_RTL)
+$(CHIP)/layout_synth.done: SYNTH_BLACKBOXES = $(CHIP_BLACKBOXES)
+$(CHIP)/layout_synth.done: SYNTH_SDC        = constraints/chip_synth.sdc
+$(CHIP)/layout_synth.done: SYNTH_LIBS       = $(CHIP_LIBS)
+$(CHIP)/layout_synth.done: SYNTH_LEFS       = $(TECH_LEF) $(CELL_LEF)
+$(CHIP)/layout_synth.done: SYNTH_OUT        = $(CHIP)/layout_synth
+$(CHIP)/layout_synth.done: $(CHIP)/layout_synth.in
+	$(synth_run)
+	@touch $@
+
 # Outline figures at 53% utilization, from the chip netlist and the lane's;
 # recorded in flow/chip/settings.tcl when the RTL is frozen
 chip-outline: $(CHIP)/synth.done $(LANE)/synth.done
@@ -127,13 +160,13 @@ chip-outline: $(CHIP)/synth.done $(LANE)/synth.done
 $(CHIP)/%.done: PNR_LEVEL      = chip
 $(CHIP)/%.done: PNR_STAGE      = $*
 $(CHIP)/%.done: PNR_DIR        = $(CHIP)
-$(CHIP)/%.done: PNR_NETLIST    = $(CHIP)/synth/synth.v
+$(CHIP)/%.done: PNR_NETLIST    = $(CHIP_NETLIST)
 $(CHIP)/%.done: PNR_LIBS       = $(CHIP_LIBS) $(CHIP_BOND_LIB)
 $(CHIP)/%.done: PNR_MACRO_LEFS = $(CHIP_MACRO_LEFS)
 $(CHIP)/%.done: PNR_ALLOW      = $(CHIP_PNR_ALLOW)
 
-$(CHIP)/floorplan.in: $(CHIP)/synth.done $(CHIP_IO_LEFS) $(CHIP_BOND_LIB) FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/synth/synth.v flow/chip/floorplan.tcl flow/chip/pads.tcl \
+$(CHIP)/floorplan.in: $(CHIP)/layout_synth.done $(CHIP_IO_LEFS) $(CHIP_BOND_LIB) FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP_NETLIST) flow/chip/floorplan.tcl flow/chip/pads.tcl \
 	    scripts/floorplan_chip.py flow/scripts/scan_swap.tcl $(CHIP_SETTINGS)
 
 $(CHIP)/pdn.in: $(CHIP)/floorplan.done FORCE
@@ -148,7 +181,7 @@ CHIP_FAST_LIBS = $(LIB_FAST) $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib 
                  $(foreach sram,$(CHIP_SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib) \
                  $(BUILD)/lane/swell_lane_fast.lib $(CHIP)/views/bondpad_70x70_fast.lib
 CHIP_CORNER_STAGES := $(CHIP)/cts.done $(CHIP)/route.done $(CHIP)/eco.done $(CHIP)/trim.done \
-                      $(CHIP)/skew.done $(CHIP)/finish.done
+                      $(CHIP)/skew.done $(CHIP)/patch.done $(CHIP)/finish.done
 
 $(CHIP_CORNER_STAGES): private PNR_LIBS =
 $(CHIP_CORNER_STAGES): private export CHIP_LIBS_SLOW = $(CHIP_LIBS) $(CHIP_BOND_LIB)
@@ -179,7 +212,7 @@ $(CHIP)/trim.in: $(CHIP)/eco.done FORCE
 	    flow/chip/corners.tcl flow/chip/checks.tcl $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
 # The core clock balanced on the routed tree's extraction, vias included
-# (specification section 14.2); finish takes its layout
+# (specification section 14.2); the patch stage takes its layout
 chip-skew: $(CHIP)/skew.done
 
 $(CHIP)/skew.done: private export RCX_RULES := $(LANE_RCX)
@@ -191,12 +224,23 @@ $(CHIP)/skew.in: $(CHIP)/trim.done FORCE
 	    flow/scripts/cut_resistance.tcl $(KIT_TECH_LEF) flow/chip/corners.tcl flow/chip/checks.tcl \
 	    $(LANE_RCX) $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
-$(CHIP)/finish.in: $(CHIP)/skew.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/skew.odb flow/chip/finish.tcl flow/chip/corners.tcl \
+# The RTL repairs after release 1.2 by ECO on the balanced layout
+$(CHIP)/patch.done: private export PATCH_NETLIST := $(CHIP)/synth/synth.v
+$(CHIP)/patch.done: private export PATCH_LAYOUT := $(CHIP_NETLIST)
+$(CHIP)/patch.done: private PNR_ALLOW = $(CHIP_PNR_ALLOW),$(CHIP_ECO_ALLOW)
+
+$(CHIP)/patch.in: $(CHIP)/skew.done $(CHIP)/synth.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/skew.odb $(CHIP)/synth/synth.v $(CHIP_NETLIST) flow/chip/patch.tcl \
+	    flow/scripts/eco_cones.py flow/chip/routed.tcl flow/chip/corners.tcl flow/chip/checks.tcl \
+	    $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
+
+$(CHIP)/finish.in: $(CHIP)/patch.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/patch.odb flow/chip/finish.tcl flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
 $(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done $(CHIP)/cts.done $(CHIP)/route.done \
-    $(CHIP)/eco.done $(CHIP)/trim.done $(CHIP)/skew.done $(CHIP)/finish.done: $(CHIP)/%.done: $(CHIP)/%.in
+    $(CHIP)/eco.done $(CHIP)/trim.done $(CHIP)/skew.done $(CHIP)/patch.done $(CHIP)/finish.done: \
+    $(CHIP)/%.done: $(CHIP)/%.in
 	$(pnr_run)
 	@touch $@
 
