@@ -37,13 +37,20 @@ module chip_host #(
   int          waits [$];
   logic [22:0] writes [$];
 
-  // Credit synchronizer
+  // Credit synchronizer, each sample tagged with the number of the rising
+  // edge that took it
+  int   edges       = 0;
   logic credit_meta = 1'b0;
   logic credit_sync = 1'b0;
+  int   meta_edge   = 0;
+  int   sync_edge   = 0;
 
   always_ff @(posedge smp_clk) begin
+    edges       <= edges + 1;
     credit_meta <= smp_credit;
+    meta_edge   <= edges + 1;
     credit_sync <= credit_meta;
+    sync_edge   <= meta_edge;
   end
 
   // Counters read by the testbench
@@ -66,6 +73,12 @@ module chip_host #(
   realtime    irq_enable_time  = 0.0;
   int         soft_resets_sent = 0;
   realtime    soft_reset_time  = -1.0e9;
+
+  // A grant issued before a soft-reset write can reach the pin until the
+  // chip's hold starts, so the wait for the reset's end counts only samples
+  // from the third rising edge after the one that launches the write's word 1
+  int         count_from_edge  = 0;
+  bit         hold_reported    = 1'b0;
 
   // Credit checks are held off until this time around resets
   realtime    credit_quiet_until   = 1.0e12;
@@ -151,7 +164,8 @@ module chip_host #(
     idle = 1'b0;
   endtask
 
-  // Idle until the synchronized credit has been low and is high again
+  // Idle until the synchronized credit has been low and is high again, in
+  // samples that count after the last soft-reset write
   task automatic await_reset();
     stream.push_back(32'(1) << AWAIT_RESET);
     idle = 1'b0;
@@ -197,6 +211,9 @@ module chip_host #(
       entry = stream[0];
 
       if (entry[AWAIT_RESET]) begin
+        if (sync_edge < count_from_edge) begin
+          return SYNC_WORD;
+        end
         if (!credit_sync) begin
           reset_seen_low = 1'b1;
           return SYNC_WORD;
@@ -275,6 +292,7 @@ module chip_host #(
       soft_resets_sent++;
       soft_reset_time    = $realtime;
       credit_quiet_until = $realtime + 3000.0;
+      count_from_edge    = edges + 4;
     end
   endfunction
 
@@ -311,6 +329,16 @@ module chip_host #(
       credit_fail($sformatf("smp_credit fell %0d sample cycles after the last start word", start_edges));
     end
     credit_before = credit_now;
+  end
+
+  // The chip holds the pin low from the second rising edge after the one
+  // that launches a soft-reset write's word 1, so the first sample the host
+  // counts is low. Only the first miss is reported.
+  always @(posedge smp_clk) begin
+    if (edges + 1 == count_from_edge && smp_credit !== 1'b0 && !hold_reported) begin
+      hold_reported = 1'b1;
+      credit_fail("smp_credit high at the third rising edge after a soft-reset write's word 1");
+    end
   end
 
   // ---------------------------------------------------------------------------
