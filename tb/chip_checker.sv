@@ -39,6 +39,7 @@ module chip_checker (
   logic [6:0]  expect_rb_address [$];
   logic [15:0] expect_rb_data [$];
   logic [15:0] expect_rb_mask [$];
+  string       expect_rb_note [$];
 
   // Readbacks taken without expectations
   logic [6:0]  rb_log_address [$];
@@ -48,7 +49,9 @@ module chip_checker (
   realtime     header_time [int];
   real         stamp_slack [int];
   realtime     pps_time [$];
-  realtime     release_time = 0.0;
+  realtime     release_time        = 0.0;
+  bit          pps_armed           = 1'b0;
+  bit          pps_high_at_release = 1'b0;
 
   // Results
   int          records_checked   = 0;
@@ -60,6 +63,7 @@ module chip_checker (
   real         latency_min       = 1.0e9;
   real         latency_max       = -1.0e9;
   bit          ovf_reported      = 1'b0;
+  bit          tag_seen [int];
 
   task automatic fail(input string message);
     errors++;
@@ -84,10 +88,11 @@ module chip_checker (
   endtask
 
   task automatic expect_readback(input logic [6:0] address, input logic [15:0] data,
-                                 input logic [15:0] mask);
+                                 input logic [15:0] mask, input string note = "");
     expect_rb_address.push_back(address);
     expect_rb_data.push_back(data);
     expect_rb_mask.push_back(mask);
+    expect_rb_note.push_back(note);
   endtask
 
   task automatic forget_tag(input int tag);
@@ -110,6 +115,7 @@ module chip_checker (
     expect_rb_address.delete();
     expect_rb_data.delete();
     expect_rb_mask.delete();
+    expect_rb_note.delete();
   endtask
 
   function automatic int outstanding();
@@ -120,20 +126,40 @@ module chip_checker (
     return expect_rb_address.size();
   endfunction
 
+  function automatic bit record_seen(input int tag);
+    return tag_seen.exists(tag);
+  endfunction
+
+  // PPS_SEQ as the edges counted since the last release
+  function automatic logic [15:0] pps_sequence();
+    return 16'(pps_time.size() % 256);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Stamp references
   // ---------------------------------------------------------------------------
 
+  // A pps level that is already high at the release is not an edge, so an
+  // edge counts only after the pin has been seen low out of reset
   always @(negedge rst_n) begin
     pps_time.delete();
+    pps_armed = 1'b0;
   end
 
   always @(posedge rst_n) begin
-    release_time = $realtime;
+    release_time        = $realtime;
+    pps_high_at_release = (pps !== 1'b0);
+    pps_armed           = (pps === 1'b0);
+  end
+
+  always @(negedge pps) begin
+    if (rst_n) begin
+      pps_armed = 1'b1;
+    end
   end
 
   always @(posedge pps) begin
-    if (rst_n) begin
+    if (rst_n && pps_armed) begin
       pps_time.push_back($realtime);
     end
   end
@@ -166,7 +192,8 @@ module chip_checker (
 
     index = int'(pps_sequence);
     if (index > pps_time.size()) begin
-      fail($sformatf("capture %0d: PPS sequence %0d after %0d pulses", tag, index, pps_time.size()));
+      fail($sformatf("capture %0d: PPS sequence %0d after %0d pulses%s", tag, index, pps_time.size(),
+                     pps_high_at_release ? ", with pps already high at the release of rst_n" : ""));
       return;
     end
     reference = (index == 0) ? release_time : pps_time[index - 1];
@@ -252,6 +279,7 @@ module chip_checker (
       last_sequence   = int'(word0[23:16]);
       last_since      = longint'(word1);
       check_stamp(expect_tag[found], word0[23:16], word1);
+      tag_seen[expect_tag[found]] = 1'b1;
       expect_tag.delete(found);
       expect_word0.delete(found);
       expect_word2.delete(found);
@@ -280,13 +308,14 @@ module chip_checker (
     end else begin
       if (readback_address !== expect_rb_address[0] ||
           (readback_data & expect_rb_mask[0]) !== (expect_rb_data[0] & expect_rb_mask[0])) begin
-        fail($sformatf("readback %02h = %04h, expected %02h = %04h under mask %04h",
+        fail($sformatf("readback %02h = %04h, expected %02h = %04h under mask %04h%s",
                        readback_address, readback_data, expect_rb_address[0], expect_rb_data[0],
-                       expect_rb_mask[0]));
+                       expect_rb_mask[0], expect_rb_note[0] == "" ? "" : {", ", expect_rb_note[0]}));
       end
       void'(expect_rb_address.pop_front());
       void'(expect_rb_data.pop_front());
       void'(expect_rb_mask.pop_front());
+      void'(expect_rb_note.pop_front());
       readbacks_checked++;
     end
   endtask
