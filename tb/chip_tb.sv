@@ -213,12 +213,9 @@ module chip_tb;
   // hold every value for two cycles. busy may drop for one cycle, when the
   // last record leaves the queue in the cycle before a header opens a
   // capture, since the host then sees it stay high, but it must never be
-  // high for one cycle alone. The lanes leave reset after status and hold
-  // busy high for one cycle then, so the check starts eight cycles after the
-  // reset pin rises. +hold_fault=NAME makes the check see that pin toggle for
-  // four cycles, which must fail the run.
-  localparam int HOLD_SETTLE_CYCLES = 8;
-
+  // high for one cycle alone. The check starts at the release of the reset
+  // pin, against the levels held in reset. +hold_fault=NAME makes the check
+  // see that pin toggle for four cycles, which must fail the run.
   string      hold_fault   = "";
   logic [2:0] hold_mask    = 3'b000;
   int         hold_cycles  = 0;
@@ -241,27 +238,26 @@ module chip_tb;
     logic [2:0] now;
     if (!rst_n) begin
       hold_cycles  = 0;
+      hold_last    = 3'b000;
       hold_changed = 3'b000;
       busy_rose    = 1'b0;
     end else if (resets_applied > 0) begin
       now = {irq, ovf, busy};
-      if (hold_cycles > HOLD_SETTLE_CYCLES + 200 && hold_cycles <= HOLD_SETTLE_CYCLES + 204) begin
+      if (hold_cycles > 200 && hold_cycles <= 204) begin
         now = now ^ (hold_mask & {3{hold_cycles[0]}});
       end
-      if (hold_cycles > HOLD_SETTLE_CYCLES) begin
-        if (now[2] !== hold_last[2] && hold_changed[2]) begin
-          fail($sformatf("irq changed in two consecutive core cycles, to %b", now[2]));
-        end
-        if (now[1] !== hold_last[1] && hold_changed[1]) begin
-          fail($sformatf("ovf changed in two consecutive core cycles, to %b", now[1]));
-        end
-        if (!now[0] && hold_last[0] && busy_rose) begin
-          fail("busy high for one core cycle alone");
-        end
-        hold_changed = now ^ hold_last;
-        busy_rose    = now[0] && !hold_last[0];
+      if (now[2] !== hold_last[2] && hold_changed[2]) begin
+        fail($sformatf("irq changed in two consecutive core cycles, to %b", now[2]));
       end
-      hold_last = now;
+      if (now[1] !== hold_last[1] && hold_changed[1]) begin
+        fail($sformatf("ovf changed in two consecutive core cycles, to %b", now[1]));
+      end
+      if (!now[0] && hold_last[0] && busy_rose) begin
+        fail("busy high for one core cycle alone");
+      end
+      hold_changed = now ^ hold_last;
+      busy_rose    = now[0] && !hold_last[0];
+      hold_last    = now;
       hold_cycles++;
     end
   end
@@ -495,15 +491,23 @@ module chip_tb;
     verifier.armed = 1'b1;
   endtask
 
+  bit release_busy_reported = 1'b0;
+
   // The core leaves reset through a two-flop synchronizer, on the second
   // rising edge after the pin rises, and the divider then raises res_clk two
-  // edges later. A release exactly on an edge may count that edge.
+  // edges later. A release exactly on an edge may count that edge. Nothing
+  // is in flight yet, so busy stays low in every one of these cycles. It is
+  // read at each rising edge, before the edge changes it, and only the first
+  // release in a run that shows it high is reported.
   task automatic check_release();
     int edges;
-    edges = 0;
+    int busy_cycles;
+    edges       = 0;
+    busy_cycles = 0;
     while (edges < 12) begin
       @(posedge core_clk);
       edges++;
+      if (busy !== 1'b0) busy_cycles++;
       #(0.25 * period_ns);
       if (res_clk === 1'b1) begin
         break;
@@ -512,7 +516,15 @@ module chip_tb;
     if (edges < 3 || edges > 4) begin
       fail($sformatf("res_clk first rose on core edge %0d after the reset pin rose, expected 4", edges));
     end
-    repeat (12 - edges) @(posedge core_clk);
+    repeat (12 - edges) begin
+      @(posedge core_clk);
+      if (busy !== 1'b0) busy_cycles++;
+    end
+    if (busy_cycles != 0 && !release_busy_reported) begin
+      release_busy_reported = 1'b1;
+      fail($sformatf("busy high in %0d of the first 12 core cycles after the release of rst_n, with nothing in flight",
+                     busy_cycles));
+    end
   endtask
 
   // Status pins, credit and the result bus while the reset pin is low
