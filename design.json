@@ -77,7 +77,8 @@
       "+test=dpreset",
       "+test=config",
       "+test=allsf",
-      "+test=burst"
+      "+test=burst",
+      "+test=releases"
     ]
   },
   "spec": "doc/spec.rst",

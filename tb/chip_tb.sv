@@ -405,10 +405,11 @@ module chip_tb;
 
   // Reads are spaced by more than a readback frame so the four-entry
   // readback FIFO never fills while the bus is free
-  task automatic config_read(input logic [6:0] address, input logic [15:0] data, input logic [15:0] mask);
+  task automatic config_read(input logic [6:0] address, input logic [15:0] data, input logic [15:0] mask,
+                             input string note = "");
     host.send_config(1'b0, address, 16'h0);
     host.send_idle(10);
-    verifier.expect_readback(address, data, mask);
+    verifier.expect_readback(address, data, mask, note);
   endtask
 
   task automatic wait_host();
@@ -618,7 +619,7 @@ module chip_tb;
   initial begin
     forever begin
       #(1000.0);
-      if (total_errors() >= 20) begin
+      if (total_errors() >= 30) begin
         abort_run("too many errors");
       end
     end
@@ -1664,6 +1665,411 @@ module chip_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Reset ends
+  // ---------------------------------------------------------------------------
+
+  // busy in every core cycle until the host has sent what it holds, and for
+  // some cycles after
+  task automatic watch_busy_idle(input int cycles_after, input string what);
+    int cycles;
+    int high;
+    int left;
+    cycles = 0;
+    high   = 0;
+    left   = cycles_after;
+    while (left > 0) begin
+      @(negedge core_clk);
+      cycles++;
+      if (busy !== 1'b0) high++;
+      if (host.idle) left--;
+    end
+    if (high != 0) begin
+      fail($sformatf("busy high in %0d of %0d core cycles %s, with nothing in flight", high, cycles, what));
+    end
+  endtask
+
+  // First sample of smp_credit high once the watch is armed, numbered as
+  // the host numbers its edges
+  bit grant_watch  = 1'b0;
+  int grant_sample = 0;
+
+  always @(posedge smp_clk) begin
+    if (grant_watch && smp_credit === 1'b1) begin
+      grant_watch  = 1'b0;
+      grant_sample = host.edges + 1;
+    end
+  end
+
+  // Captures that hold a tag behind a full result queue, oldest completion
+  // first, the open one, and the header that waits for a tag
+  int parked_held [$];
+  int parked_open    = -1;
+  int parked_waiting = -1;
+  int parked_number  = 0;
+
+  task automatic send_parked_header(output int tag);
+    logic [3:0] channel;
+    channel = 4'(parked_number >> 8);
+    tag     = new_tag();
+    host.send_header(tag, channel, 4'd7, {8'hB7, 24'(parked_number * 4099), 8'(parked_number)});
+    verifier.expect_incomplete(tag, channel, 4'd7);
+    parked_number++;
+  endtask
+
+  task automatic forget_parked();
+    foreach (parked_held[i]) begin
+      verifier.forget_tag(parked_held[i]);
+    end
+    if (parked_open >= 0) begin
+      verifier.forget_tag(parked_open);
+    end
+    parked_held.delete();
+    parked_open = -1;
+  endtask
+
+  // The parked header must stay at the FIFO head, with the credit low. A
+  // free tag would have raised it before the header's last word.
+  task automatic wait_parked();
+    wait_host();
+    #(300.0);
+    if (smp_credit !== 1'b0) begin
+      fail("a parked header was taken, so not every capture tag is held");
+    end
+  endtask
+
+  // 64 header-only captures fill the result queue and 32 more every capture
+  // tag. The last of them stays open, and one more header waits for a tag.
+  task automatic fill_parked();
+    int tag;
+    parked_held.delete();
+    for (int h = 0; h < 96; h++) begin
+      send_parked_header(tag);
+      if (h >= 64 && h < 95) begin
+        parked_held.push_back(tag);
+      end
+    end
+    parked_open = tag;
+    send_parked_header(parked_waiting);
+    wait_parked();
+  endtask
+
+  // res_ready high at one rising edge of res_clk lets one record out. The
+  // oldest complete capture follows it into the queue and frees its tag,
+  // or the next to complete if none is. Returns the time of that edge and
+  // the host's edge count then.
+  task automatic release_record(output realtime at, output int edge_count);
+    @(posedge res_clk);
+    #(0.5);
+    rx.ready_mode = READY_HIGH;
+    @(posedge res_clk);
+    #(0.5);
+    rx.ready_mode = READY_LOW;
+    @(posedge res_clk);
+    at         = $realtime;
+    edge_count = host.edges;
+    void'(parked_held.pop_front());
+  endtask
+
+  // Soft resets written while a parked header's grant is on its way to
+  // smp_credit, with word 1 of the write placed lead sample cycles ahead of
+  // the grant's first high sample at the host. The grant's latency depends
+  // on what the allocator holds, so it is measured at the start of each
+  // sweep and again whenever the grant shows at the pin. Each trial is
+  // followed by an SF7 capture, whose record is checked when the queue
+  // drains at the end. Datapath resets go first, because they drop every
+  // capture that holds a tag.
+  localparam int  LEAD_FIRST   = -2;
+  localparam int  LEAD_LAST    = 8;
+  localparam int  LEAD_LAST_DP = 5;
+  localparam real SF7_DONE_NS  = 13000.0;
+
+  task automatic run_grant_sweep(input int short_set);
+    logic [15:0] values [3];
+    int          trial_tags [$];
+    logic [15:0] trial_values [$];
+    int          trial_leads [$];
+    bit          trial_checked [$];
+    int          latency;
+    int          trial;
+    int          tag;
+
+    values                = '{16'h0002, 16'h0003, 16'h0001};
+    latency               = 0;
+    trial                 = 0;
+    verifier.strict_order = 1'b0;
+    rx.ready_mode         = READY_LOW;
+    fill_parked();
+
+    foreach (values[v]) begin
+      logic [15:0] value;
+      bit          before_word1;
+      bit          after_word1;
+      bit          abandoned;
+      string       seen;
+      value        = values[v];
+      before_word1 = 1'b0;
+      after_word1  = 1'b0;
+      abandoned    = 1'b0;
+      seen         = "";
+
+      for (int lead = LEAD_FIRST; lead <= (value[1] ? LEAD_LAST_DP : LEAD_LAST); lead++) begin
+        realtime released;
+        int      first_edge;
+        int      word0_edge;
+        int      actual;
+        int      headers_before;
+        int      symbols_before;
+        bit      granted_early;
+        bit      proceeded;
+        int      capture_tag;
+        realtime capture_end;
+
+        // One record out, and the parked header takes the freed tag
+        grant_sample = 0;
+        grant_watch  = 1'b1;
+        release_record(released, first_edge);
+        verifier.header_time[parked_waiting] = released;
+        verifier.stamp_slack[parked_waiting] = 3000.0;
+        if (parked_open >= 0) begin
+          parked_held.push_back(parked_open);
+        end
+        parked_open    = parked_waiting;
+        parked_waiting = -1;
+
+        // Word 0 goes out at word0_edge, word 1 an edge later. The first
+        // trial of each sweep writes just after the grant, to measure it.
+        if (lead == LEAD_FIRST) begin
+          while (grant_sample == 0) begin
+            @(posedge smp_clk);
+            #(1.0);
+            if ($realtime - released > 5000.0) begin
+              abort_run("the parked header got no grant after a record left");
+            end
+          end
+          latency    = grant_sample - first_edge;
+          word0_edge = grant_sample - lead - 1;
+          $display("CTRL=%04h: grant first high at the host %0d sample cycles after res_ready", value, latency);
+        end else begin
+          word0_edge = first_edge + latency - lead - 1;
+        end
+        while (host.edges < word0_edge - 1) begin
+          @(posedge smp_clk);
+          #(1.0);
+        end
+        if (host.edges != word0_edge - 1 || !host.idle) begin
+          abort_run($sformatf("sweep point %0d missed", lead));
+        end
+        config_write(REG_CTRL, value);
+        host.await_reset();
+        headers_before = host.headers_sent;
+        symbols_before = host.symbols_sent;
+        send_capture(short_set + trial % 4, capture_tag);
+        verifier.stamp_slack[capture_tag] = 3000.0;
+
+        // A rise within six samples of word 1 is the old grant. The end of
+        // the reset raises the pin later.
+        while (host.headers_sent == headers_before) begin
+          @(posedge smp_clk);
+        end
+        grant_watch   = 1'b0;
+        actual        = grant_sample - (word0_edge + 1);
+        granted_early = (actual <= 6);
+        if (granted_early) begin
+          $display("CTRL=%04h lead %0d: grant first high at the host %0d samples after word 1", value, lead,
+                   actual);
+          latency = grant_sample - first_edge;
+          seen = {seen, $sformatf(" %0d", actual)};
+          if (actual <= 0) before_word1 = 1'b1;
+          if (actual >= 1) after_word1 = 1'b1;
+        end else begin
+          $display("CTRL=%04h lead %0d: grant not seen, credit back %0d samples after word 1", value, lead, actual);
+          if (lead >= 3) after_word1 = 1'b1;
+        end
+
+        // After a sample-domain reset the capture waits for a tag, unless
+        // the parked header was flushed before it took the freed one
+        proceeded = 1'b1;
+        if (value[1]) begin
+          forget_parked();
+        end else begin
+          realtime sent;
+          sent = $realtime;
+          while (host.symbols_sent == symbols_before && $realtime - sent < 800.0) begin
+            #(25.0);
+          end
+          proceeded = (host.symbols_sent != symbols_before);
+          if (proceeded) begin
+            $display("CTRL=%04h lead %0d: the capture took the tag that the flushed header left", value, lead);
+          end else begin
+            realtime taken;
+            int      unused;
+            $display("CTRL=%04h lead %0d: the capture waited for a tag", value, lead);
+            parked_held.push_back(parked_open);
+            parked_open = -1;
+            release_record(taken, unused);
+            verifier.header_time[capture_tag] = taken;
+          end
+        end
+
+        // A lost header shows as ovf at the capture's first symbol, and the
+        // trial stops there to keep the log short
+        while (!host.idle && ovf !== 1'b1) begin
+          #(100.0);
+        end
+        capture_end = $realtime;
+        if (ovf !== 1'b1) begin
+          #(500.0);
+        end
+
+        trial_tags.push_back(capture_tag);
+        trial_values.push_back(value);
+        trial_leads.push_back(lead);
+        trial_checked.push_back(1'b1);
+        trial++;
+
+        if (ovf !== 1'b0) begin
+          fail($sformatf("CTRL=%04h written %0d sample cycles ahead of the grant: the next capture was lost and set ovf (a grant issued before the soft reset was taken for its end)",
+                         value, lead));
+          chip_reset(200.0);
+          foreach (trial_checked[t]) begin
+            trial_checked[t] = 1'b0;
+          end
+          host.wait_credit();
+          rx.ready_mode = READY_LOW;
+          fill_parked();
+          abandoned = 1'b1;
+          break;
+        end
+
+        if (!value[1] && proceeded) begin
+          if (granted_early && actual <= 2) begin
+            fail($sformatf("CTRL=%04h lead %0d: the header granted before the write left its tag free after the reset",
+                           value, lead));
+          end
+          verifier.forget_tag(parked_open);
+          parked_open = -1;
+        end
+
+        // Park the next header. After a datapath reset the capture holds the
+        // only tag. One record makes room for it in the queue here, and it
+        // must complete before new headers fill the tags. It must not be
+        // pushed at the next trial's release, since a whole record takes
+        // longer to push than a parked one and would move the grant.
+        parked_held.push_back(capture_tag);
+        if (value[1]) begin
+          realtime taken;
+          int      unused;
+          release_record(taken, unused);
+          #(capture_end + SF7_DONE_NS - $realtime);
+          for (int h = 0; h < 32; h++) begin
+            send_parked_header(tag);
+            if (h < 31) begin
+              parked_held.push_back(tag);
+            end
+          end
+          parked_open = tag;
+        end
+        send_parked_header(parked_waiting);
+        wait_parked();
+
+        // The capture's transforms and refinement would also delay the push
+        // at the next release, so they are let finish
+        if ($realtime < capture_end + SF7_DONE_NS) begin
+          #(capture_end + SF7_DONE_NS - $realtime);
+        end
+      end
+
+      $display("CTRL=%04h: grant seen at the host at%s samples after word 1", value, seen);
+      if (!abandoned && (!before_word1 || !after_word1)) begin
+        fail($sformatf("CTRL=%04h: the sweep did not place the grant both before and after word 1", value));
+      end
+    end
+
+    // Let every record out, and close the last parked header with a capture
+    rx.ready_mode = READY_HIGH;
+    verifier.header_time[parked_waiting] = $realtime;
+    verifier.stamp_slack[parked_waiting] = 5000.0;
+    send_capture(short_set, tag);
+    verifier.stamp_slack[tag] = 5000.0;
+    begin
+      int      checked;
+      realtime progress;
+      checked  = verifier.records_checked;
+      progress = $realtime;
+      while (verifier.outstanding() != 0 && $realtime - progress < 20000.0) begin
+        #(200.0);
+        if (verifier.records_checked != checked || !host.idle) begin
+          checked  = verifier.records_checked;
+          progress = $realtime;
+        end
+      end
+    end
+    foreach (trial_tags[t]) begin
+      if (trial_checked[t] && !verifier.record_seen(trial_tags[t])) begin
+        fail($sformatf("CTRL=%04h written %0d sample cycles ahead of the grant: the next capture gave no record",
+                       trial_values[t], trial_leads[t]));
+        verifier.forget_tag(trial_tags[t]);
+      end
+    end
+    wait_results(20000.0);
+  endtask
+
+  // The ends of the three resets: pps high across the release of rst_n,
+  // busy with nothing in flight, and soft resets against a waiting grant
+  task automatic run_releases();
+    int      short_set;
+    int      short_count;
+    int      tag;
+    int      closing_tag;
+    realtime start;
+    realtime sent;
+
+    load_set("short", short_set, short_count);
+
+    // pps rises in reset and falls 300 ns after the release, which is no
+    // edge. Nothing is sent meanwhile.
+    pps_driver.pulse_after(100.0, 400.0);
+    chip_reset(200.0);
+    watch_busy_idle(64, "after the release of rst_n");
+    host.wait_credit();
+    start = $realtime;
+    config_read(REG_PPS_SEQ, verifier.pps_sequence(), 16'hFFFF,
+                "counting a pps level already high at the release of rst_n");
+    config_read(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "the PPS bit set by a level high at the release of rst_n");
+    send_capture(short_set, tag);
+    wait_results(200000.0);
+
+    // The next rising edge counts once. A header-only capture, closed by a
+    // second header, carries the new sequence number.
+    pps_driver.pulse(40.0);
+    #(500.0);
+    config_read(REG_PPS_SEQ, verifier.pps_sequence(), 16'hFFFF, "after one pps edge");
+    config_read(REG_IRQ_STATUS, 16'h0005, 16'hFFFF);
+    send_parked_header(tag);
+    send_parked_header(closing_tag);
+    verifier.forget_tag(closing_tag);
+    sent = $realtime;
+    while (!verifier.record_seen(tag) && $realtime - sent < 20000.0) begin
+      #(100.0);
+    end
+    if (!verifier.record_seen(tag)) begin
+      fail("no record from the capture after the pps edge");
+    end
+
+    // Soft resets with nothing in flight, from a fresh start with pps low
+    chip_reset(200.0);
+    host.wait_credit();
+    for (int value = 1; value <= 3; value++) begin
+      config_write(REG_CTRL, 16'(value));
+      host.await_reset();
+      watch_busy_idle(64, $sformatf("from a CTRL write of %04h", value));
+    end
+
+    run_grant_sweep(short_set);
+    print_cycles(start);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------------------
 
@@ -1684,6 +2090,7 @@ module chip_tb;
       "dpreset":  watchdog_ns = 1.0e6;
       "config":   watchdog_ns = 1.0e6;
       "burst":    watchdog_ns = 1.0e6;
+      "releases": watchdog_ns = 2.0e6;
       default:    watchdog_ns = 1.0e3;
     endcase
     #(1.0);
@@ -1700,6 +2107,7 @@ module chip_tb;
       "dpreset":  run_dpreset();
       "config":   run_config();
       "burst":    run_burst();
+      "releases": run_releases();
       default:    abort_run($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
