@@ -55,11 +55,11 @@ proc eco_pin_net {name pin} {
 # the register's own net keeps its loads and their timing
 proc eco_copy {name} {
     set copy ${name}_eco_q
-    set net [$::block findNet $copy]
+    set net [$::block findNet ${copy}_net]
     if {$net ne "NULL"} { return $net }
     set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_inv_1] $copy]
     [$cell findITerm A] connect [eco_pin_net $name Q_N]
-    set net [eco_new_net $copy]
+    set net [eco_new_net ${copy}_net]
     [$cell findITerm Y] connect $net
     eco_place $cell $name
     incr ::eco_copies
@@ -275,7 +275,7 @@ set armed u_core.u_timebase.pps_armed\$_DFFE_PN0P_
 set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nand2_1] u_core.u_timebase.eco_seen_armed]
 [$gate findITerm A] connect [eco_pin_net $seen Q_N]
 [$gate findITerm B] connect [eco_pin_net $armed Q]
-set seen_armed [eco_new_net u_core.u_timebase.eco_seen_armed]
+set seen_armed [eco_new_net u_core.u_timebase.eco_seen_armed_net]
 [$gate findITerm Y] connect $seen_armed
 eco_place $gate $seen
 incr eco_gates
