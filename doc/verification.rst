@@ -64,6 +64,10 @@ resets       ``rst_n`` and the sample-domain reset in mid-traffic, each followed
 dpreset      datapath reset at every byte position of a record (R7)
 config       registers, readback order, interrupts, ``res_ready`` held low, PPS
 allsf        one capture at each SF from 7 to 11
+releases     ``pps`` high across the release of ``rst_n``, ``busy`` with nothing
+             in flight after each release and soft-reset write, and each
+             soft-reset write placed from 2 cycles before to 8 after the
+             arrival of a grant issued for a header that waits for a tag
 ============ ==================================================================
 
 2.1 Bench time
@@ -157,26 +161,25 @@ value that the driving register holds for one cycle only may not appear at the
 pin. Each status pin is one register in ``status`` behind its pad. The
 sign-off command's design check rejects a bind or hierarchical reference into
 the design (``bench/inside``), so the chip bench samples the pins themselves,
-in the middle of every core cycle of every run, from eight cycles after each
-release of ``rst_n``. The rules are listed below.
+in the middle of every core cycle of every run, from each release of
+``rst_n``. The rules are listed below.
 
 ======== ===============================================================
 Pin      Rule
 ======== ===============================================================
 irq      holds every value for at least two core cycles
 ovf      holds every value for at least two core cycles
-busy     never high for one core cycle alone
+busy     never high for one core cycle alone, and low in each of the first
+         12 core cycles after every release of ``rst_n``
 ======== ===============================================================
 
 ``busy`` cannot keep the stricter rule. In the ``dpreset`` run it drops for
 one cycle at 106,943 ns, when the last record leaves the queue one cycle
 before a header opens a capture (``queue_count`` falls to 0 and
 ``alloc_busy`` rises a cycle later). The pin may not show such a gap, which
-only lengthens ``busy`` as the host sees it. ``busy`` is also high for one
-cycle, four cycles after each release of ``rst_n``, because the lanes' reset
-ends one cycle after that of ``status`` and ``lane_busy`` is the inverse of
-all four ``cmd_ready``. That pulse contradicts the definition of ``busy`` in
-the specification, section 9, and the check starts after it.
+only lengthens ``busy`` as the host sees it. The ``releases`` run also
+samples ``busy`` in every core cycle after each idle soft-reset write
+(CTRL = 0x0001, 0x0002 and 0x0003), where it must stay low.
 
 Each rule was seen to fail once with ``+hold_fault=NAME``, which makes the
 check see that pin toggle for four cycles. The runs below used the bench
@@ -356,8 +359,6 @@ lane 1 ``rd_en`` stuck at 1                    Argued. The same: the lane ignore
 4.4 Weaknesses
 --------------
 
-* ``busy`` is high for one cycle after each release of ``rst_n`` with nothing
-  in flight (section 2.3), against the specification, section 9.
 * The two-cycle exception on ``scan_out`` rests on nothing sampling the pin in
   function mode, which no bench can check (section 2.3).
 * The two-path capture reaches lane 3 only because the SF9 symbols of a

@@ -23,6 +23,10 @@ report_scenes "patch: balanced layout"
 remove_fillers
 snapshot_masters
 
+# The edits fall inside the global router's incremental window, so that it
+# routes the nets they make as well as those they change
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -381,13 +385,39 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $distances] 0 4] {
     puts [format "patch: %s placed %.1f um from its anchor" [lindex $entry 1] [lindex $entry 0]]
 }
 
-set rerouted [reroute_changed]
-puts "patch: $rerouted nets routed again"
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[changed [$iterm getInst]]} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+            break
+        }
+    }
+}
+global_route -end_incremental
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && ![llength [$net getGuides]]} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { error "patch: [llength $unrouted] nets without wires or guides: [lrange $unrouted 0 9]" }
+puts "patch: $rerouted nets routed again, beside the new ones"
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 route_changed patch
 close_route patch
 connect_supplies
+
+set open {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+}
+if {[llength $open]} { error "patch: [llength $open] nets left without wires: [lrange $open 0 9]" }
 report_scenes "patch: routed"
 
 save_stage patch
