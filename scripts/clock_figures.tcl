@@ -1,0 +1,34 @@
+# ============================================================================
+# clock_figures.tcl
+# Insertion and skew of each clock on sign-off parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_link.tcl]
+
+# Figures of the tree, without the constraints' derates, as clock_tree.tcl
+# reads them
+foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $kind
+    set_timing_derate -late 1.0 $kind
+}
+find_timing_paths -path_delay min_max -group_path_count 1
+
+# A pin's arrival counts from the edge of its clock that reaches it
+foreach clock_name $::env(FIGURE_CLOCKS) {
+    set clock [get_clocks $clock_name]
+    set scale [expr {[get_property $clock period] / [$clock period]}]
+    set edges [lmap time [$clock waveform] { expr {$time * $scale} }]
+    set times {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {$clock_name ni [lmap each [get_property $pin clocks] { get_name $each }]} continue
+        set rise [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        if {$rise eq "" || $fall eq ""} { error "[get_full_name $pin] has no arrival of $clock_name" }
+        lappend times [expr {$rise - [lindex $edges [expr {$rise < $fall ? 0 : 1}]]}]
+    }
+    if {![llength $times]} { error "$clock_name reaches no register" }
+    set times [lsort -real $times]
+    puts [format "clock_figures: %s %s insertion %.3f ns, earliest %.3f ns, skew %.3f ns over %d pins" \
+        $clock_name $corner [lindex $times end] [lindex $times 0] \
+        [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
+}
