@@ -835,6 +835,33 @@ at slow, with every SRAM lag between -0.230 ns and +0.260 ns: 0.226 ns of
 insertion, 0.080 ns of skew and 0.240 ns of lag in hand. The gap in spread
 was 2% there and 26% on chip run 42, against the 19% allowed for.
 
+14.3 Repairs on the balanced layout
+-----------------------------------
+
+The RTL repairs after release 1.2 (the credit pin held after a soft-reset
+write, the pps edge detector and the lanes' idle reading in ``busy``) add
+seven registers and change three cones. A new layout of the repaired RTL
+did not route, so the layout is built from the RTL of release 1.2, which
+``flow/chip/layout_rtl.patch`` restores in a copy, and the repairs enter the
+balanced layout in the patch stage (``flow/chip/patch.tcl``):
+
+* each new register is built with the fan-in cone of its D pin, copied gate
+  for gate from the synthesis of the repaired RTL, and reads existing
+  registers through an inverter on their Q_N, so that their nets keep their
+  loads;
+* each new register joins the scan chain ahead of a neighbour on the same
+  clock and reset, with a delay cell at each new hop, and takes a clock
+  leaf, reset net and scan-enable net that has room within the fanout limit
+  of 8;
+* the pad branch of ``smp_credit`` moves to the new credit register, the
+  pps edge reads ``pps_seen | ~pps_armed`` for ``pps_seen``, and each of the
+  four ``cmd_ready`` inputs of the ``busy`` register's cone reads
+  ``cmd_ready | ~lanes_live``.
+
+Only the new cells are placed, inside the fence of their anchor, and only
+their nets and the nets they join are routed again. Sign-off compares the
+final netlist with the synthesis of the repaired RTL.
+
 15. Power Grid
 ==============
 

@@ -119,7 +119,9 @@ the reset pin followed by packets and the resets ahead of the replays in
 ``resets``) bring ``index`` to 20,091 cycles and ``resets`` to 33,501 before
 its replays. In run ``build/h_tests/chip.all2`` the sign-off command reports
 34.1 s for all runs together, with the longest, ``mixed`` part 1, at 286,579
-cycles.
+cycles. The ``releases`` run of release 1.3 adds 152,799 cycles (3.0 s),
+and the twelve runs took 28.0 s together, four at a time, in the bench
+check at commit 99ecaed on the repaired RTL.
 
 2.2 Resets
 ----------
@@ -150,6 +152,13 @@ CTRL[1] datapath    at every byte position of a held    header at each of 28 ste
                     record                              configuration read of kept registers
 CTRL[1] datapath    SF12 symbol in a lane and its       header of an SF7 capture, record exact       mixed part 1
                     capture open
+CTRL[0], CTRL[1],   a header waiting for a tag, the     header of an SF7 capture, record exact, no   releases
+both                write's word 1 from 2 cycles before overflow; the host's sample at the third
+                    to 5 (8 for CTRL[0]) after its      edge after word 1 low
+                    grant reaches the pin
+``rst_n``           ``pps`` high across the release     PPS_SEQ and IRQ_STATUS read back, SF7        releases
+                                                        capture stamped with sequence 0, then one
+                                                        real edge counted once
 =================== =================================== ============================================ ==================
 
 2.3 Status pins
@@ -173,24 +182,25 @@ busy     never high for one core cycle alone, and low in each of the first
          12 core cycles after every release of ``rst_n``
 ======== ===============================================================
 
-``busy`` cannot keep the stricter rule. In the ``dpreset`` run it drops for
-one cycle at 106,943 ns, when the last record leaves the queue one cycle
-before a header opens a capture (``queue_count`` falls to 0 and
-``alloc_busy`` rises a cycle later). The pin may not show such a gap, which
+``busy`` cannot keep the stricter rule. It drops for one cycle when the
+last record leaves the queue one cycle before a header opens a capture
+(``queue_count`` falls to 0 and ``alloc_busy`` rises a cycle later), as the
+``dpreset`` run showed at 106,943 ns on the bench of release 1.2. The pin may not show such a gap, which
 only lengthens ``busy`` as the host sees it. The ``releases`` run also
 samples ``busy`` in every core cycle after each idle soft-reset write
 (CTRL = 0x0001, 0x0002 and 0x0003), where it must stay low.
 
 Each rule was seen to fail once with ``+hold_fault=NAME``, which makes the
 check see that pin toggle for four cycles. The runs below used the bench
-binary of the bench check ``build/h_tests/chip.bench3``.
+binary of the sign-off command's bench check at commit abe8673, whose bench
+and RTL are those of release 1.3.
 
 ====================================== ======================================================
 Run                                    First error
 ====================================== ======================================================
-+test=index +hold_fault=irq            2247.4 ns: irq changed in two consecutive core cycles
-+test=index +hold_fault=ovf            2247.4 ns: ovf changed in two consecutive core cycles
-+test=index +hold_fault=busy           2247.4 ns: busy high for one core cycle alone
++test=index +hold_fault=irq            2169.7 ns: irq changed in two consecutive core cycles
++test=index +hold_fault=ovf            2169.7 ns: ovf changed in two consecutive core cycles
++test=index +hold_fault=busy           2169.7 ns: busy high for one core cycle alone
 ====================================== ======================================================
 
 No bench check backs the exception on ``busy`` in full, or on ``scan_out``,
@@ -361,6 +371,17 @@ lane 1 ``rd_en`` stuck at 1                    Argued. The same: the lane ignore
 
 * The two-cycle exception on ``scan_out`` rests on nothing sampling the pin in
   function mode, which no bench can check (section 2.3).
+* The ``releases`` run showed the lost capture of the unrepaired RTL only
+  where the grant first reached the host 4 or 5 samples after the CTRL
+  write's word 1. The sweep reached that window for all three CTRL values,
+  but the clocks' phase is fixed, so seeds do not move it. On the repaired
+  RTL a grant that arrives 3 or more cycles after word 1 is held low and
+  never seen, so its arrival there is inferred from the sweep's position.
+* The checker takes the release of ``rst_n`` at the pin, so a ``pps`` edge
+  inside the core's two-cycle release is neither modelled nor tested.
+* The datapath-reset trials of the ``releases`` run wait a fixed 13 us for
+  each SF7 capture (12.6 us measured), so a slower design would fail the
+  run rather than pass it.
 * The two-path capture reaches lane 3 only because the SF9 symbols of a
   capture sent from idle lanes go to the lanes in turn. A change of dispatch
   order would leave the ``index`` run passing without it.

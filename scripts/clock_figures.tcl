@@ -32,3 +32,14 @@ foreach clock_name $::env(FIGURE_CLOCKS) {
         $clock_name $corner [lindex $times end] [lindex $times 0] \
         [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
 }
+
+# Spread of the clock arrivals at the registers behind the status pins
+set arrivals {}
+foreach pattern $::env(FIGURE_REGISTERS) {
+    set pins [get_pins -quiet $pattern/CLK]
+    if {![llength $pins]} { error "no register clock pin matches $pattern" }
+    foreach pin $pins { dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise] }
+}
+set times [lsort -real [dict values $arrivals]]
+puts [format "clock_figures: status registers %s arrivals %.3f to %.3f ns, spread %.3f ns over %d pins" \
+    $corner [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]

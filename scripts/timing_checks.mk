@@ -131,12 +131,15 @@ flat-timing: bad.flat-timing
 	@start=$$SECONDS; $(call run_sessions,flat_timing,$(TCHECK_MODES),$(TCHECK_CORNERS)) \
 	    echo "$@: $$(( SECONDS - start )) s"; exit $$status
 
-# The other clocks' insertion and skew for the integration notes, a report
-# with no limit of its own
+# The other clocks' insertion and skew for the integration notes, and the
+# spread of the clock at the status registers, a report with no limit of its
+# own
+FIGURE_REGISTERS := u_core.u_status.irq* u_core.u_status.ovf* u_core.u_status.busy*
+
 clock-figures:
 	@$(call tcheck_inputs,$(TCHECK_RUN_FILES))
 	@mkdir -p $(TCHECK_OUT); status=0; $(foreach corner,$(TCHECK_CORNERS), \
-	    FIGURE_CLOCKS="smp_clk res_clk_div" $(call flat_session,clock_figures,func,$(corner)) \
+	    FIGURE_CLOCKS="smp_clk res_clk_div" FIGURE_REGISTERS="$(FIGURE_REGISTERS)" $(call flat_session,clock_figures,func,$(corner)) \
 	        > $(TCHECK_OUT)/clock_figures.$(corner).log 2>&1 || status=1; \
 	    grep -E '^(clock_figures:|Error)' $(TCHECK_OUT)/clock_figures.$(corner).log;) exit $$status
 

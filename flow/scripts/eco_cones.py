@@ -28,6 +28,11 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def layout_name(name):
+    """A name as the layout's database holds it, with its brackets escaped"""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def register_key(name):
     """A register's name without the suffix that synthesis gives its kind"""
     return plain(name).split("$", 1)[0]
@@ -94,12 +99,12 @@ def main():
         if REGISTER.match(master):
             key = register_key(name)
             if key in old_registers:
-                return f"{{pin {{{old_registers[key]}}} {pin}}}"
-            return f"{{pin {{{name}}} {pin}}}"
+                return f"{{pin {{{layout_name(old_registers[key])}}} {pin}}}"
+            return f"{{pin {{{layout_name(name)}}} {pin}}}"
         if master.startswith("sg13g2_IOPad"):
             if name not in old:
                 sys.exit(f"eco_cones: {name} ({master}) is not in {arguments.layout}")
-            return f"{{pin {{{name}}} {pin}}}"
+            return f"{{pin {{{layout_name(name)}}} {pin}}}"
         if "lgcp" in master or master.startswith("sg13g2_dl"):
             sys.exit(f"eco_cones: the cone of a new register reaches {name} ({master})")
         if name not in gates:
@@ -126,10 +131,10 @@ def main():
         module = name.rsplit(".", 1)[0]
         neighbours.sort(key=lambda other: (not other.startswith(module + "."), other))
         neighbour_of[name] = old_registers[register_key(neighbours[0])]
-        lines.append(f"eco_register {{{name}}} {{{neighbour_of[name]}}}")
+        lines.append(f"eco_register {{{layout_name(name)}}} {{{layout_name(neighbour_of[name])}}}")
     for name in added:
-        anchor = neighbour_of[name]
-        lines.append(f"eco_connect {{{name}}} D {reference(new[name][1]['D'])}")
+        anchor = layout_name(neighbour_of[name])
+        lines.append(f"eco_connect {{{layout_name(name)}}} D {reference(new[name][1]['D'])}")
 
     # Gates in the order of their creation, outputs named first
     for name, pins in gates.items():
@@ -141,7 +146,7 @@ def main():
                 connections.append(f"{pin} {{net {internal[net]}}}")
             else:
                 connections.append(f"{pin} {reference(net)}")
-        lines.append(f"eco_gate {master} {{{eco_name(name)}}} {{{anchors[name]}}} {{{' '.join(connections)}}}")
+        lines.append(f"eco_gate {master} {{{layout_name(eco_name(name))}}} {{{anchors[name]}}} {{{' '.join(connections)}}}")
 
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print(f"eco_cones: {len(added)} new registers, {len(gates)} gates in their cones")
