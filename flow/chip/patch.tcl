@@ -117,9 +117,9 @@ proc eco_leaf {neighbour} {
     return [lindex $best 1]
 }
 
-# A delay cell from net SOURCE to pin LOAD. New scan hops take one at each
-# end, since the new register and its neighbours can sit on different
-# leaves of their tree; shift has a 40 ns cycle to spare.
+# A delay cell from net SOURCE to pin LOAD, for hold. New scan hops take
+# one at each end, since the new register and its neighbours can sit on
+# different leaves of their tree; shift has a 40 ns cycle to spare.
 proc eco_delay {source load name anchor} {
     set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_lockup_delay] $name]
     [$cell findITerm A] connect $source
@@ -221,6 +221,13 @@ proc eco_source {net} {
     error "patch: a chain of over 8 buffers ahead of [$net getName]"
 }
 
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "patch: [$net getName] has no driver"
+}
+
 set eco_registers {}
 set eco_gates     0
 set eco_copies    0
@@ -232,6 +239,23 @@ exec python3 flow/scripts/eco_cones.py --netlist $::env(PATCH_NETLIST) --layout 
 source $build_dir/patch_cones.tcl
 puts "patch: [llength $eco_registers] registers, $eco_gates gates of their cones, $eco_copies copies of registers they read and $eco_delays scan delay cells"
 
+# A delay cell ahead of each new register's D pin, unless a tie drives it.
+# The new registers sit on leaves of their trees apart from the registers
+# they read, and sign-off read a first layout's reset_hold to credit_pin
+# path 0.007 ns short of hold at fast, which the flow's own reading did not
+# show; each cone is a few gates deep within a 9.708 ns or 25 ns cycle.
+set hold_delays 0
+foreach name $eco_registers {
+    set data [[eco_inst $name] findITerm D]
+    set source [$data getNet]
+    set driver [eco_driver $source]
+    if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    $data disconnect
+    eco_delay $source $data ${name}_hold_delay $name
+    incr hold_delays
+}
+puts "patch: $hold_delays delay cells ahead of new registers' D pins"
+
 # smp_credit follows credit_pin. The pad's own branch of the credit
 # register's net, a chain of buffers and inverters that drive nothing else,
 # moves to the new register, to Q_N where the net at the branch is the
@@ -240,12 +264,6 @@ set credit     u_core.u_ingress.u_parser.credit\$_DFFE_PN0P_
 set credit_pin u_core.u_ingress.u_parser.credit_pin\$_DFF_PN0_
 set credit_net [[[eco_inst $credit] findITerm Q] getNet]
 
-proc eco_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    error "patch: [$net getName] has no driver"
-}
 
 proc eco_repeater {iterm} {
     regexp {^sg13g2_(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName] -> kind
