@@ -1,6 +1,6 @@
 # ============================================================================
-# clock_figures.tcl
-# Insertion and skew of each clock on sign-off parasitics
+# integration_figures.tcl
+# Clock trees and bus-port slack on sign-off parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] flat_link.tcl]
@@ -28,7 +28,7 @@ foreach clock_name $::env(FIGURE_CLOCKS) {
     }
     if {![llength $times]} { error "$clock_name reaches no register" }
     set times [lsort -real $times]
-    puts [format "clock_figures: %s %s insertion %.3f ns, earliest %.3f ns, skew %.3f ns over %d pins" \
+    puts [format "integration_figures: %s %s insertion %.3f ns, earliest %.3f ns, skew %.3f ns over %d pins" \
         $clock_name $corner [lindex $times end] [lindex $times 0] \
         [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
 }
@@ -41,5 +41,22 @@ foreach pattern $::env(FIGURE_REGISTERS) {
     foreach pin $pins { dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise] }
 }
 set times [lsort -real [dict values $arrivals]]
-puts [format "clock_figures: status registers %s arrivals %.3f to %.3f ns, spread %.3f ns over %d pins" \
+puts [format "integration_figures: status registers %s arrivals %.3f to %.3f ns, spread %.3f ns over %d pins" \
     $corner [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
+
+# Worst slack of the bus ports, read as the flat timing check reads it
+foreach {label direction ports} {
+    smp_data    -from smp_data*
+    smp_credit  -to   smp_credit
+    res_data    -to   res_data*
+    res_ready   -from res_ready
+} {
+    foreach delay {max min} {
+        set paths [find_timing_paths $direction [get_ports $ports] -path_delay $delay -group_path_count 1]
+        if {![llength $paths]} { error "no $delay path $direction $ports" }
+        set path [lindex $paths 0]
+        puts [format "integration_figures: port %s %s %s slack %.3f ns, %s to %s" $label $corner \
+            [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}

@@ -9,7 +9,7 @@ TCHECK_CASES   := tests/cases/checks
 TCHECK_STA     := sta -no_init -no_splash -threads $(TCHECK_THREADS) -exit
 TCHECK_OUT     := $(TCHECKS)
 
-.PHONY: timing-checks flat-timing clock-figures clock-tree bank-slack shift-clocks em-check ir-split timing-checks-bad
+.PHONY: timing-checks flat-timing integration-figures clock-tree bank-slack shift-clocks em-check ir-split timing-checks-bad
 
 timing-checks: flat-timing clock-tree bank-slack shift-clocks em-check ir-split
 
@@ -131,17 +131,19 @@ flat-timing: bad.flat-timing
 	@start=$$SECONDS; $(call run_sessions,flat_timing,$(TCHECK_MODES),$(TCHECK_CORNERS)) \
 	    echo "$@: $$(( SECONDS - start )) s"; exit $$status
 
-# The other clocks' insertion and skew for the integration notes, and the
-# spread of the clock at the status registers, a report with no limit of its
-# own
+# The figures of the integration notes that no check gives: the other
+# clocks' insertion and skew, the spread of the clock at the status
+# registers, and the bus ports' worst slack. A report with no limit of its
+# own.
 FIGURE_REGISTERS := u_core.u_status.irq* u_core.u_status.ovf* u_core.u_status.busy*
 
-clock-figures:
+integration-figures:
 	@$(call tcheck_inputs,$(TCHECK_RUN_FILES))
 	@mkdir -p $(TCHECK_OUT); status=0; $(foreach corner,$(TCHECK_CORNERS), \
-	    FIGURE_CLOCKS="smp_clk res_clk_div" FIGURE_REGISTERS="$(FIGURE_REGISTERS)" $(call flat_session,clock_figures,func,$(corner)) \
-	        > $(TCHECK_OUT)/clock_figures.$(corner).log 2>&1 || status=1; \
-	    grep -E '^(clock_figures:|Error)' $(TCHECK_OUT)/clock_figures.$(corner).log;) exit $$status
+	    FIGURE_CLOCKS="smp_clk res_clk_div" FIGURE_REGISTERS="$(FIGURE_REGISTERS)" \
+	        $(call flat_session,integration_figures,func,$(corner)) \
+	        > $(TCHECK_OUT)/integration_figures.$(corner).log 2>&1 || status=1; \
+	    grep -E '^(integration_figures:|Error)' $(TCHECK_OUT)/integration_figures.$(corner).log;) exit $$status
 
 clock-tree: bad.clock-tree bad.clock-lead bad.clock-lag
 	@$(call tcheck_inputs,$(TCHECK_RUN_FILES))
