@@ -12,8 +12,8 @@ Swell-Demod sits in a ring of 64 pads on a 2787 um square die. It takes a
 results against a clock that it forwards at a quarter of the core rate. Port
 names, budgets and registers are those of the Swell-Demod Interface
 Description. Each figure names the run that gave it (``runs/runs.rst``).
-Closure is still in progress, so the figures of chip run 15 and lane run 12
-will change with the final run.
+The figures are those of chip run 49, the release run of release 1.3, and
+of the lane's sign-off on the same build, unless a section names another.
 
 1. Pad Ring and Supplies
 ========================
@@ -32,7 +32,7 @@ and ``sg13g2_Corner`` cells at the corners.
 
 The pads of each side are placed in the order below. Centres are measured
 along the side from the die's southwest corner, from the final layout of
-chip run 15, and the pitch is uniform on each side.
+chip run 49, and the pitch is uniform on each side.
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +88,12 @@ East   3          1           core pairs at both ends and beside ``pps``, I/O pa
 and ``IOVSS`` feed the pad ring alone and run in their own TopMetal1 rings
 over the pads. The chip is signed off with ``VDD`` at 1.08 V (slow), 1.2 V
 (typical) and 1.32 V (fast), and ``IOVDD`` at 3.0 V, 3.3 V and 3.6 V. Chip
-run 15 reads 64.7 mW at the typical corner with the activity of the bench's
-workload run, and a static drop of 0.41% (4.9 mV) on ``VDD`` and 0.30%
-(3.6 mV) on ``VSS`` against the chip's share of 2.5%. Both are estimates,
-since the lanes' power comes from their Liberty views alone. Lane run 12
-reads 0.019% inside the lane against its 0.5%.
+run 49 reads @@POWER@@ mW at the typical corner with the activity of the
+bench's workload run, each lane counted with the 7.9 mW of its own
+sign-off, and a static drop of @@VDD_PCT@@% (@@VDD_MV@@ mV) on ``VDD`` and
+@@VSS_PCT@@% (@@VSS_MV@@ mV) on ``VSS`` against the chip's share of 2.5%. The
+lane's sign-off on the same build reads @@LANE_DROP@@% inside the lane
+against its 0.5%.
 
 2. Clocks
 =========
@@ -102,10 +103,10 @@ periods and trees, with insertion delay and skew at the slow corner.
 Insertion delay counts from the pad. For ``core_clk`` the limits are 3.5 ns
 of insertion and 0.6 ns of skew over every flop and SRAM clock pin, flat
 across the lanes (specification, section 14). The ``core_clk`` figures are
-the own clock-tree check's on the sign-off parasitics of chip run 45, the
-release run, with the lanes' flops included. Those of ``smp_clk`` and
-``res_clk_div`` are the flow's own at chip run 15, since the balance stage
-(specification, section 14.2) changes only the core clock.
+the own clock-tree check's on the sign-off parasitics of chip run 49, with
+the lanes' flops included, and those of ``smp_clk`` and ``res_clk_div``
+come from ``make integration-figures`` on the same parasitics. Both read
+the tree without the constraints' derates.
 
 .. list-table::
    :header-rows: 1

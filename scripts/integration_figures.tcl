@@ -44,7 +44,12 @@ set times [lsort -real [dict values $arrivals]]
 puts [format "integration_figures: status registers %s arrivals %.3f to %.3f ns, spread %.3f ns over %d pins" \
     $corner [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
 
-# Worst slack of the bus ports, read as the flat timing check reads it
+# Worst slack of the bus ports, with the constraints' derates of
+# constraints/chip_ports.sdc back in place, as the flat timing check reads it
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
 foreach {label direction ports} {
     smp_data    -from smp_data*
     smp_credit  -to   smp_credit
@@ -55,6 +60,9 @@ foreach {label direction ports} {
         set paths [find_timing_paths $direction [get_ports $ports] -path_delay $delay -group_path_count 1]
         if {![llength $paths]} { error "no $delay path $direction $ports" }
         set path [lindex $paths 0]
+        foreach other $paths {
+            if {[get_property $other slack] < [get_property $path slack]} { set path $other }
+        }
         puts [format "integration_figures: port %s %s %s slack %.3f ns, %s to %s" $label $corner \
             [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
