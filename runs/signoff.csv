@@ -4,20 +4,20 @@ chip,bench_mixed_throttle_cycles,67651
 chip,bench_sf10_store_throttle_cycles,5194
 chip,bench_sf10_throttle_cycles,5287
 chip,bench_sf9_throttle_cycles,0
-chip,cell_area_um2,538953
+chip,cell_area_um2,540475
 chip,core_area_um2,4.105e+06
 chip,die_area_um2,7.76737e+06
 chip,excepted_endpoints,356
 chip,exceptions,17
-chip,hold_slack_ns,0.050739
+chip,hold_slack_ns,0.049218
 chip,max_delays_ns,9
 chip,multicycles,3
 chip,period_ns,9.708
-chip,power_mw,96.4284
+chip,power_mw,96.4909
 chip,setup_slack_ns,0
-chip,synth_cells,12869
-chip,timed_endpoints,19237
-chip,wire_length_um,4.18149e+06
+chip,synth_cells,12880
+chip,timed_endpoints,19268
+chip,wire_length_um,4.1953e+06
 lane,bench_cycles,82095
 lane,cell_area_um2,138925
 lane,core_area_um2,216155
