@@ -88,11 +88,11 @@ East   3          1           core pairs at both ends and beside ``pps``, I/O pa
 and ``IOVSS`` feed the pad ring alone and run in their own TopMetal1 rings
 over the pads. The chip is signed off with ``VDD`` at 1.08 V (slow), 1.2 V
 (typical) and 1.32 V (fast), and ``IOVDD`` at 3.0 V, 3.3 V and 3.6 V. Chip
-run 49 reads @@POWER@@ mW at the typical corner with the activity of the
+run 49 reads 96.5 mW at the typical corner with the activity of the
 bench's workload run, each lane counted with the 7.9 mW of its own
-sign-off, and a static drop of @@VDD_PCT@@% (@@VDD_MV@@ mV) on ``VDD`` and
-@@VSS_PCT@@% (@@VSS_MV@@ mV) on ``VSS`` against the chip's share of 2.5%. The
-lane's sign-off on the same build reads @@LANE_DROP@@% inside the lane
+sign-off, and a static drop of 0.518% (6.2 mV) on ``VDD`` and
+0.435% (5.2 mV) on ``VSS`` against the chip's share of 2.5%. The
+lane's sign-off on the same build reads 0.019% inside the lane
 against its 0.5%.
 
 2. Clocks
@@ -126,19 +126,19 @@ the tree without the constraints' derates.
        pins and lane clock pins, balanced again on the routed tree's
        extraction
      - 3.274 ns
-     - 0.520 ns over 7,232 pins (lanes' flops included)
+     - 0.520 ns over 7,236 pins (lanes' flops included)
    * - ``smp_clk``
      - west, 1394 um
      - 25 ns
      - Own tree inside the sample fence
-     - 2.423 ns
-     - 0.597 ns over 502 pins
+     - 2.272 ns
+     - 1.227 ns over 505 pins
    * - ``res_clk_div``
      - none (divider in egress)
      - 38.832 ns
      - Small tree behind the clock-gate wrapper after the divider
-     - 4.375 ns
-     - 0.028 ns over 9 pins
+     - 4.964 ns
+     - 0.079 ns over 9 pins
    * - ``res_clk``
      - north, 1595 um
      - 38.832 ns
@@ -146,12 +146,14 @@ the tree without the constraints' derates.
      - --
      - --
 
-At the fast corner chip run 45 reads 1.520 ns and 0.303 ns for
-``core_clk``, and chip run 15 read 1.023 ns and 0.245 ns for ``smp_clk``,
-and 1.907 ns and 0.030 ns for ``res_clk_div``. Every SRAM clock of run 45
-lies within its lag window of -0.5 to +0.5 ns at both corners, from
--0.230 ns (bank 7) to +0.260 ns at slow. The mean ``core_clk`` arrival of
-run 45 is 3.094 ns at slow and 1.354 ns at fast. The lane's own tree, 0.791 ns in lane run 12, is part of the chip's
+At the fast corner chip run 49 reads 1.520 ns and 0.303 ns for
+``core_clk``, 0.942 ns and 0.518 ns for ``smp_clk``, and 2.111 ns and
+0.020 ns for ``res_clk_div``. The sample tree's spread has no limit of its
+own, since its paths have a 25 ns cycle and every one meets setup and
+hold at sign-off. Every SRAM clock lies within its lag window of -0.5 to
++0.5 ns at both corners, from -0.230 ns (bank 7) to +0.260 ns (bank 5) at
+slow. The mean ``core_clk`` arrival is 3.094 ns at slow and 1.354 ns at
+fast. The lane's own tree, 0.791 ns in lane run 12, is part of the chip's
 insertion delay.
 
 ``smp_clk`` is asynchronous to ``core_clk``. It crosses only through the
@@ -254,22 +256,21 @@ the result tree, the core tree and the sample tree, and rising-edge groups
 follow in the reverse order, so that no falling-edge flop takes its scan
 data straight from a rising-edge flop. Each latch holds the last bit of the
 group before it for half a cycle, so a chain shifts in exactly as many
-cycles as it holds flops.
+cycles as it holds flops. Each of the seven registers that the patch stage
+adds (specification, section 14.3) stands in its chain just ahead of a
+register of its own tree, with a delay cell on either side.
 
-The chain lengths are given below, from the lane's placement in lane run 12
-and the chip's placement in chip run 15.
+The chain lengths are given below, from the scan check on the final
+netlists of chip run 49.
 
-===== ============ =============== ============== ======
-Chain Lane         Lane flops      Chip flops     Length
-===== ============ =============== ============== ======
-0     ``u_lane0``  1058            875            1933
-1     ``u_lane1``  1058            875            1933
-2     ``u_lane2``  1058            876            1934
-3     ``u_lane3``  1058            875            1933
-===== ============ =============== ============== ======
-
-Chip run 15 holds 10 lockup latches, counted with its earlier order, which
-placed the top-level flops ahead of each lane.
+===== ============ =============== ============== ======= ==============
+Chain Lane         Lane flops      Chip flops     Length  Lockup latches
+===== ============ =============== ============== ======= ==============
+0     ``u_lane0``  1058            875            1933    5
+1     ``u_lane1``  1058            878            1936    2
+2     ``u_lane2``  1058            877            1935    2
+3     ``u_lane3``  1058            878            1936    1
+===== ============ =============== ============== ======= ==============
 
 5. Board Timing
 ===============
@@ -314,9 +315,9 @@ delay plus both trace delays must lie between 0 ns and 18.0 ns.
 5.4 Slack at the ports
 ----------------------
 
-The sign-off of chip run 15 reads the slack below at the bus ports. Where a
-port has no path of its own among the worst ones reported, the worst slack
-of its clock group is given, which bounds the port's own from below.
+The slack below is the worst path at each bus port of chip run 49, on the
+sign-off parasitics with the constraints' derates, from
+``make integration-figures``. Each port has a path of its own.
 
 .. list-table::
    :header-rows: 1
@@ -327,30 +328,37 @@ of its clock group is given, which bounds the port's own from below.
      - Fast
      - Note
    * - ``smp_data`` setup
-     - +4.246 ns
-     - at least +5.361 ns
-     - At slow, ``smp_data[3]`` into the I register. At fast, the
-       ``smp_clk`` group.
+     - +3.954 ns
+     - +5.292 ns
+     - ``smp_data[4]`` into the Q register
    * - ``smp_data`` hold
-     - at least +0.357 ns
-     - at least +0.113 ns
-     - ``smp_clk`` group, worst on an internal scan path
+     - +0.323 ns
+     - +0.697 ns
+     - ``smp_data[1]`` into the I register
+   * - ``smp_credit`` setup
+     - +4.859 ns
+     - +9.142 ns
+     - From ``credit_pin``
    * - ``smp_credit`` hold
-     - +6.319 ns
-     - +2.389 ns
-     - Worst output hold of the chip
+     - +6.337 ns
+     - +2.388 ns
+     - Worst output hold of the chip at slow
    * - ``res_data`` setup
-     - +1.482 ns
-     - +2.419 ns
-     - ``res_data[4]`` at slow, ``res_data[1]`` at fast
+     - +1.140 ns
+     - +2.264 ns
+     - ``res_data[4]``
    * - ``res_data`` hold
-     - +17.700 ns
-     - +17.267 ns
-     - ``res_data[7]``
+     - +17.999 ns
+     - +17.406 ns
+     - ``res_data[3]``
+   * - ``res_ready`` setup
+     - +13.941 ns
+     - +17.767 ns
+     - Into ``u_egress.ready_sample``
    * - ``res_ready`` hold
-     - at least +0.485 ns
-     - at least +0.156 ns
-     - ``res_clk_div`` group, worst on a lockup latch
+     - +4.919 ns
+     - +2.059 ns
+     - Into ``u_egress.ready_sample``
 
 5.5 Status pins
 ---------------
@@ -363,8 +371,9 @@ launched it. The output pad alone takes 5.5 ns into 10 pF. The chain ends
 ``scan_out[3:0]`` carry the same exception in function. The host must take
 each status pin through a synchronizer of its own. Since ``busy`` can change
 in consecutive core cycles, a level that lasts less than two core cycles may
-not appear at the pin. The sign-off of chip run 15 reads a skew of 0.274 ns
-over the four port registers on ``core_clk`` at slow, against 0.5 ns.
+not appear at the pin. The clock reaches the three status registers within
+0.020 ns of each other at slow and 0.008 ns at fast (chip run 49,
+``make integration-figures``).
 
 6. Hand-off Views
 =================
@@ -434,27 +443,28 @@ DEF.
 The table below gives each bank's worst request slack (address, data and
 enable into the SRAM) and worst return slack (``A_DOUT`` into the bank's
 data register), in ns, in function mode, from the sign-off parasitics of
-chip run 45 (the release run). Every entry is positive; the least is
-the request hold of bank 0 at the fast corner, 0.137 ns. The table is written by ``make bank-slack`` with
-``BANK_RST``; the CSV beside it also gives each bank's forward path into the
-lanes.
+chip run 49 (the release run). Every entry is positive; the least is the
+request hold of bank 0 at the fast corner, 0.137 ns. The table is written by
+``make bank-slack`` with ``BANK_RST``; the CSV beside it also gives each
+bank's forward path into the lanes.
 
 .. include:: bank_slack.rst
 
 8. What Was Not Checked
 =======================
 
-Chip run 45, the release run, is one ``make signoff`` from an empty build
-in a clean clone of commit 65d6c36 (``runs/chip_45_release.rst``). Both
-levels pass their whole sign-off, and every own check passes, the
-clock-tree check included (3.274 ns of insertion and 0.520 ns of skew at
-slow, every SRAM clock within its lag window). On the same build each
-level passes the sign-off command again with its release bars, in a run of
-its own, and ``make handoff`` writes and checks every view. The strict
-antenna check (``make check-antenna-strict``), in which only a diode on the
-net at the level checked protects a gate, found 0 markers in run 45's chip
-GDS, the lanes included; it is not part of ``make signoff``, but its bad
-case is, and CI's ``make ci`` runs that case too.
+Chip run 49, the release run, is one ``make signoff`` from an empty build
+in a clean clone (``runs/chip_47_patch.rst``), at commit e3d35a7 for every
+stage that the patch stage's changes reach. Both levels pass their whole
+sign-off, and every own check passes, the clock-tree check included
+(3.274 ns of insertion and 0.520 ns of skew at slow, every SRAM clock within
+its lag window). On the same build each level passes
+the sign-off command again with its release bars, in a run of its own, and
+``make handoff`` writes and checks every view. The strict antenna check
+(``make check-antenna-strict``), in which only a diode on the net at the
+level checked protects a gate, found 0 markers in run 49's chip GDS,
+the lanes included; it is not part of ``make signoff``, but its bad case
+is, and CI's ``make ci`` runs that case too.
 
 The points below were not checked at all.
 
@@ -466,6 +476,9 @@ The points below were not checked at all.
   two-cycle exceptions rest on the status-pin check, which proves that each
   pin follows one register, and on no reader using ``scan_out`` in function
   mode (``doc/verification.rst``, section 2.3).
+* The patch stage's edits are judged by sign-off's equivalence of the final
+  netlist with the synthesis of the repaired RTL and by the chip bench on
+  the final netlist, not by a check of their own.
 * The pad ring was not analysed for simultaneous switching of the 16 mA
   outputs, ESD, latch-up or the order in which ``VDD`` and ``IOVDD`` come up.
   The drop analysis leaves out the pads' own current and does not cover

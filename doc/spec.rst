@@ -829,10 +829,12 @@ The stage's reading allows (3.5 - 0.15) / 1.005 = 3.33 ns and
 wide, with up to four rounds. Hold is repaired in both modes after the
 balance, and the changed nets alone are routed again.
 
-On the release layout (chip runs 44 and 45, the same layout) the stage read 3.295 ns and 0.510 ns,
-and the own clock-tree check on sign-off's parasitics 3.274 ns and 0.520 ns
-at slow, with every SRAM lag between -0.230 ns and +0.260 ns: 0.226 ns of
-insertion, 0.080 ns of skew and 0.240 ns of lag in hand. The gap in spread
+On the balanced layout of release 1.2 (chip runs 44 and 45) the stage read
+3.295 ns and 0.510 ns, and the own clock-tree check on sign-off's
+parasitics 3.274 ns and 0.520 ns at slow, with every SRAM lag between
+-0.230 ns and +0.260 ns: 0.226 ns of insertion, 0.080 ns of skew and
+0.240 ns of lag in hand. The patch stage of section 14.3 left these figures
+unchanged on chip run 49. The gap in spread
 was 2% there and 26% on chip run 42, against the 19% allowed for.
 
 14.3 Repairs on the balanced layout
