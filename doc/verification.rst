@@ -119,9 +119,9 @@ the reset pin followed by packets and the resets ahead of the replays in
 ``resets``) bring ``index`` to 20,091 cycles and ``resets`` to 33,501 before
 its replays. In run ``build/h_tests/chip.all2`` the sign-off command reports
 34.1 s for all runs together, with the longest, ``mixed`` part 1, at 286,579
-cycles. The ``releases`` run of release 1.3 adds 152,799 cycles (3.0 s),
-and the twelve runs took 28.0 s together, four at a time, in the bench
-check at commit 99ecaed on the repaired RTL.
+cycles. The ``releases`` run adds 152,799 cycles. In the bench check of
+chip run 49 it took 2.8 s of simulation, and the twelve runs 31.3 s
+together, four at a time, on a machine that other runs shared.
 
 2.2 Resets
 ----------
@@ -273,7 +273,10 @@ chip    seed 2  26 of 30     18 of 20     26 of 30     18 of 20
 
 Chip coverage is 99.24% of lines and 98.41% of branches in run
 ``build/h_tests/chip.all2``, and lane coverage 99.62% of lines and 99.33% of
-branches in ``build/h_tests/lane.all``. The bench, coverage and mutant checks
+branches in ``build/h_tests/lane.all``. On the repaired RTL and the bench
+with the ``releases`` run, the sign-off of chip run 49 reads 99.25% of lines
+and 98.43% of branches, and its default draw catches 27 of 30 and 17 of 20,
+with the survivors of section 4.3. The bench, coverage and mutant checks
 took 536 s for the chip and 105 s for the lane on four cores, and seed 2 took
 410 s and 95 s.
 

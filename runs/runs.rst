@@ -29,7 +29,11 @@ ran the skew stage of 531d9ba on run 37's trim database and a whole chip
 sign-off of that layout in a copy of the build, whose lane sign-off run was
 missing; runs 43 to 46 are ``make signoff`` from empty builds, run 45
 the plain command line, whose layout equals run 44's, and run 46 its repeat
-on another machine at 1ffdaf1 with the same layout.
+on another machine at 1ffdaf1 with the same layout. Run 47 laid out the
+repaired RTL anew and stopped at global routing; run 48 tried the patch
+stage on release 1.2's rebuilt layout over several commits, judged by
+sign-off, and run 49 is ``make signoff`` from an empty build with the
+patch stage, the release run of release 1.3.
 
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Area um2 Record
@@ -80,4 +84,7 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 44  chip  45aff28          sign-off      0      0      +0.051  --       0    538,953  chip_42_balance.rst
 45  chip  65d6c36          sign-off      0      0      +0.051  --       0    538,953  chip_45_release.rst
 46  chip  1ffdaf1          sign-off      0      0      +0.051  --       0    538,953  chip_46_repeat.rst
+47  chip  68ae335          route, failed --     --     --      37,704   --   --       chip_47_patch.rst
+48  chip  abe8673..e3d35a7 patch         0      0      +0.049  --       0    540,475  chip_47_patch.rst
+49  chip  e3d35a7          sign-off      0      0      +0.049  --       0    540,475  chip_47_patch.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
