@@ -852,7 +852,8 @@ balanced layout in the patch stage (``flow/chip/patch.tcl``):
   registers through an inverter on their Q_N, so that their nets keep their
   loads;
 * each new register joins the scan chain ahead of a neighbour on the same
-  clock and reset, with a delay cell at each new hop, and takes a clock
+  clock and reset, with a delay cell at each new hop and one ahead of its
+  D pin for hold, and takes a clock
   leaf, reset net and scan-enable net that has room within the fanout limit
   of 8;
 * the pad branch of ``smp_credit`` moves to the new credit register, the
