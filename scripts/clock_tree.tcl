@@ -8,36 +8,12 @@ source [file join [file dirname [info script]] flat_link.tcl]
 set clock_name      $::env(TREE_CLOCK)
 set insertion_limit $::env(TREE_INSERTION_NS)
 set skew_limit      $::env(TREE_SKEW_NS)
+set clock           [get_clocks $clock_name]
 
-# Insertion, skew and lag are figures of the tree at the corner, read
-# without the constraints' on-chip-variation derates, which belong to the
-# paths' slack
-foreach kind {-cell_delay -net_delay} {
-    set_timing_derate -early 1.0 $kind
-    set_timing_derate -late 1.0 $kind
-}
+drop_derates
 
 # Arrivals are read only after a timing update; before it the timer crashes
 find_timing_paths -path_delay min_max -group_path_count 1
-
-# ----------------------------------------------------------------------------
-# Latency
-# ----------------------------------------------------------------------------
-
-# A clock pin's arrival counts from the clock edge that reaches it, which is
-# the falling one behind an odd number of inversions. The earlier of the two
-# arrivals shows which edge that is.
-set clock  [get_clocks $clock_name]
-set scale  [expr {[get_property $clock period] / [$clock period]}]
-set edges  [lmap time [$clock waveform] { expr {$time * $scale} }]
-
-proc latency {pin} {
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if {$rise eq "" || $fall eq ""} { error "[get_full_name $pin] has no arrival of $::clock_name" }
-    set edge [lindex $::edges [expr {$rise < $fall ? 0 : 1}]]
-    return [expr {$rise - $edge}]
-}
 
 # ----------------------------------------------------------------------------
 # Sinks
@@ -49,7 +25,7 @@ set srams     {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {$clock_name ni [lmap each [get_property $pin clocks] { get_name $each }]} continue
     set cell [get_cells -of_objects $pin]
-    dict set latencies [get_full_name $pin] [latency $pin]
+    dict set latencies [get_full_name $pin] [clock_latency $pin $clock]
     if {[get_property $cell is_memory]} {
         lappend srams $pin
     } else {

@@ -78,4 +78,30 @@ if {$::env(CHIP_SPEF) ne ""} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+# Insertion, skew and lag are figures of the tree at the corner, read
+# without the constraints' on-chip-variation derates, which belong to the
+# paths' slack
+proc drop_derates {} {
+    foreach kind {-cell_delay -net_delay} {
+        set_timing_derate -early 1.0 $kind
+        set_timing_derate -late 1.0 $kind
+    }
+}
+
+# A clock pin's arrival counts from the clock edge that reaches it, which is
+# the falling one behind an odd number of inversions. The earlier of the two
+# arrivals shows which edge that is.
+proc clock_latency {pin clock} {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$rise eq "" || $fall eq ""} { error "[get_full_name $pin] has no arrival of [get_name $clock]" }
+    set scale [expr {[get_property $clock period] / [$clock period]}]
+    set edge [lindex [$clock waveform] [expr {$rise < $fall ? 0 : 1}]]
+    return [expr {$rise - $edge * $scale}]
+}
+
 puts "linked $::env(CHECK_TOP) with [llength $lanes] copies of $::env(CHECK_BLOCK), $mode at $corner[expr {$::env(CHIP_SPEF) eq "" ? ", no parasitics" : ""}]"
