@@ -89,9 +89,9 @@ own reading of the worst slack is the same before and after the edits
 4. Run 49: the release run
 ==========================
 
-A clean clone with ``../shared/lock`` beside it, an empty build folder and
-HOME set to an empty folder ran ``make signoff`` with the Makefile's
-defaults (``signoff run -j 4``, 4 threads for every flow step), from
+A clean clone with the reference copy of the locked limits beside it, an
+empty build folder and HOME set to an empty folder ran ``make signoff``
+with the Makefile's defaults (``signoff run -j 4``, 4 threads for every flow step), from
 00:13:17 to 01:31:53, exit 0. The clone started at 839b225. While the
 chip's route stage ran, it was brought to e3d35a7 (``git pull``), whose
 changes after 839b225 lie in ``flow/chip/patch.tcl`` and
