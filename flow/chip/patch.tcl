@@ -106,12 +106,11 @@ proc eco_leaf {neighbour} {
         if {![string match clknet_leaf_*_$root [$net getName]]} continue
         if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> other] || $other ne $root} continue
         if {[llength [$net getITerms]] > 8} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            lassign [[$iterm getInst] getLocation] bx by
-            set distance [expr {abs($bx - $x) + abs($by - $y)}]
-            if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net] }
-        }
+        set driver [eco_output $net]
+        if {$driver eq {}} continue
+        lassign [[$driver getInst] getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net] }
     }
     if {$best eq {}} { error "patch: no leaf of $root has room for another sink" }
     return [lindex $best 1]
@@ -130,16 +129,28 @@ proc eco_delay {source load name anchor} {
     incr ::eco_delays
 }
 
+# The output pin that drives NET, or none
+proc eco_output {net} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    return $driver
+}
+
+proc eco_driver {net} {
+    set driver [eco_output $net]
+    if {$driver eq {}} { error "patch: [$net getName] has no driver" }
+    return $driver
+}
+
 # The net at the root of a buffer tree that drives NET
 proc eco_root {net} {
     set name [$net getName]
     if {[info exists ::eco_roots($name)]} { return $::eco_roots($name) }
     set root $net
     for {set hops 0} {$hops < 32} {incr hops} {
-        set driver {}
-        foreach iterm [$root getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
+        set driver [eco_output $root]
         if {$driver eq {} || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
         set root [[[$driver getInst] findITerm A] getNet]
     }
@@ -156,10 +167,7 @@ proc eco_room {net cell} {
     foreach other [$::block getNets] {
         set iterms [$other getITerms]
         if {[llength $iterms] > 8 || [$other getSigType] in {POWER GROUND CLOCK}} continue
-        set driver {}
-        foreach iterm $iterms {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
+        set driver [eco_output $other]
         if {$driver eq {} || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         if {[eco_root $other] ne $root} continue
         lassign [[$driver getInst] getLocation] bx by
@@ -207,11 +215,8 @@ proc eco_gate {master name anchor pins} {
 # The source of a net through buffers, as {CELL PIN}
 proc eco_source {net} {
     for {set hops 0} {$hops < 8} {incr hops} {
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return {} }
+        set driver [eco_output $net]
+        if {$driver eq {}} { return {} }
         set inst [$driver getInst]
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             return [list [$inst getName] [[$driver getMTerm] getName]]
@@ -219,13 +224,6 @@ proc eco_source {net} {
         set net [[$inst findITerm A] getNet]
     }
     error "patch: a chain of over 8 buffers ahead of [$net getName]"
-}
-
-proc eco_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    error "patch: [$net getName] has no driver"
 }
 
 set eco_registers {}
@@ -263,7 +261,6 @@ puts "patch: $hold_delays delay cells ahead of new registers' D pins"
 set credit     u_core.u_ingress.u_parser.credit\$_DFFE_PN0P_
 set credit_pin u_core.u_ingress.u_parser.credit_pin\$_DFF_PN0_
 set credit_net [[[eco_inst $credit] findITerm Q] getNet]
-
 
 proc eco_repeater {iterm} {
     regexp {^sg13g2_(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName] -> kind
@@ -334,20 +331,18 @@ while {[llength $nets]} {
     set nets [lassign $nets net]
     if {[$net getName] in $seen_nets} continue
     lappend seen_nets [$net getName]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$inst isBlock] || [string match sg13g2_*df* $master]} continue
-        foreach input [$inst getITerms] {
-            if {![$input isInputSignal]} continue
-            set source [eco_source [$input getNet]]
-            if {[llength $source] && [[[eco_inst [lindex $source 0]] getMaster] getName] eq $lane_cell} {
-                if {[lindex $source 1] ne "cmd_ready"} { error "patch: busy reads lane pin $source" }
-                lappend cmd_inputs $input
-            } else {
-                lappend nets [$input getNet]
-            }
+    set driver [eco_output $net]
+    if {$driver eq {}} continue
+    set inst [$driver getInst]
+    if {[$inst isBlock] || [string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set source [eco_source [$input getNet]]
+        if {[llength $source] && [[[eco_inst [lindex $source 0]] getMaster] getName] eq $lane_cell} {
+            if {[lindex $source 1] ne "cmd_ready"} { error "patch: busy reads lane pin $source" }
+            lappend cmd_inputs $input
+        } else {
+            lappend nets [$input getNet]
         }
     }
 }
