@@ -163,10 +163,10 @@ On the same build, each in a run of its own:
 * ``make handoff``: exit 0, every view written and checked (5 min);
 * ``make check-antenna-strict``: exit 0, its bad case caught with 14 markers and 0 markers in the chip's GDS, the lanes included (15.2 min).
 
-Commit d9caa4f, after the release run, folds the patch stage's four driver lookups
-into one procedure. Run again on run 48's balanced database, the stage gave
-the same patch database and DEF as run 49, byte for byte (``patch.odb``
-MD5 5f98bb6dd9d023d29c6ae1f8e744555a).
+Commit d9caa4f, after the release run, folds the patch stage's four driver
+lookups into one procedure. Run again on run 48's balanced database, the
+stage gave the same patch database and DEF as run 49, byte for byte
+(``patch.odb`` MD5 5f98bb6dd9d023d29c6ae1f8e744555a).
 
 5. What these runs do not show
 ==============================

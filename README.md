@@ -39,6 +39,8 @@ RTL of release 1.2 through the clock balance stage, which gave release
 clone started at 839b225 and was brought to e3d35a7 while the chip's route
 stage ran, before the patch stage first read its script; the two commits
 differ only in that stage and its cone script (`git diff 839b225 e3d35a7`).
+Later commits change the flow only where it rebuilds the same databases
+(`runs/chip_47_patch.rst`, section 4).
 
 | Level | Verdict | Figures of the run |
 |---|---|---|
