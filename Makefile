@@ -248,7 +248,7 @@ floorplan-tests:
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 
 ci: bench formal-lane lane equiv-lane early-lane floorplan-check-lane floorplan-tests floorplan-check-chip ci-chip \
-    check-antenna-strict-cases
+    check-antenna-strict-cases check-recommended-cases
 
 # Every level from a clean checkout to its GDS with its whole sign-off, then
 # the project's own checks. Each part runs even when an earlier one fails.

@@ -197,10 +197,33 @@ check-antenna-strict-cases: $(KIT_CELL_GDS)
 	    --out $(CHECKS)/cases/antenna_plate)
 
 # ----------------------------------------------------------------------------
+# Recommended rule on wide TopMetal2 lines
+# ----------------------------------------------------------------------------
+
+# scripts/recommended.drc alone on the chip's GDS: the kit's rule TM2.bR,
+# which sign-off also runs as an own deck. About a minute.
+CHECKS_RECOMMENDED = python3 scripts/recommended_rules.py
+
+.PHONY: check-recommended check-recommended-cases
+
+check-recommended: check-recommended-cases
+	@$(CHECKS_RUN_INPUTS) $(CHECKS_CHIP)/final.gds
+	@$(call checks_timed,$(CHECKS_RECOMMENDED) check --gds $(CHECKS_CHIP)/final.gds --top swell_demod \
+	    --out $(CHECKS)/recommended)
+
+# 10 um lines 3 um apart over 100 um, beside three pairs that keep the rule:
+# two markers, both centred between the bad pair, and no other
+check-recommended-cases:
+	@$(CHECKS_RECOMMENDED) probe --out $(CHECKS)/cases/recommended_probe.gds > /dev/null
+	$(call expect_fault,tm2_wide_space,TM2.bR: 2 marker.s. at .50.00. 11.50.. .50.00. 11.50.$$,\
+	    $(CHECKS_RECOMMENDED) check --gds $(CHECKS)/cases/recommended_probe.gds --top recommended_probe \
+	    --out $(CHECKS)/cases/tm2_wide_space)
+
+# ----------------------------------------------------------------------------
 # Own tests
 # ----------------------------------------------------------------------------
 
 # Every bad case must be caught for its own fault
 check-own-tests: check-scan-lane-cases check-scan-chip-cases check-xprop-cases check-status-pins-cases \
-                 check-utilization-cases check-antenna-strict-cases
+                 check-utilization-cases check-antenna-strict-cases check-recommended-cases
 	@echo "check-own-tests: PASS: every bad case caught"

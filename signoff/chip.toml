@@ -17,9 +17,13 @@ gds   = "build/chip/final.gds"
 # Decks
 # ----------------------------------------------------------------------------
 
-# The extra rules run on one core and would take over an hour at this size
+# The extra rules run on one core and would take over an hour at this size.
+# The own deck is the kit's recommended rule on wide TopMetal2 lines
+# (TM2.bR), which the kit's rules as sign-off runs them leave out: the core
+# ring and straps are such lines
 [decks]
 extra_rules = false
+own         = ["scripts/recommended.drc"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -12,6 +12,15 @@ def   = "build/lane/final.def"
 gds   = "build/lane/final.gds"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's recommended rule on wide TopMetal2 lines (TM2.bR), which the
+# kit's rules as sign-off runs them leave out
+[decks]
+own = ["scripts/recommended.drc"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
