@@ -870,7 +870,14 @@ final netlist with the synthesis of the repaired RTL.
 
 The core has a ring and straps on TopMetal1 and TopMetal2, Metal1 rails, and
 Metal5 macro grids across each SRAM's Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``). Each lane brings its supply pins out on TopMetal1,
+``VDDARRAY!``, ``VSS!``). The ring's two 10 um loops stand 3 um apart on
+TopMetal1 (west and east sides) and 5 um apart on TopMetal2 (south and north
+sides), where the kit recommends 5 um beside a line wider than 5 um over a
+parallel run of more than 50 um (rule TM2.bR). Sign-off's DRC runs that rule
+as an own deck (``scripts/recommended.drc``): the kit's deck holds it among
+its recommended rules, but checks it so that each wide line, which is also
+on the layer it is checked against, shields its neighbour, and it marked
+nothing on the ring at 3 um on both layers. Each lane brings its supply pins out on TopMetal1,
 and the chip joins them from its TopMetal2 straps. The static IR drop limit of
 3% of the supply per rail is shared between the levels, since their drops add:
 2.5% at the chip, from the supply pads to the lane's pins, and 0.5% inside the

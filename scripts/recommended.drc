@@ -6,8 +6,10 @@
 # TM2.bR: beside a TopMetal2 line wider than 5.0 um, another TopMetal2 shape
 # keeps 5.0 um of space where the two run side by side for more than 50.0 um
 # (not checked inside inductor areas). The kit's main deck holds the rule
-# among its recommended ones, which sign-off's DRC leaves out; the chip's
-# core ring and straps are such wide lines.
+# among its recommended ones, but there each wide line's own copy shields
+# its neighbour from the check: it marked neither the bad pair of
+# scripts/recommended_rules.py's probe nor the chip's ring loops 3 um apart.
+# The chip's core ring and straps are such wide lines.
 #
 # The values are read from the kit's rule table at run time. Sign-off runs
 # this deck among its own ([decks] own in signoff/chip.toml and lane.toml),
