@@ -873,7 +873,14 @@ Metal5 macro grids across each SRAM's Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``). The ring's two 10 um loops stand 3 um apart on
 TopMetal1 (west and east sides) and 5 um apart on TopMetal2 (south and north
 sides), where the kit recommends 5 um beside a line wider than 5 um over a
-parallel run of more than 50 um (rule TM2.bR). Sign-off's DRC runs that rule
+parallel run of more than 50 um (rule TM2.bR). The power grid stage draws
+both layers 3 um apart, and the ring stage (``flow/chip/ring.tcl``), after
+the patch stage, moves the outer loop's TopMetal2 sides 2 um outward with
+their vias and lengthens its TopMetal1 shapes to meet them: nothing below
+TopMetal1 moves. Drawn in the power grid stage, the same ring left
+placement and routing unchanged, but the first extraction after routing
+then read other couplings and every later repair, and so the layout, came
+out another. Sign-off's DRC runs that rule
 as an own deck (``scripts/recommended.drc``): the kit's deck holds it among
 its recommended rules, but checks it so that each wide line, which is also
 on the layer it is checked against, shields its neighbour, and it marked

@@ -234,12 +234,18 @@ $(CHIP)/patch.in: $(CHIP)/skew.done $(CHIP)/synth.done FORCE
 	    flow/scripts/eco_cones.py flow/chip/routed.tcl flow/chip/corners.tcl flow/chip/checks.tcl \
 	    $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
-$(CHIP)/finish.in: $(CHIP)/patch.done FORCE
-	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/patch.odb flow/chip/finish.tcl flow/chip/corners.tcl \
+# The core ring's TopMetal2 sides set apart on the patched layout (kit rule
+# TM2.bR); nothing below TopMetal1 moves
+$(CHIP)/ring.in: $(CHIP)/patch.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/patch.odb flow/chip/ring.tcl $(CHIP_SETTINGS)
+
+$(CHIP)/finish.in: $(CHIP)/ring.done FORCE
+	@$(STAMP) $@ $(PNR_STAMP) -- $(CHIP)/ring.odb flow/chip/finish.tcl flow/chip/corners.tcl \
 	    flow/chip/checks.tcl $(CHIP_SETTINGS) $(CHIP_FAST_LIBS)
 
 $(CHIP)/floorplan.done $(CHIP)/pdn.done $(CHIP)/place.done $(CHIP)/cts.done $(CHIP)/route.done \
-    $(CHIP)/eco.done $(CHIP)/trim.done $(CHIP)/skew.done $(CHIP)/patch.done $(CHIP)/finish.done: \
+    $(CHIP)/eco.done $(CHIP)/trim.done $(CHIP)/skew.done $(CHIP)/patch.done $(CHIP)/ring.done \
+    $(CHIP)/finish.done: \
     $(CHIP)/%.done: $(CHIP)/%.in
 	$(pnr_run)
 	@touch $@

@@ -6,7 +6,7 @@
 source flow/common/setup.tcl
 source flow/chip/corners.tcl
 source flow/chip/checks.tcl
-load_stage patch
+load_stage ring
 set_propagated_clock [all_clocks]
 
 set reports $build_dir/reports
