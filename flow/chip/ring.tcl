@@ -93,6 +93,7 @@ proc band_shift {y} {
 set south_low  [$south yMin]
 set north_high [$north yMax]
 set sides      [list $south $north]
+set side_bands [list [list [$south yMin] [$south yMax]] [list [$north yMin] [$north yMax]]]
 set edits      {}
 foreach swire [[$block findNet $outer] getSWires] {
     foreach box [$swire getWires] {
@@ -138,6 +139,33 @@ foreach edit $edits {
     }
     incr count($kind)
 }
+# The power grid stage made the grid's shapes the outer net's pin shapes
+# too: they follow the wires
+set pin_edits {}
+foreach bterm [[$block findNet $outer] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+            if {$layer eq $top && [list $y0 $y1] in $side_bands} {
+                set move [expr {$y0 == [lindex $side_bands 0 0] ? -$shift : $shift}]
+                lappend pin_edits [list $bpin $box $layer $x0 [expr {$y0 + $move}] $x1 [expr {$y1 + $move}]]
+            } elseif {$layer eq $lower && ($y0 == $south_low || $y1 == $north_high)} {
+                if {$y0 == $south_low}  { set y0 [expr {$y0 - $shift}] }
+                if {$y1 == $north_high} { set y1 [expr {$y1 + $shift}] }
+                lappend pin_edits [list $bpin $box $layer $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+}
+set count(pin) 0
+foreach edit $pin_edits {
+    lassign $edit bpin box layer x0 y0 x1 y1
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    incr count(pin)
+}
+
 set moved_sides $count(side)
 set moved_vias  $count(via)
 set longer      $count(strap)
@@ -145,8 +173,8 @@ set longer      $count(strap)
 if {$moved_sides != 2} {
     ring_stop "$moved_sides of the outer loop's 2 TopMetal2 sides moved"
 }
-if {$moved_vias == 0 || $longer == 0} {
-    ring_stop "$moved_vias vias moved and $longer TopMetal1 shapes lengthened"
+if {$moved_vias == 0 || $longer == 0 || $count(pin) == 0} {
+    ring_stop "$moved_vias vias moved, $longer TopMetal1 shapes and $count(pin) pin shapes changed"
 }
 
 # The result: both TopMetal2 sides ring_top_spacing from the inner loop
@@ -157,8 +185,8 @@ if {$space_south < $ring_top_spacing || $space_north < $ring_top_spacing} {
     ring_stop "the TopMetal2 sides stand $space_south and $space_north um apart after the move"
 }
 puts [format "ring: %s loop's TopMetal2 sides %.1f um out, %s vias to TopMetal1 with them,\
-    %d TopMetal1 shapes lengthened; sides now %.1f and %.1f um apart" \
-    $outer [expr {$shift / double($dbu)}] $moved_vias $longer $space_south $space_north]
+    %d TopMetal1 shapes lengthened, %d pin shapes with them; sides now %.1f and %.1f um apart" \
+    $outer [expr {$shift / double($dbu)}] $moved_vias $longer $count(pin) $space_south $space_north]
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
