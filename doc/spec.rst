@@ -876,8 +876,8 @@ sides), where the kit recommends 5 um beside a line wider than 5 um over a
 parallel run of more than 50 um (rule TM2.bR). The power grid stage draws
 both layers 3 um apart, and the ring stage (``flow/chip/ring.tcl``), after
 the patch stage, moves the outer loop's TopMetal2 sides 2 um outward with
-their vias and lengthens its TopMetal1 shapes to meet them: nothing below
-TopMetal1 moves. Drawn in the power grid stage, the same ring left
+their vias and lengthens its TopMetal1 shapes to meet them, the net's pin
+shapes with them: nothing below TopMetal1 moves. Drawn in the power grid stage, the same ring left
 placement and routing unchanged, but the first extraction after routing
 then read other couplings and every later repair, and so the layout, came
 out another. Sign-off's DRC runs that rule

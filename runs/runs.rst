@@ -87,4 +87,6 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 47  chip  68ae335          route, failed --     --     --      37,704   --   --       chip_47_patch.rst
 48  chip  abe8673..e3d35a7 patch         0      0      +0.049  --       0    540,475  chip_47_patch.rst
 49  chip  e3d35a7          sign-off      0      0      +0.049  --       0    540,475  chip_47_patch.rst
+50  chip  8b41035          sign-off fail --     --     --      --       0    --       chip_50_ring.rst
+51  chip  1237e91          ring          --     --     --      --       0    540,475  chip_50_ring.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================

@@ -74,6 +74,23 @@ repairs, and release 1.1 (chip run 37, commit c584ef2) was signed off by
 the sign-off command but failed the own clock-tree check at 3.786 ns and
 1.265 ns.
 
+### After release 1.3: the core ring's TopMetal2 sides
+
+Release 1.3's core ring breaks the kit's recommended rule TM2.bR: its VDD
+and VSS loops stand 3 um apart on TopMetal2 where the kit asks 5 um beside
+lines wider than 5 um over more than 50 um (two places, centred at
+(1393.20, 360.50) and (1393.20, 2421.58) um). The kit's deck marks neither,
+so sign-off now runs the rule as an own deck (`scripts/recommended.drc`,
+alone in `make check-recommended`, its bad case in `make ci`). The ring
+stage (`flow/chip/ring.tcl`, specification section 15) moves the outer
+loop's TopMetal2 sides 2 um outward on the patched layout, with their vias
+and pin shapes; nothing below TopMetal1 moves. On a build whose patched DEF
+is run 49's, the final GDS has 0 markers of the deck (`runs/chip_50_ring.rst`).
+**That layout has had no whole `make signoff`**: release 1.3 above stays the
+signed-off layout until one passes. Drawing the ring apart in the power
+grid stage instead (chip run 50) gave another layout, which failed
+sign-off's electrical check.
+
 ## Targets and results
 
 Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
@@ -194,6 +211,16 @@ half an hour, not part of `make signoff`); its bad case is a gate on a Metal1
 plate that a driver joins through Metal2 only, which the kit's deck passes.
 That bad case is built from the kit's cell GDS and also runs alone in
 `make ci` and in the own checks of `make signoff` (about 5 s).
+
+```
+make check-recommended
+```
+
+runs the kit's recommended rule on wide TopMetal2 lines (TM2.bR,
+`scripts/recommended.drc`) alone on the chip's GDS, in under a minute;
+sign-off runs the same deck among its own at each level. Its bad case, a
+pair of 10 um lines 3 um apart beside three pairs that keep the rule, runs
+in `make ci` and in the own checks.
 
 ```
 make integration-figures
