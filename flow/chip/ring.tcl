@@ -15,7 +15,7 @@
 # Nothing below TopMetal1 changes, so no cell, signal wire or Metal1 rail
 # moves.
 #
-# The move is made on the finished layout rather than in the power grid
+# The move is made on the patched layout rather than in the power grid
 # stage: the same ring drawn there left placement and routing as they were,
 # but the first extraction of the routed layout then read other couplings,
 # and every repair from there on, and the whole layout, came out another
@@ -87,13 +87,26 @@ proc band_shift {y} {
     }
     return 0
 }
+# The move of a box that covers a side's band exactly, else 0
+proc side_move {y0 y1} {
+    foreach band $::bands {
+        lassign $band low high move
+        if {$y0 == $low && $y1 == $high} { return $move }
+    }
+    return 0
+}
+# A TopMetal1 box's ends, lengthened where they meet the ring's outer edge
+proc lengthen {y0 y1} {
+    if {$y0 == $::south_low}  { set y0 [expr {$y0 - $::shift}] }
+    if {$y1 == $::north_high} { set y1 [expr {$y1 + $::shift}] }
+    return [list $y0 $y1]
+}
 
 # Every edit is read before any is made, since a new box joins the lists
 # and may take the place of one destroyed
 set south_low  [$south yMin]
 set north_high [$north yMax]
 set sides      [list $south $north]
-set side_bands [list [list [$south yMin] [$south yMax]] [list [$north yMin] [$north yMax]]]
 set edits      {}
 foreach swire [[$block findNet $outer] getSWires] {
     foreach box [$swire getWires] {
@@ -113,10 +126,7 @@ foreach swire [[$block findNet $outer] getSWires] {
             lappend edits [list side $swire $box $top [$box xMin] [expr {[$box yMin] + $move}] \
                 [$box xMax] [expr {[$box yMax] + $move}] $type]
         } elseif {[$box getTechLayer] eq $lower} {
-            set y0 [$box yMin]
-            set y1 [$box yMax]
-            if {$y0 == $south_low}  { set y0 [expr {$y0 - $shift}] }
-            if {$y1 == $north_high} { set y1 [expr {$y1 + $shift}] }
+            lassign [lengthen [$box yMin] [$box yMax]] y0 y1
             if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
                 lappend edits [list strap $swire $box $lower [$box xMin] $y0 [$box xMax] $y1 $type]
             }
@@ -146,14 +156,17 @@ foreach bterm [[$block findNet $outer] getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
-            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-            if {$layer eq $top && [list $y0 $y1] in $side_bands} {
-                set move [expr {$y0 == [lindex $side_bands 0 0] ? -$shift : $shift}]
-                lappend pin_edits [list $bpin $box $layer $x0 [expr {$y0 + $move}] $x1 [expr {$y1 + $move}]]
-            } elseif {$layer eq $lower && ($y0 == $south_low || $y1 == $north_high)} {
-                if {$y0 == $south_low}  { set y0 [expr {$y0 - $shift}] }
-                if {$y1 == $north_high} { set y1 [expr {$y1 + $shift}] }
-                lappend pin_edits [list $bpin $box $layer $x0 $y0 $x1 $y1]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            if {$layer eq $top} {
+                set move [side_move $y0 $y1]
+                set y0 [expr {$y0 + $move}]
+                set y1 [expr {$y1 + $move}]
+            } elseif {$layer eq $lower} {
+                lassign [lengthen $y0 $y1] y0 y1
+            }
+            if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
+                lappend pin_edits [list $bpin $box $layer [$box xMin] $y0 [$box xMax] $y1]
             }
         }
     }
@@ -166,15 +179,11 @@ foreach edit $pin_edits {
     incr count(pin)
 }
 
-set moved_sides $count(side)
-set moved_vias  $count(via)
-set longer      $count(strap)
-
-if {$moved_sides != 2} {
-    ring_stop "$moved_sides of the outer loop's 2 TopMetal2 sides moved"
+if {$count(side) != 2} {
+    ring_stop "$count(side) of the outer loop's 2 TopMetal2 sides moved"
 }
-if {$moved_vias == 0 || $longer == 0 || $count(pin) == 0} {
-    ring_stop "$moved_vias vias moved, $longer TopMetal1 shapes and $count(pin) pin shapes changed"
+if {$count(via) == 0 || $count(strap) == 0 || $count(pin) == 0} {
+    ring_stop "$count(via) vias moved, $count(strap) TopMetal1 shapes and $count(pin) pin shapes changed"
 }
 
 # The result: both TopMetal2 sides ring_top_spacing from the inner loop
@@ -186,7 +195,7 @@ if {$space_south < $ring_top_spacing || $space_north < $ring_top_spacing} {
 }
 puts [format "ring: %s loop's TopMetal2 sides %.1f um out, %s vias to TopMetal1 with them,\
     %d TopMetal1 shapes lengthened, %d pin shapes with them; sides now %.1f and %.1f um apart" \
-    $outer [expr {$shift / double($dbu)}] $moved_vias $longer $count(pin) $space_south $space_north]
+    $outer [expr {$shift / double($dbu)}] $count(via) $count(strap) $count(pin) $space_south $space_north]
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
