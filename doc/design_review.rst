@@ -17,8 +17,8 @@ and the test or run that covers it. Chip bench runs are named by their
 ``+test`` value, lane bench runs by their lists. A finding stays open until
 its covering test or run has landed and passes.
 
-The status column gives the state at the release run (chip run 49, commit
-e3d35a7) for R6, R9 and R10, and at commit 5a01c3d for the rest, with the
+The status column gives the state at the release run (chip run 52, commit
+053f92f) for R6, R9 and R10, and at commit 5a01c3d for the rest, with the
 RTL frozen at 2522730. The chip bench runs passed on the RTL and on both netlists in the
 sign-off of chip run 15, and the lane bench runs in the sign-off of lane run
 12. R6, R9 and R10 stay open until the chip's own scan, clock-tree, bank-slack
@@ -107,7 +107,7 @@ and floorplan checks pass on the final run.
      - Scan shift simulation through every chain (``make check-scan-chip``)
        and a shift-mode report that every scan flop is clocked by
        ``core_clk``
-     - closed, chip run 49: all four chains shift in exactly 1933, 1936,
+     - closed, chip run 52: all four chains shift in exactly 1933, 1936,
        1935 and 1936 cycles on the signed-off netlist, and every one of the
        7,740 scan flops and 10 lockup latches is clocked by ``core_clk``
        alone in shift mode
@@ -142,7 +142,7 @@ and floorplan checks pass on the final run.
      - Post-tree hold on every SRAM input at slow and fast, the clock-tree
        check with SRAM clock pins (``scripts/clock_tree.tcl``), and the
        per-bank slack table (``scripts/bank_slack.tcl``)
-     - closed, chip run 49: all 48 entries of the per-bank table are
+     - closed, chip run 52: all 48 entries of the per-bank table are
        positive (least +0.137 ns), and the clock-tree check finds every
        SRAM clock within the lag window of section 14.1 (-0.230 to
        +0.260 ns at slow), after the balance of section 14.2

@@ -12,7 +12,7 @@ Swell-Demod sits in a ring of 64 pads on a 2787 um square die. It takes a
 results against a clock that it forwards at a quarter of the core rate. Port
 names, budgets and registers are those of the Swell-Demod Interface
 Description. Each figure names the run that gave it (``runs/runs.rst``).
-The figures are those of chip run 49, the release run of release 1.3, and
+The figures are those of chip run 52, the release run of release 1.4, and
 of the lane's sign-off on the same build, unless a section names another.
 
 1. Pad Ring and Supplies
@@ -32,7 +32,7 @@ and ``sg13g2_Corner`` cells at the corners.
 
 The pads of each side are placed in the order below. Centres are measured
 along the side from the die's southwest corner, from the final layout of
-chip run 49, and the pitch is uniform on each side.
+chip run 52, and the pitch is uniform on each side.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ East   3          1           core pairs at both ends and beside ``pps``, I/O pa
 and ``IOVSS`` feed the pad ring alone and run in their own TopMetal1 rings
 over the pads. The chip is signed off with ``VDD`` at 1.08 V (slow), 1.2 V
 (typical) and 1.32 V (fast), and ``IOVDD`` at 3.0 V, 3.3 V and 3.6 V. Chip
-run 49 reads 96.5 mW at the typical corner with the activity of the
+run 52 reads 96.5 mW at the typical corner with the activity of the
 bench's workload run, each lane counted with the 7.9 mW of its own
 sign-off, and a static drop of 0.518% (6.2 mV) on ``VDD`` and
 0.435% (5.2 mV) on ``VSS`` against the chip's share of 2.5%. The
@@ -103,7 +103,7 @@ periods and trees, with insertion delay and skew at the slow corner.
 Insertion delay counts from the pad. For ``core_clk`` the limits are 3.5 ns
 of insertion and 0.6 ns of skew over every flop and SRAM clock pin, flat
 across the lanes (specification, section 14). The ``core_clk`` figures are
-the own clock-tree check's on the sign-off parasitics of chip run 49, with
+the own clock-tree check's on the sign-off parasitics of chip run 52, with
 the lanes' flops included, and those of ``smp_clk`` and ``res_clk_div``
 come from ``make integration-figures`` on the same parasitics. Both read
 the tree without the constraints' derates.
@@ -146,7 +146,7 @@ the tree without the constraints' derates.
      - --
      - --
 
-At the fast corner chip run 49 reads 1.520 ns and 0.303 ns for
+At the fast corner chip run 52 reads 1.520 ns and 0.303 ns for
 ``core_clk``, 0.942 ns and 0.518 ns for ``smp_clk``, and 2.111 ns and
 0.020 ns for ``res_clk_div``. The sample tree's spread has no limit of its
 own, since its paths have a 25 ns cycle and every one meets setup and
@@ -261,7 +261,7 @@ adds (specification, section 14.3) stands in its chain just ahead of a
 register of its own tree, with a delay cell on either side.
 
 The chain lengths are given below, from the scan check on the final
-netlists of chip run 49.
+netlists of chip run 52.
 
 ===== ============ =============== ============== ======= ==============
 Chain Lane         Lane flops      Chip flops     Length  Lockup latches
@@ -315,7 +315,7 @@ delay plus both trace delays must lie between 0 ns and 18.0 ns.
 5.4 Slack at the ports
 ----------------------
 
-The slack below is the worst path at each bus port of chip run 49, on the
+The slack below is the worst path at each bus port of chip run 52, on the
 sign-off parasitics with the constraints' derates, from
 ``make integration-figures``. Each port has a path of its own.
 
@@ -372,7 +372,7 @@ launched it. The output pad alone takes 5.5 ns into 10 pF. The chain ends
 each status pin through a synchronizer of its own. Since ``busy`` can change
 in consecutive core cycles, a level that lasts less than two core cycles may
 not appear at the pin. The clock reaches the three status registers within
-0.020 ns of each other at slow and 0.008 ns at fast (chip run 49,
+0.020 ns of each other at slow and 0.008 ns at fast (chip run 52,
 ``make integration-figures``).
 
 6. Hand-off Views
@@ -443,7 +443,7 @@ DEF.
 The table below gives each bank's worst request slack (address, data and
 enable into the SRAM) and worst return slack (``A_DOUT`` into the bank's
 data register), in ns, in function mode, from the sign-off parasitics of
-chip run 49 (the release run). Every entry is positive; the least is the
+chip run 52 (the release run). Every entry is positive; the least is the
 request hold of bank 0 at the fast corner, 0.137 ns. The table is written by
 ``make bank-slack`` with ``BANK_RST``; the CSV beside it also gives each
 bank's forward path into the lanes.
@@ -453,18 +453,19 @@ bank's forward path into the lanes.
 8. What Was Not Checked
 =======================
 
-Chip run 49, the release run, is one ``make signoff`` from an empty build
-in a clean clone (``runs/chip_47_patch.rst``), at commit e3d35a7 for every
-stage that the patch stage's changes reach. Both levels pass their whole
-sign-off, and every own check passes, the clock-tree check included
+Chip run 52, the release run, is one ``make signoff`` from an empty build
+in a clean clone at commit 053f92f (``runs/chip_50_ring.rst``). Both levels
+pass their whole sign-off, the own deck of the kit's recommended rule TM2.bR
+included, and every own check passes, the clock-tree check included
 (3.274 ns of insertion and 0.520 ns of skew at slow, every SRAM clock within
 its lag window). On the same build each level passes
 the sign-off command again with its release bars, in a run of its own, and
 ``make handoff`` writes and checks every view. The strict antenna check
 (``make check-antenna-strict``), in which only a diode on the net at the
-level checked protects a gate, found 0 markers in run 49's chip GDS,
+level checked protects a gate, found 0 markers in run 52's chip GDS,
 the lanes included; it is not part of ``make signoff``, but its bad case
-is, and CI's ``make ci`` runs that case too.
+is, and CI's ``make ci`` runs that case too. Of the kit's recommended
+rules, only TM2.bR was run on the chip.
 
 The points below were not checked at all.
 

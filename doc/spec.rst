@@ -834,7 +834,8 @@ On the balanced layout of release 1.2 (chip runs 44 and 45) the stage read
 parasitics 3.274 ns and 0.520 ns at slow, with every SRAM lag between
 -0.230 ns and +0.260 ns: 0.226 ns of insertion, 0.080 ns of skew and
 0.240 ns of lag in hand. The patch stage of section 14.3 left these figures
-unchanged on chip run 49. The gap in spread
+unchanged on chip run 49, and the ring stage of section 15 on chip run 52.
+The gap in spread
 was 2% there and 26% on chip run 42, against the 19% allowed for.
 
 14.3 Repairs on the balanced layout

@@ -33,7 +33,12 @@ on another machine at 1ffdaf1 with the same layout. Run 47 laid out the
 repaired RTL anew and stopped at global routing; run 48 tried the patch
 stage on release 1.2's rebuilt layout over several commits, judged by
 sign-off, and run 49 is ``make signoff`` from an empty build with the
-patch stage, the release run of release 1.3.
+patch stage, the release run of release 1.3. Run 50 drew the core ring
+apart in the power grid stage and failed sign-off's electrical check; run 51
+added the ring stage to a build of run 49's layout and ran part of the
+chip's sign-off (its area is that of the final DEF); run 52 is ``make
+signoff`` from an empty build with the ring stage, the release run of
+release 1.4.
 
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================
 Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Area um2 Record
@@ -89,4 +94,5 @@ Run Level Commit           Stage reached WNS ns TNS ns Hold ns Overflow DRC  Are
 49  chip  e3d35a7          sign-off      0      0      +0.049  --       0    540,475  chip_47_patch.rst
 50  chip  8b41035          sign-off fail --     --     --      --       0    --       chip_50_ring.rst
 51  chip  1237e91          ring          --     --     --      --       0    540,475  chip_50_ring.rst
+52  chip  053f92f          sign-off      0      0      +0.049  --       0    540,475  chip_50_ring.rst
 === ===== ================ ============= ====== ====== ======= ======== ==== ======== ============================

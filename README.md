@@ -28,101 +28,103 @@ released, and keep `busy` low while the lanes reset. The repairs enter
 release 1.2's balanced layout by ECO (specification, section 14.3), since a
 new layout of the repaired RTL did not route (chip run 47).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 rests on chip run 49 (`runs/chip_47_patch.rst`). In a clean
-clone with an empty build folder and HOME set to an empty folder, one plain
-`make signoff` built both levels to GDS, ran each level's whole sign-off and
-then every own check, and exited 0. The chip's layout was built from the
-RTL of release 1.2 through the clock balance stage, which gave release
-1.2's final DEF again, and the patch stage then added the repairs. The
-clone started at 839b225 and was brought to e3d35a7 while the chip's route
-stage ran, before the patch stage first read its script; the two commits
-differ only in that stage and its cone script (`git diff 839b225 e3d35a7`).
-Later commits change the flow only where it rebuilds the same databases
-(`runs/chip_47_patch.rst`, section 4).
+Release 1.4 rests on chip run 52 (`runs/chip_50_ring.rst`, section 4), at
+commit 053f92f. In a clean clone with an empty build folder and HOME set to
+an empty folder, one plain `make signoff` built both levels to GDS, ran each
+level's whole sign-off and then every own check, and exited 0. The chip's
+layout was built from the RTL of release 1.2 through the clock balance
+stage, the patch stage added the repairs (which gave release 1.3's patched
+DEF again), and the ring stage then set the core ring's TopMetal2 sides
+5 um apart.
 
 | Level | Verdict | Figures of the run |
 |---|---|---|
 | lane | **SIGNOFF PASS** (28 checks); again with the release bars | setup +2.084 ns, hold +0.087 ns, 7,086 cells, 7.9 mW |
-| chip | **SIGNOFF PASS** (31 checks); again with the release bars | setup met, hold +0.049 ns at fast, 0 DRC markers, LVS clean, 96.5 mW, drop 0.518% |
+| chip | **SIGNOFF PASS** (31 checks); again with the release bars | setup met, hold +0.049 ns at fast, 0 DRC markers (the own deck's TM2.bR included), LVS clean, 96.5 mW, drop 0.518% |
 
 Every own check passes, the clock tree included: 3.274 ns of insertion
 and 0.520 ns of skew at slow against 3.5 ns and 0.6 ns, 1.520 ns and
 0.303 ns at fast, and every SRAM clock within its lag window of -0.5 to
 +0.5 ns (from -0.230 to +0.260 ns). That leaves 0.226 ns of insertion,
 0.080 ns of skew and 0.240 ns of lag in hand, against the 0.15, 0.05 and
-0.05 ns that specification section 14.2 aims at. The ECO's seven registers
-took leaves with room in their trees and left these figures as release 1.2
-had them.
+0.05 ns that specification section 14.2 aims at.
 
-On the same build the chip's record rows were written again from this run
-(`signoff run --record`, commit 0765069). Then `signoff run --release`
-passed at the lane (28 checks) and at the chip (31 checks), each in a run
-of its own, `make handoff` wrote and checked every hand-off view, and the
-strict antenna check (`make check-antenna-strict`) found 0 markers
-in the chip's GDS.
+On the same build `signoff run --release` passed at the lane (28 checks)
+and at the chip (31 checks, lock and record among them), each in a run of
+its own, `make handoff` wrote and checked every hand-off view, the strict
+antenna check (`make check-antenna-strict`) found 0 markers in the chip's
+GDS, and `make check-recommended` found 0. The chip's record rows are those
+that run 49 wrote (commit 0765069): every recorded figure of run 52 equals
+them, so they were not written again.
 
-The whole `make signoff` took 1 h 19 min on 4 threads, from 00:13 to 01:32:
-under a minute for the lane to GDS, 5 minutes for its sign-off, 44 for the
-chip to GDS (the balance stage 5 and the patch stage 13 s), 28 for its
-sign-off and 2 for the own checks. Trials of the patch stage shared the
-machine for most of that time.
+The whole `make signoff` took 2 h 5 min on 4 threads, from 15:14 to 17:19,
+with nothing else on the machine: 1.3 minutes for the lane to GDS, 7 for
+its sign-off, 69 for the chip to GDS (the balance stage 7, the patch stage
+25 s and the ring stage 5 s), 43 for its sign-off and 3.5 for the own
+checks.
 
+### The core ring's TopMetal2 sides (kit rule TM2.bR)
+
+The power grid stage draws the core ring's VDD and VSS loops 3 um apart.
+On TopMetal2, which carries the south and north sides, both loops are
+10 um wide and run side by side along the core, where the kit recommends
+5 um beside lines wider than 5 um over more than 50 um (TM2.bR). The kit's
+deck marks nothing there, since each wide line's own copy shields its
+neighbour (specification, section 15), so sign-off runs the rule as an own
+deck at both levels (`scripts/recommended.drc`; alone in `make
+check-recommended`, its bad case in `make ci`). The ring stage
+(`flow/chip/ring.tcl`) moves the outer loop's TopMetal2 sides 2 um outward
+on the patched layout, with their vias and pin shapes, and lengthens the
+TopMetal1 shapes that end at them; nothing below TopMetal1 moves. The
+deck found 4 markers at two places, (1393.20, 360.50) and
+(1393.20, 2421.58) um, on release 1.3's final GDS, and 0 on release 1.4's.
+Drawing the ring apart in the power grid stage instead (chip run 50) gave
+another layout, which failed sign-off's electrical check.
+
+### Earlier releases
+
+Release 1.3 (chip run 49, commit e3d35a7, `runs/chip_47_patch.rst`) is
+release 1.4's layout with the core ring's TopMetal2 sides 3 um apart; it
+passed the sign-off command, but breaks TM2.bR at the two places above.
 Release 1.2 (chip run 45, commit 65d6c36) is the same layout without the
-repairs, and release 1.1 (chip run 37, commit c584ef2) was signed off by
-the sign-off command but failed the own clock-tree check at 3.786 ns and
+RTL repairs, and release 1.1 (chip run 37, commit c584ef2) was signed off
+by the sign-off command but failed the own clock-tree check at 3.786 ns and
 1.265 ns.
-
-### After release 1.3: the core ring's TopMetal2 sides
-
-Release 1.3's core ring breaks the kit's recommended rule TM2.bR: its VDD
-and VSS loops stand 3 um apart on TopMetal2 where the kit asks 5 um beside
-lines wider than 5 um over more than 50 um (two places, centred at
-(1393.20, 360.50) and (1393.20, 2421.58) um). The kit's deck marks neither,
-so sign-off now runs the rule as an own deck (`scripts/recommended.drc`,
-alone in `make check-recommended`, its bad case in `make ci`). The ring
-stage (`flow/chip/ring.tcl`, specification section 15) moves the outer
-loop's TopMetal2 sides 2 um outward on the patched layout, with their vias
-and pin shapes; nothing below TopMetal1 moves. On a build whose patched DEF
-is run 49's, the final GDS has 0 markers of the deck (`runs/chip_50_ring.rst`).
-**That layout has had no whole `make signoff`**: release 1.3 above stays the
-signed-off layout until one passes. Drawing the ring apart in the power
-grid stage instead (chip run 50) gave another layout, which failed
-sign-off's electrical check.
 
 ## Targets and results
 
 Each figure names the run that gave it; runs are listed in `runs/runs.rst`.
-Chip run 49 is the release run of the section above, at commit e3d35a7; its
+Chip run 52 is the release run of the section above, at commit 053f92f; its
 lane figures come from the lane's sign-off on the same build, which equal
 release 1.1's (run 37), since the lane did not change.
 
 | Target | Limit | Lane | Chip | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, with the release bars | PASS, with the release bars | run 49 (e3d35a7) |
-| Core clock setup and recovery, slow | >= 0 ns | +2.084 ns | met (+0.807 ns recovery, latches borrow to 0) | run 49 (e3d35a7) |
-| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.264 / +0.049 ns | run 49 (e3d35a7) |
-| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.140 ns (flat timing) | run 49 (e3d35a7) |
-| Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.049 ns at fast | run 49 (e3d35a7) |
-| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.274 ns latest, 3.094 ns mean (own check; 1.520 ns at fast) | run 49 (e3d35a7) |
-| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 0.520 ns (0.303 ns at fast; own check) | run 49 (e3d35a7) |
-| SRAM clock lag window | -0.5 to +0.5 ns | | 10 of 10 within, -0.230 to +0.260 ns | run 49 (e3d35a7) |
-| Per-bank request and return slack | > 0 ns | | every entry, least +0.137 ns (`doc/integration.rst`, section 7) | run 49 (e3d35a7) |
-| Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 49 (e3d35a7) |
-| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.518% (0.537% with the lane) | run 49 (e3d35a7) |
-| DC current density | within the LEF | 0.051 of the limit | 0.351 of the limit | run 49 (e3d35a7) |
-| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | run 49 (e3d35a7) |
-| Metal coverage per 800 um window | >= 25% | | 25.4% least (Metal2) | run 49 (e3d35a7) |
-| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1936, 1935, 1936 flops | run 49 (e3d35a7) |
-| Shift-mode clocking (R6) | every flop on core_clk | | 0 of 7,750 flops and latches otherwise | run 49 (e3d35a7) |
-| Unknowns after reset | none | | 7 control outputs known | run 49 (e3d35a7) |
-| Status pins and chain ends, one register each | 7 of 7 | | 7 of 7 (status-pin check) | run 49 (e3d35a7) netlist |
-| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | run 49 (e3d35a7) |
-| Bank read latency | 6 cycles, every bank | | asserted in every bench run | run 49 (e3d35a7) bench |
-| Power (bench workload, typical) | | 7.9 mW | 96.5 mW | run 49 (e3d35a7) |
-| Starting utilization | 53% | 64.3% final | 52.86% (core 2026.08 um square, die 2787 um); 67.2% final | run 49 (e3d35a7) |
-| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,880 without lanes, 41,224 in all | run 49 (e3d35a7) |
+| Sign-off verdict | SIGNOFF PASS | PASS, with the release bars | PASS, with the release bars | run 52 (053f92f) |
+| Core clock setup and recovery, slow | >= 0 ns | +2.084 ns | met (+0.807 ns recovery, latches borrow to 0) | run 52 (053f92f) |
+| Hold slack, slow and fast (function and shift) | >= 0 ns | +0.363 / +0.087 ns | +0.264 / +0.049 ns | run 52 (053f92f) |
+| Result clock setup, slow (`res_clk`) | >= 0 ns | | +1.140 ns (flat timing) | run 52 (053f92f) |
+| Flat timing across the lanes, both modes, slow and fast | >= 0 ns | | passes, least hold +0.049 ns at fast | run 52 (053f92f) |
+| Clock insertion delay from the pad, slow | <= 3.5 ns | 0.791 ns inside the lane | 3.274 ns latest, 3.094 ns mean (own check; 1.520 ns at fast) | run 52 (053f92f) |
+| Clock skew, flops and SRAM pins, slow | <= 0.6 ns | 0.058 ns | 0.520 ns (0.303 ns at fast; own check) | run 52 (053f92f) |
+| SRAM clock lag window | -0.5 to +0.5 ns | | 10 of 10 within, -0.230 to +0.260 ns | run 52 (053f92f) |
+| Per-bank request and return slack | > 0 ns | | every entry, least +0.137 ns (`doc/integration.rst`, section 7) | run 52 (053f92f) |
+| Loads, slews and fanout | within the limits | 0 over | 0 over, every mode and corner | run 52 (053f92f) |
+| Static IR drop | 2.5% chip + 0.5% lane | 0.019% | 0.518% (0.537% with the lane) | run 52 (053f92f) |
+| DC current density | within the LEF | 0.051 of the limit | 0.352 of the limit | run 52 (053f92f) |
+| DRC, LVS, antennas | 0 markers | 0, clean | 0, clean, 0 | run 52 (053f92f) |
+| Metal coverage per 800 um window | >= 25% | | 25.4% least (Metal2) | run 52 (053f92f) |
+| Scan chains | 4, shift in their lengths | 1 of 1,058 | 1933, 1936, 1935, 1936 flops | run 52 (053f92f) |
+| Shift-mode clocking (R6) | every flop on core_clk | | 0 of 7,750 flops and latches otherwise | run 52 (053f92f) |
+| Unknowns after reset | none | | 7 control outputs known | run 52 (053f92f) |
+| Status pins and chain ends, one register each | 7 of 7 | | 7 of 7 (status-pin check) | run 52 (053f92f) netlist |
+| SF9 throttle (`bench_sf9_throttle_cycles`) | 0 | | 0 | run 52 (053f92f) |
+| Bank read latency | 6 cycles, every bank | | asserted in every bench run | run 52 (053f92f) bench |
+| Power (bench workload, typical) | | 7.9 mW | 96.5 mW | run 52 (053f92f) |
+| Starting utilization | 53% | 64.3% final | 52.86% (core 2026.08 um square, die 2787 um); 67.2% final | run 52 (053f92f) |
+| Cells (synthesis) | planned 41,400 (estimate 33,000, corrected at the first synthesis) | 7,086 each | 12,880 without lanes, 41,224 in all | run 52 (053f92f) |
 
 ## Closed and open
 
@@ -132,7 +134,7 @@ coverage above 98% and mutants within their bars at both levels (the two
 lane survivors that no test can show are proved in `tb/formal`), the lane's
 whole sign-off, the SF9 throughput goal, and at the chip: the whole
 sign-off (setup, hold and recovery in both modes at every corner, loads and
-slews, DRC and LVS with the lanes' fill, equivalence of the patched layout
+slews, DRC with the own deck's TM2.bR and LVS with the lanes' fill, equivalence of the patched layout
 with the synthesis of the repaired RTL, with the chains stitched, reset
 crossings, gate simulation, drop, power and the record row), the clock tree
 (insertion, skew and the SRAM lag window, on the routed tree balanced on
@@ -195,9 +197,12 @@ final netlists, unknowns after reset, the status pins, utilization, flat
 timing across the lanes in both modes, clock tree, per-bank slack, current
 density, drop split, shift-mode clocking and the lane proofs).
 The chip's layout runs through the clock balance stage (`make chip-skew`
-runs it alone; specification, section 14.2) and the patch stage, which adds
-the RTL repairs after release 1.2 by ECO (section 14.3). `make handoff` then writes the
-hand-off views into build/handoff (`doc/integration.rst`, section 6). HOME must name a folder, which may be empty: the
+runs it alone; specification, section 14.2), the patch stage, which adds
+the RTL repairs after release 1.2 by ECO (section 14.3), and the ring stage,
+which sets the core ring's TopMetal2 sides apart (section 15). `make
+handoff` then writes the hand-off views into build/handoff
+(`doc/integration.rst`, section 6). HOME must name a folder, which may be
+empty: the
 LVS extractor that the sign-off command runs crashes without it (chip run
 43), and CI, which runs with HOME unset, runs no LVS.
 
