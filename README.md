@@ -57,7 +57,7 @@ its own, `make handoff` wrote and checked every hand-off view, the strict
 antenna check (`make check-antenna-strict`) found 0 markers in the chip's
 GDS, and `make check-recommended` found 0. The chip's record rows are those
 that run 49 wrote (commit 0765069): every recorded figure of run 52 equals
-them, so they were not written again.
+them to the digits stored, so they were not written again.
 
 The whole `make signoff` took 2 h 5 min on 4 threads, from 15:14 to 17:19,
 with nothing else on the machine: 1.3 minutes for the lane to GDS, 7 for
